@@ -1,0 +1,149 @@
+=====================================
+fgs_tracker Design Review of the Plan
+=====================================
+
+The architecture plan was reviewed before design work against the requirements alone. Reviewers worked
+concrete cases through the plan and reported only faults that they could show. A second review of the plan
+added five cases (R2-1 to R2-5). The table below gives each failing case, its severity, the fix that is now
+in the specification (doc/plan.rst) and the test or run that covers it. The last column says whether that
+test or run has been made and with which result.
+
+1 Findings
+==========
+
+The findings are listed in the order in which they were raised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - One sum snapshot and a 128-cycle solver at L = 4 hold window 0's sums from cycle 79 to 207 while
+       window 1's are ready at 143, so a frame takes about 4,200 cycles against 2,300.
+     - critical
+     - Two solvers take the passes in turn, each with its own copy of the sums, 100 cycles of latency on
+       normalized 24-bit mantissas, a reciprocal unit that retires two bits a cycle.
+     - Bench assertions on the acceptance interval and latency; workload ``track_cycles`` at L = 4 and 5.
+     - open
+   * - DR-2
+     - A lone ``pix_rst_n`` clears the write pointer while the read pointer is at 5. Three Gray bits fall
+       together, the core side can see 14 or 15 entries and read entries never written.
+     - critical
+     - Both sides of every crossing are cleared by either reset, and the pointers restart together.
+     - Bench reset runs: each reset alone at every cycle offset of a transfer, at the minimum length, from
+       a random start, with the next frame checked against the model.
+     - open
+   * - DR-3
+     - About 66,000 cells in a 480 um lane column give 78% local density at L = 4 while the block is at 56%.
+     - critical
+     - Lane column of about 730 um, 20 um keep-outs on sides with few pins, channel blockages, region
+       budgets of at most 65%, die 3,240 x 2,120 um.
+     - Region densities and the congestion map at the first placement and global route.
+     - open
+   * - DR-4
+     - ``dout1`` may drive 27.6 fF (about 120 um of met3), but the read flops lie 183 to 570 um from the
+       pins of the turned maps and of the 256x32 macros.
+     - major
+     - Window buffers in MX/R0 pairs with read edges facing a 110 um gap, a 20 um flop strip beside each
+       map's read edge, read flops within 50 um of the pins.
+     - The electrical check on the ``dout1`` nets and the floorplan check's read-flop distance.
+     - open
+   * - DR-5
+     - The turned maps' met4 supply bars run parallel to the met5 straps, which then cross none of them.
+     - major
+     - A macro grid lays a met5 strap along each bar of the turned maps.
+     - The grid and macros checks on the first power grid.
+     - open
+   * - DR-6
+     - The divider's phase after a core reset depends on the releasing edge. A master on the other core
+       edge leaves 0.62 ns for AXI inputs and outputs.
+     - major
+     - The divided clock leaves on ``axi_aclk``, a generated clock on that port, and the AXI budgets count
+       from it.
+     - Functional-mode sdc and slack checks; bench AXI traffic clocked from ``axi_aclk``.
+     - open
+   * - DR-7
+     - With a window origin at row H-8, rows H to H+7 never arrive, so no window of any frame is fitted.
+     - major
+     - The fit starts at the last window pixel inside the frame or at the next frame start, missing pixels
+       are masked and the window is flagged incomplete.
+     - Bench run ``edges``.
+     - open
+   * - DR-8
+     - A bank rotation alone takes the PSF column modulo 16, which gives a ghost at 13.5% of the peak and
+       an alias 16 pixels away.
+     - major
+     - Range check on the unwrapped sample index, zero outside 0 to 63, lost-star flag.
+     - Bench run ``psf_edge``.
+     - open
+   * - DR-9
+     - At L = 5 pixels 5 to 9 need two words of bank 1, so 25 of 52 groups collide and a pass takes
+       77 cycles.
+     - major
+     - The feeder reads aligned half rows into a 16-pixel staging register and issues L pixels a cycle.
+     - Workload at L = 5 asserting 52-cycle passes.
+     - open
+   * - DR-10
+     - At L = 3 a frame takes about 2,925 cycles.
+     - major
+     - L is 4 or 5.
+     - Cell counts at both values and ``track_cycles``.
+     - open
+   * - DR-11
+     - Window-buffer port 0 carries both correction writes and AXI reads, and an AXI table write to the
+       word that port 1 reads gives undefined data.
+     - major
+     - Correction first with the AXI read waiting, a port 0 write held one cycle on an address match, and
+       the specification states that a table written during a frame gives old or new words.
+     - Bench run ``during``.
+     - open
+   * - DR-12
+     - Channels A and C run west to east for 1,500 um while met2 and met4 are vertical.
+     - minor
+     - The crossbar's west-to-east legs use met3 in channels A and C.
+     - Congestion map at the first global route.
+     - open
+   * - R2-1
+     - Only ``pix_rst_n`` is asserted. The core side of the crossings is cleared asynchronously, so two of
+       its state bits can capture different values on one ``core_clk`` edge.
+     - major
+     - In the domain that keeps running, the other domain's reset is synchronized on assertion and release
+       and clears its side synchronously. The delay is part of the minimum reset length.
+     - Bench reset runs; crossings check.
+     - open
+   * - R2-2
+     - A shared exponent for all sums loses the flux pivot at F = 50,000 and the position pivots at F = 300.
+     - major
+     - Each unknown is scaled by its own power of two from its diagonal sum, the right-hand side has its
+       own exponent, and both are undone in the update.
+     - Model tests and bench run ``flux``.
+     - open
+   * - R2-3
+     - A window that overhangs the frame edge by one column delays all four results to the next frame
+       start, about 500 us instead of 22 us.
+     - major
+     - ``FRAME_SIZE`` clips each window to the frame, and the fit starts at the last window pixel that
+       the frame contains.
+     - Bench run ``edges``.
+     - open
+   * - R2-4
+     - Asserting ``core_rst_n`` clears the divider's enable while the gate's latch closes, which can put a
+       runt pulse on ``axi_aclk`` and then stop it or let it run at 105 MHz.
+     - major
+     - The divider is never reset asynchronously. A synchronized copy of the reset clears its enable
+       synchronously, which can lengthen an ``axi_aclk`` period but never shorten one.
+     - Bench reset runs measuring every ``axi_aclk`` high and low phase.
+     - open
+   * - R2-5
+     - The starting estimate of a frame is not defined, so a lost star can stay lost in every later frame.
+     - major
+     - Per-window start registers are used after reset, after a write to the window's origin or start
+       registers and after a lost frame. A zero pivot gives the lost flag.
+     - Bench run ``psf_edge``.
+     - open
