@@ -1,0 +1,154 @@
+// ----------------------------------------------------------------------------
+// result_out.sv - result beats and the two-frame result queue
+// ----------------------------------------------------------------------------
+
+module result_out (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              frame_valid,
+  input  logic [7:0]        frame_number,
+  input  logic [4*88-1:0]   frame_est,
+  input  logic [4*5-1:0]    frame_flags,
+  input  logic [4*4-1:0]    frame_iterations,
+  input  logic [4*9-1:0]    frame_pixels,
+  output logic              frame_taken,
+  output logic              result_drop,
+
+  output logic [63:0]       res_data,
+  output logic              res_valid,
+  input  logic              res_ready
+);
+
+  // The output register holds one beat, so the queue is 15 entries plus that
+  // register, 16 beats in all.
+  localparam int DEPTH      = 15;
+  localparam int BEATS      = 8;
+  localparam int CAPACITY   = DEPTH + 1;
+
+  // --------------------------------------------------------------------------
+  // Beat formatting
+  // --------------------------------------------------------------------------
+  logic        writing;
+  logic [2:0]  beat;
+  logic [1:0]  window;
+  logic [87:0] est;
+  logic [4:0]  flags;
+  logic [63:0] beat_data;
+
+  assign window = beat[2:1];
+  assign est    = frame_est[window*88 +: 88];
+  assign flags  = frame_flags[window*5 +: 5];
+
+  always_comb begin
+    if (beat[0]) begin
+      beat_data = {frame_number, window, 1'b1, flags, est[39:24], est[55:40],
+                   frame_iterations[window*4 +: 4], 3'd0, frame_pixels[window*9 +: 9]};
+    end else begin
+      beat_data = {frame_number, window, 1'b0, flags, est[23:0], est[79:56]};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame admission
+  // --------------------------------------------------------------------------
+  // A frame is taken whole or dropped whole, decided on its first cycle.
+  logic [3:0] ring_count;
+  logic [4:0] queued;
+  logic       admit;
+  logic       push;
+  logic       pop;
+
+  assign queued      = {1'b0, ring_count} + {4'd0, res_valid};
+  assign admit       = (CAPACITY - 32'(queued)) >= BEATS;
+  assign push        = writing;
+  assign frame_taken = (writing && beat == 3'(BEATS - 1)) || (!writing && frame_valid && !admit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+      beat <= '0;
+    end else if (writing) begin
+      beat <= beat + 3'd1;
+      if (beat == 3'(BEATS - 1)) begin
+        writing <= 1'b0;
+      end
+    end else if (frame_valid && admit) begin
+      writing <= 1'b1;
+      beat <= '0;
+    end
+  end
+
+  // The drop flag crosses to the AXI clock, which runs at half rate, so the
+  // pulse is held for two core cycles.
+  logic [1:0] drop_pulse;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_pulse <= '0;
+    end else if (!writing && frame_valid && !admit) begin
+      drop_pulse <= 2'b11;
+    end else begin
+      drop_pulse <= {1'b0, drop_pulse[1]};
+    end
+  end
+
+  assign result_drop = drop_pulse[0];
+
+  // --------------------------------------------------------------------------
+  // Queue
+  // --------------------------------------------------------------------------
+  logic [63:0] ring [DEPTH];
+  logic [3:0]  write_ptr;
+  logic [3:0]  read_ptr;
+
+  assign pop = (ring_count != 4'd0) && (!res_valid || res_ready);
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      ring[write_ptr] <= beat_data;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      ring_count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
+      end
+      if (pop) begin
+        read_ptr <= (read_ptr == 4'(DEPTH - 1)) ? 4'd0 : read_ptr + 4'd1;
+      end
+      ring_count <= ring_count + {3'd0, push} - {3'd0, pop};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output register
+  // --------------------------------------------------------------------------
+  // The port is reset too, so that it never shows an unknown value.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_data <= '0;
+      res_valid <= 1'b0;
+    end else if (pop) begin
+      res_data <= ring[read_ptr];
+      res_valid <= 1'b1;
+    end else if (res_ready) begin
+      res_valid <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(push && !pop && ring_count == 4'(DEPTH)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   res_valid && !res_ready |=> res_valid && $stable(res_data));
+
+endmodule
