@@ -247,9 +247,12 @@ iterations    number of estimates written back (0 to 8)
 8 Accuracy
 ==========
 
-With a Gaussian PSF of sigma 1 pixel and a start within 1.5 pixels, the
-model reaches the true position within 0.02 pixel at 300 to 50,000 counts
-and sets the converged flag. The step is exact to about 1e-4 of its
+The model was run on 200 noise-free stars with a Gaussian PSF of sigma 1
+pixel, 300 to 50,000 counts, positions from 1 to 15 pixels and starts up
+to 1.5 pixels off with a flux of 1,000 counts. 198 fits converged, all
+within 0.016 pixel of the true position. The other two started within half
+a pixel of the window edge, stepped out of the window in the first
+iteration and were flagged lost. The step is exact to about 1e-4 of its
 largest scaled component on well-conditioned systems. Systems with a
 condition number above about 1000 (a star mostly outside the valid
 pixels) lose up to a few percent of the step, which slows convergence but
@@ -374,40 +377,39 @@ layout adds.
 =============================== ========= =========== ==========
 Unit                            Cells     Registers   Instances
 =============================== ========= =========== ==========
-``jac_lane``                    9,968     720         LANES
+``jac_lane``                    10,068    720         LANES
 ``normal_acc`` (LANES = 4)      6,140     987         1
 ``normal_acc`` (LANES = 5)      6,726     987         1
-``nls_solver`` with sub-units   8,978     1,169       2
+``nls_solver`` with sub-units   8,953     1,169       2
 =============================== ========= =========== ==========
 
-The datapath comes to about 64,000 cells at ``LANES = 4`` and 74,500 at
-``LANES = 5``. A lane is about 10% above the 9,000 cells first planned,
-because it holds 14 products, and the two solvers are about 18% below
-their 22,000.
+The datapath comes to about 64,300 cells at ``LANES = 4`` and 75,000 at
+``LANES = 5``. Repeated runs on the same source differ by about 1%. A lane
+is about 12% above the 9,000 cells first planned, because it holds 14
+products, and the two solvers are about 19% below their 22,000.
 
 10 Verification
 ===============
 
 The model is checked by ``tests/model/test_fit.py``. The unit benches in
 ``tests/unit`` read vectors that ``tests/unit/fit_vectors.py`` writes from
-the model, and ``tests/unit/run_unit.sh`` builds and runs them. The
-following table lists them.
+the model, and ``tests/unit/run_unit.sh`` builds and runs them at
+``LANES`` 4 and 5. The following table lists them.
 
 ======================= =================================================
 Bench                   Checks
 ======================= =================================================
-``lane_acc_tb``         sums of 120 passes bit for bit (random stars and
+``datapath_tb``         sums of 120 passes bit for bit (random stars and
                         masks, raw words, saturating extremes), window,
-                        the drain latency of 6 and the held sums, at
-                        ``LANES`` 4 and 5
+                        the drain latency of 6 and the held sums. Then
+                        eight-iteration fits through lanes, accumulators
+                        and solver against the model, for stars of 300,
+                        50,000 and 5,000 counts, a star leaving the window
+                        and a masked window
 ``nls_solver_tb``       2,000 systems bit for bit (estimate and flags),
                         among them the iterations of the 300 and 50,000
                         count fits, near-singular and singular systems and a
                         power-of-two pivot. The sums are changed after
                         their read window. Latency and start interval are
                         measured
-``fit_loop_tb``         eight-iteration fits through lanes, accumulators
-                        and solver against the model, for stars of 300,
-                        50,000 and 5,000 counts, a star leaving the window
-                        and a masked window, at ``LANES`` 4 and 5
 ======================= =================================================

@@ -37,18 +37,13 @@ def test_star_converges_to_true_position():
     assert abs(estimates[-1][0] / 64 - 1000) < 10
 
 
-def test_faint_star_converges():
-    estimates, flags = fit_star(300, 7.3, 8.6, 100, (1000, 8.0, 8.0, 0))
-    assert flags["converged"] and not flags["lost"]
-    assert position_error(estimates[-1], 7.3, 8.6) < 0.05
-    assert abs(estimates[-1][0] / 64 - 300) < 5
-
-
-def test_bright_star_converges():
-    estimates, flags = fit_star(50000, 7.3, 8.6, 100, (1000, 8.0, 8.0, 0))
-    assert flags["converged"] and not flags["lost"]
-    assert position_error(estimates[-1], 7.3, 8.6) < 0.05
-    assert abs(estimates[-1][0] / 64 - 50000) < 500
+def test_faint_and_bright_stars_converge():
+    for flux in (300, 50000):
+        estimates, flags = fit_star(flux, 7.3, 8.6, 100,
+                                    (1000, 8.0, 8.0, 0))
+        assert flags["converged"] and not flags["lost"]
+        assert position_error(estimates[-1], 7.3, 8.6) < 0.05
+        assert abs(estimates[-1][0] / 64 - flux) < flux / 100
 
 
 def test_star_near_corner_converges():
