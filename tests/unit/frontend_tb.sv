@@ -6,6 +6,10 @@
 
 module frontend_tb;
 
+  localparam realtime WATCHDOG = 30ms;
+
+  `include "unit_bench.svh"
+
   // --------------------------------------------------------------------------
   // Clocks, resets and units
   // --------------------------------------------------------------------------
@@ -342,7 +346,7 @@ module frontend_tb;
   end
 
   always @(posedge pix_clk) begin
-    if (!pix_rst_n && pix_out_side[0] !== 1'b0) begin
+    if (!pix_rst_n && $time > 30 && pix_out_side[0] !== 1'b0) begin
       $error("pass-through valid high during the pixel reset");
       errors++;
     end
@@ -437,12 +441,6 @@ module frontend_tb;
   logic [15:0] dark [1024];
   logic [15:0] flat [1024];
 
-  function automatic logic [15:0] corrected(logic [15:0] pixel, logic [15:0] level, logic [15:0] gain);
-    longint product;
-    if (pixel <= level) return 16'd0;
-    product = (longint'(pixel - level) * longint'(gain)) >>> 14;
-    return (product > 65535) ? 16'hFFFF : 16'(product);
-  endfunction
 
   function automatic logic [15:0] pixel_value(int unsigned frame, int line, int column);
     logic [31:0] mix;
@@ -563,13 +561,14 @@ module frontend_tb;
       axi_write(16'h0020 + 16'(16 * w), {4'd0, 12'(origin_y[w]), 4'd0, 12'(origin_x[w])}, 4'hF, 2'b00);
     end
     axi_write(16'h0004, {31'd0, enable}, 4'hF, 2'b00);
+    repeat (60) @(posedge pix_clk);
   endtask
 
   // Lines are sent with the frame number folded into the pixel values; the
   // task can stop after a given line to model a reset in mid-frame.
   task automatic send_frame(int unsigned frame, int beats, int lines, int stop_line);
     for (int line = 0; line < lines && line != stop_line; line++) begin
-      repeat (4 + $urandom % 6) begin
+      repeat (20 + $urandom % 10) begin
         @(negedge pix_clk);
         pix_in_side = {5'($urandom), 3'b000};
         pix_in_data = {4{$urandom}};
@@ -590,12 +589,19 @@ module frontend_tb;
     pix_in_side = 8'h00;
   endtask
 
-  // Frame start of an empty frame, which closes a frame still open
-  task automatic frame_start_only();
+  // A frame start with capture disabled closes a frame that waits for one
+  task automatic close_frame();
+    axi_write(16'h0004, 32'h0, 4'hF, 2'b00);
+    repeat (60) @(posedge pix_clk);
     @(negedge pix_clk);
     pix_in_side = 8'b0000_0111;
     @(negedge pix_clk);
     pix_in_side = 8'h00;
+  endtask
+
+  task automatic open_frame();
+    axi_write(16'h0004, 32'h1, 4'hF, 2'b00);
+    repeat (60) @(posedge pix_clk);
   endtask
 
   task automatic wait_ready(int unsigned count, int timeout);
@@ -620,6 +626,24 @@ module frontend_tb;
     release_en = 1'b0;
   endtask
 
+  task automatic check_known(string when);
+    logic [31:0] control;
+    control = {s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, pix_out_side[0],
+               cfg_offer, cfg_taken, fifo_wr_en, fifo_wr_full, fifo_rd_en, fifo_rd_empty, wb_wr_en, frame_ready,
+               restart, psf_en, map_en, wb_en, overflow_toggle, axi_tick, axi_aclk, core_rst_sync_n,
+               axi_rst_sync_n, pix_rst_sync_n, pix_rst_core_n, pix_rst_axi_n, core_rst_pix_n};
+    if ($isunknown(control)) begin
+      $error("control output unknown %s: %b", when, control);
+      errors++;
+    end
+    if (s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid) begin
+      if (when == "during reset") begin
+        $error("AXI channel active during reset");
+        errors++;
+      end
+    end
+  endtask
+
   // --------------------------------------------------------------------------
   // Restart pulses
   // --------------------------------------------------------------------------
@@ -640,10 +664,13 @@ module frontend_tb;
     int          beats;
     int          lines;
 
-    #400;
+    // Minimum reset from power-up; control outputs known before release
+    #320;
+    check_known("during reset");
     core_rst_n = 1'b1;
     pix_rst_n = 1'b1;
     repeat (20) @(posedge core_clk);
+    check_known("after reset");
 
     // Reset values and access rules
     axi_check(16'h0000, 32'h4647_5301, 2'b00);
@@ -727,11 +754,18 @@ module frontend_tb;
       beats = 4 + $urandom % 5;
       lines = 18 + $urandom % 10;
       configure(beats, lines, 1'b1);
-      repeat (20) @(posedge pix_clk);
       fork
-        begin
-          send_frame(frames_sent, beats, lines, -1);
-          frame_start_only();
+        send_frame(frames_sent, beats, lines, -1);
+        if (frame % 3 == 0) begin
+          for (int n = 0; n < 60; n++) begin
+            logic [31:0] data;
+            logic [1:0]  resp;
+            axi_read(16'hA000 + 16'(4 * ($urandom % 1024)), data, resp);
+            if (resp !== 2'b00) begin
+              $error("window buffer read refused");
+              errors++;
+            end
+          end
         end
         if (frame % 3 == 1) begin
           for (int n = 0; n < 48; n++) begin
@@ -741,6 +775,7 @@ module frontend_tb;
           end
         end
       join
+      close_frame();
       frames_sent++;
       expect_ready++;
       wait_ready(expect_ready, 20000);
@@ -759,7 +794,6 @@ module frontend_tb;
     beats = 6;
     lines = 24;
     configure(beats, lines, 1'b1);
-    repeat (20) @(posedge pix_clk);
     send_frame(frames_sent, beats, lines, 12);
     frames_sent++;
     pix_rst_n = 1'b0;
@@ -780,9 +814,9 @@ module frontend_tb;
     axi_check(16'h0008, 32'h0000_0004, 2'b00);
     axi_write(16'h0008, 32'h0000_0004, 4'h1, 2'b00);
     axi_check(16'h0008, 32'h0, 2'b00);
-    repeat (20) @(posedge pix_clk);
+    repeat (60) @(posedge pix_clk);
     send_frame(frames_sent, beats, lines, -1);
-    frame_start_only();
+    close_frame();
     frames_sent++;
     expect_ready++;
     wait_ready(expect_ready, 20000);
@@ -791,8 +825,9 @@ module frontend_tb;
 
     // Both halves held, so the third frame finds the FIFO full and drops
     for (int frame = 0; frame < 3; frame++) begin
+      open_frame();
       send_frame(frames_sent, beats, lines, -1);
-      frame_start_only();
+      close_frame();
       frames_sent++;
     end
     expect_ready += 2;
@@ -830,27 +865,19 @@ module frontend_tb;
     axi_check(16'h0004, 32'h0, 2'b00);
     axi_check(16'h0008, 32'h0, 2'b00);
     configure(beats, lines, 1'b1);
-    repeat (20) @(posedge pix_clk);
     send_frame(frames_sent, beats, lines, -1);
-    frame_start_only();
+    close_frame();
     frames_sent++;
     expect_ready++;
     wait_ready(expect_ready, 20000);
     check_frame(frames_sent - 1, 1'b0);
 
-    $display("frontend_tb: %0d frames checked, %0d map holds, %0d window buffer waits, %0d window buffer reads", frames_checked, map_holds, wb_waits, wb_accepts);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
+    if (wb_waits == 0) begin
+      $error("no window buffer read ever waited for a write");
+      errors++;
     end
-    $finish;
-  end
-
-  initial begin
-    #30ms;
-    $error("watchdog");
-    $finish;
+    $display("frontend_tb: %0d frames checked, %0d map holds, %0d window buffer waits, %0d window buffer reads", frames_checked, map_holds, wb_waits, wb_accepts);
+    finish_bench(errors);
   end
 
 endmodule

@@ -6,6 +6,10 @@
 
 module pix_fifo_tb;
 
+  localparam realtime WATCHDOG = 5ms;
+
+  `include "unit_bench.svh"
+
   // --------------------------------------------------------------------------
   // Clocks and resets
   // --------------------------------------------------------------------------
@@ -243,18 +247,7 @@ module pix_fifo_tb;
     end
 
     $display("pix_fifo_tb: %0d written, %0d read, resets: %0d core, %0d pixel, %0d both", written, read_count, lone_core, lone_pix, both);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
-  end
-
-  initial begin
-    #5ms;
-    $error("watchdog");
-    $finish;
+    finish_bench(errors);
   end
 
 endmodule

@@ -6,6 +6,10 @@
 
 module win_capture_tb;
 
+  localparam realtime WATCHDOG = 20ms;
+
+  `include "unit_bench.svh"
+
   // --------------------------------------------------------------------------
   // Stimulus signals and unit under test
   // --------------------------------------------------------------------------
@@ -310,18 +314,7 @@ module win_capture_tb;
       errors++;
     end
     $display("win_capture_tb: %0d frames, %0d entries, %0d checked before the next frame, %0d frames with drops", frames_sent, entries_seen, checked_before, overflow_frames);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL (%0d errors)", errors);
-    end
-    $finish;
-  end
-
-  initial begin
-    #20ms;
-    $error("watchdog");
-    $finish;
+    finish_bench(errors);
   end
 
 endmodule
