@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# tools.mk - commands of the team's synthesis and layout tools
+# ----------------------------------------------------------------------------
+
+# Synthesis: gatesyn runs tools/synth.tcl, which reads the flow's setup
+SYNTH        = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# Floorplan, power grid and placement: laypnr runs the OpenROAD scripts of flow/
+PNR          = laypnr -exit
