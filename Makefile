@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# Makefile - fgs_tracker implementation flow
+# ----------------------------------------------------------------------------
+
+include tools/tools.mk
+
+# OpenROAD reads the DEF of each stage for checks and pictures.
+OPENROAD = openroad -exit
+
+LANES ?= 4
+BUILD ?= build/flow
+export FLOW_BUILD = $(BUILD)
+
+RTL         ?= $(sort $(wildcard rtl/*.sv))
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/crossings.tcl constraints/longlife.tcl
+SETUP       := flow/setup.tcl
+FLOW_LIB    := $(SETUP) flow/query.tcl flow/regions.tcl flow/scan.tcl
+
+.PHONY: synth floorplan pdn place check-floorplan check-floorplan-case images FORCE
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stage's stamp holds the hashes of its inputs and settings. It is written
+# only when that content changes, so a stage runs again only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth: $(BUILD)/synth/synth.v
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL) $(SYNTH_SCRIPT) $(SETUP) $(CONSTRAINTS),LANES=$(LANES) SYNTH=$(SYNTH))
+
+$(BUILD)/synth/synth.v: $(BUILD)/synth/inputs.sha
+	$(SYNTH) $(SYNTH_SCRIPT) $(BUILD)/synth $(LANES) $(RTL) > $(BUILD)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@tail -n +2 $(BUILD)/synth/synth_cells.txt | head -4
+
+# ----------------------------------------------------------------------------
+# Floorplan and power grid
+# ----------------------------------------------------------------------------
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/synth.v FORCE
+	$(call stamp,$(BUILD)/synth/synth.v $(FLOW_LIB) flow/floorplan.tcl,PNR=$(PNR))
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/inputs.sha
+	$(PNR) flow/floorplan.tcl > $(BUILD)/floorplan/floorplan.log 2>&1 \
+	    || { tail -20 $(BUILD)/floorplan/floorplan.log; exit 1; }
+	@cat $(BUILD)/floorplan/floorplan.txt
+
+pdn: $(BUILD)/pdn/pdn.odb
+
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan/floorplan.odb $(FLOW_LIB) flow/pdn.tcl,PNR=$(PNR))
+
+$(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
+	$(PNR) flow/pdn.tcl > $(BUILD)/pdn/pdn.log 2>&1 \
+	    || { tail -20 $(BUILD)/pdn/pdn.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+place: $(BUILD)/place/place.odb
+
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn/pdn.odb $(FLOW_LIB) $(CONSTRAINTS) flow/place.tcl,PNR=$(PNR))
+
+$(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
+	$(PNR) flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
+	    || { tail -20 $(BUILD)/place/place.log; exit 1; }
+	@cat $(BUILD)/place/place.txt
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+check-floorplan: $(BUILD)/place/place.odb
+	CHECK_DEF=$(BUILD)/place/place.def $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on the project's bad floorplan case, for its two faults.
+check-floorplan-case: $(BUILD)/place/place.odb
+	CHECK_DEF=$(BUILD)/place/place.def CHECK_EDIT=tests/cases/floorplan_flipped/edit.tcl \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/place/check_case.txt; test $$? -eq 1
+	grep -a "^FAIL win_buf0 R0 reads on its north side" $(BUILD)/place/check_case.txt
+	grep -a "^FAIL pins off their planned edge" $(BUILD)/place/check_case.txt
+
+images: $(BUILD)/place/place.odb
+	IMAGE_DEF=$(BUILD)/place/place.def IMAGE_PNG=$(BUILD)/place/place.png \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Model, testbench, own checks and CI
+# ----------------------------------------------------------------------------
+include mk/model.mk
+include mk/tb.mk
+include mk/ci.mk

@@ -1,0 +1,62 @@
+# ----------------------------------------------------------------------------
+# query.tcl - macro pin sides and read flops by query
+# ----------------------------------------------------------------------------
+
+# Side of a macro's outline nearest to a box {x0 y0 x1 y1}
+proc outline_side {inst box} {
+    set outline [$inst getBBox]
+    lassign $box x0 y0 x1 y1
+    set gaps [list \
+        west  [expr {$x0 - [$outline xMin]}] \
+        east  [expr {[$outline xMax] - $x1}] \
+        south [expr {$y0 - [$outline yMin]}] \
+        north [expr {[$outline yMax] - $y1}]]
+    lindex [lsort -integer -stride 2 -index 1 $gaps] 0
+}
+
+proc iterm_box {iterm} {
+    set box [$iterm getBBox]
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+# {counts read_side}: signal pins on each side, and the side of dout1
+proc macro_sides {inst} {
+    set counts [dict create west 0 east 0 south 0 north 0]
+    set read ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set side [outline_side $inst [iterm_box $iterm]]
+        dict incr counts $side
+        if {[string match dout1* [[$iterm getMTerm] getName]]} { set read $side }
+    }
+    list $counts $read
+}
+
+proc is_register {inst} {
+    regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+    regexp {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv|clkinvlp)_} \
+        [[$inst getMaster] getName]
+}
+
+# Registers that load a net, directly or behind at most limit cells, such as
+# a repair buffer or the hold multiplexer of an enable
+proc register_loads {net {limit 2} {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set cell [$iterm getInst]
+        if {[is_register $cell]} {
+            lappend found $cell
+        } elseif {$depth < $limit && ![[$cell getMaster] isBlock]} {
+            foreach output [$cell getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[register_loads [$output getNet] $limit [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}

@@ -1,0 +1,131 @@
+# ----------------------------------------------------------------------------
+# setup.tcl - kit paths, corners and run-time macro views
+# ----------------------------------------------------------------------------
+
+set flow_dir [file normalize [file dirname [info script]]]
+set repo_dir [file dirname $flow_dir]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_top   fgs_tracker
+set build_dir    [file join $repo_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]]
+set kit_copy_dir [file join $build_dir kit]
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+set pdk_dir       [file join $::env(PDK_ROOT) sky130A]
+set platform_dir  [file join $::env(FLOW_HOME) platforms sky130hd]
+set cell_lib_dir  [file join $pdk_dir libs.ref sky130_fd_sc_hd lib]
+set sram_dir      [file join $pdk_dir libs.ref sky130_sram_macros]
+
+set tech_lef      [file join $platform_dir lef sky130_fd_sc_hd.tlef]
+set cell_lef      [file join $platform_dir lef sky130_fd_sc_hd_merged.lef]
+
+set sram_masters  {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+
+# Corners by role, named as the Liberty files end
+set corner_name(slow)    ss_100C_1v60
+set corner_name(typical) tt_025C_1v80
+set corner_name(fast)    ff_n40C_1v95
+
+set site_name     unithd
+set tap_master    sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_master    sky130_fd_sc_hd__conb_1
+set fill_masters  {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Routing layers: signals below met5, which carries power and clock trunks
+set signal_layers met1-met4
+set clock_layers  met3-met5
+
+# Cells that no step may use: probes, bleeders, keep-alive and isolation cells
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_*
+    sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+}
+
+# ----------------------------------------------------------------------------
+# Run-time copies of the SRAM views
+# ----------------------------------------------------------------------------
+# The kit's Liberty limits address and mask pins to 0.04 ns, which no cell
+# meets and which stops repair. The copy drops that limit, and the SDC's
+# transition limit holds those pins instead.
+# The kit's LEF carries no antenna data, so the router would never protect the
+# macro inputs. The copy gives each input pin a gate area of 0.06 um2.
+file mkdir $kit_copy_dir
+
+proc write_if_changed {path text} {
+    if {[file exists $path]} {
+        set channel [open $path r]
+        set old [read $channel]
+        close $channel
+        if {$old eq $text} return
+    }
+    set channel [open $path.part w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $path.part $path
+}
+
+foreach master $sram_masters {
+    set channel [open [file join $sram_dir lib ${master}_TT_1p8V_25C.lib] r]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $text {} text
+    write_if_changed [file join $kit_copy_dir ${master}_TT_1p8V_25C.lib] $text
+
+    set channel [open [file join $sram_dir lef ${master}.lef] r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set output {}
+    foreach line $lines {
+        lappend output $line
+        if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line]} {
+            lappend output "      ANTENNAGATEAREA 0.06 ;"
+        }
+    }
+    write_if_changed [file join $kit_copy_dir ${master}.lef] [join $output "\n"]
+}
+
+set sram_libs {}
+set sram_lefs {}
+foreach master $sram_masters {
+    lappend sram_libs [file join $kit_copy_dir ${master}_TT_1p8V_25C.lib]
+    lappend sram_lefs [file join $kit_copy_dir ${master}.lef]
+}
+
+proc cell_lib {role} {
+    file join $::cell_lib_dir sky130_fd_sc_hd__$::corner_name($role).lib
+}
+
+# ----------------------------------------------------------------------------
+# Session loading
+# ----------------------------------------------------------------------------
+# One corner a session, since the derates of the long-life setup depend on the
+# corner's role and OpenSTA sets them for the whole session.
+proc load_kit {role} {
+    set ::env(SIGNOFF_ROLE) $role
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    foreach lef $::sram_lefs { read_lef $lef }
+    read_liberty [cell_lib $role]
+    foreach lib $::sram_libs { read_liberty $lib }
+}
+
+# A stage's folder under the build, with the flow's query procedures and the
+# slow corner loaded
+proc open_stage {name} {
+    foreach library {query regions scan} {
+        uplevel #0 [list source [file join $::flow_dir $library.tcl]]
+    }
+    set folder [file join $::build_dir $name]
+    file mkdir $folder
+    load_kit slow
+    return $folder
+}
+
+proc set_kit_rc {} {
+    source [file join $::platform_dir setRC.tcl]
+}
