@@ -1,0 +1,66 @@
+==================
+fgs_tracker Runs
+==================
+
+1 Runs Table
+============
+
+Every run that decided something is listed below, with the commit of the inputs that it used. Setup slack
+is the worst ``core_clk`` slack at ``ss_100C_1v60`` with the long-life derates, hold is the worst hold
+slack at ``ff_n40C_1v95``, and area is the standard-cell area. A dash means that the stage did not
+produce the figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 10 10 9 9 9 9 7 14
+
+   * - Run
+     - Purpose
+     - Commit
+     - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - R1
+     - First synthesis, ``LANES`` = 4
+     - 04a79e0
+     - synthesis
+     - -1.99 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 92,912 cells, 1.004 mm2
+   * - R2
+     - First synthesis, ``LANES`` = 5
+     - 04a79e0
+     - synthesis
+     - -1.64 (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 105,228 cells, 1.104 mm2
+   * - R3
+     - First placement, ``LANES`` = 4
+     - a498f50
+     - placement
+     - -0.200
+     - -1.591
+     - -
+     - not run
+     - not run
+     - 1.106 mm2 with scan flops
+
+2 Records
+=========
+
+Each record gives the cause, the fix and the figures before and after.
+
+.. toctree::
+
+   r01_first_synthesis
+   r02_first_placement
