@@ -51,6 +51,7 @@
   "bench": {
     "top": "fgs_tb",
     "files": [
+      "tb/release_counter.sv",
       "tb/fgs_bench.sv",
       "tb/fgs_tb.sv"
     ],

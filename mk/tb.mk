@@ -6,7 +6,7 @@ include tools/sim.mk
 
 TB_BUILD    ?= build/tb
 TB_RTL      ?= $(sort $(wildcard rtl/*.sv))
-TB_BENCH    := tb/fgs_bench.sv
+TB_BENCH    := tb/release_counter.sv tb/fgs_bench.sv
 TB_PERIOD   := 9.523
 TB_THREADS  ?= 8
 
@@ -18,9 +18,13 @@ TB_RUNS ?= test=workload \
            test=psf_edge,seed=5 \
            test=flux,seed=6 \
            test=backpressure,seed=7 \
-           test=reset_pix,case=reset,seed=8,verilator+rand+reset+2,verilator+seed+8 \
-           test=reset_core,case=reset,seed=9,verilator+rand+reset+2,verilator+seed+9 \
-           test=reset_both,case=workload,seed=10,verilator+rand+reset+2,verilator+seed+10
+           test=reset_pix,case=reset,seed=8 \
+           test=reset_core,case=reset,seed=9 \
+           test=reset_both,case=workload,seed=10
+
+# The reset runs start the design from random values here. The sign-off
+# bench does so in its netlist runs.
+TB_RANDOM_START ?= +verilator+rand+reset+2 +verilator+seed+7
 
 # Kit models of the cells and macros that the RTL instantiates. The macro
 # models print every access unless VERBOSE is 0, so quiet copies are made in
@@ -42,7 +46,7 @@ $(TB_BUILD)/models/%.v: $(TB_KIT)/sky130_sram_macros/verilog/%.v
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
 # ----------------------------------------------------------------------------
-# Verilator, as the sign-off bench runs it
+# Verilator, as the sign-off bench builds it
 # ----------------------------------------------------------------------------
 
 $(TB_BUILD)/lanes4/fgs_tb: $(TB_SOURCES) tb/fgs_tb.sv
@@ -53,32 +57,36 @@ $(TB_BUILD)/lanes5/fgs_tb_lanes5: $(TB_SOURCES) tb/fgs_tb_lanes5.sv
 	$(TB_VERILATOR) --top-module fgs_tb_lanes5 -Mdir $(@D) -o fgs_tb_lanes5 $^ > $(@D).log 2>&1 \
 	    || { tail -20 $(@D).log; exit 1; }
 
-bench: $(TB_BUILD)/lanes4/fgs_tb
-	@mkdir -p $(TB_BUILD)/logs
+# Runs every entry of TB_RUNS with the command $(1), logs in $(2), and adds
+# $(3) to the reset runs. A run passes on exit status 0 with BENCH PASS as the
+# last line that the simulator itself did not print.
+define run_benches
+	@mkdir -p $(2)
 	@failed=0; for run in $(TB_RUNS); do \
 	  start=$$(date +%s%N); \
-	  $< $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(TB_PERIOD) > $(TB_BUILD)/logs/$$run.log 2>&1; \
-	  verdict=$$(grep -v '^- ' $(TB_BUILD)/logs/$$run.log | tail -1); \
+	  extra=""; case $$run in test=reset_*) extra="$(3)";; esac; \
+	  if $(1) $$extra $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(TB_PERIOD) \
+	      > $(2)/$$run.log 2> $(2)/$$run.err; then status=0; else status=$$?; fi; \
+	  verdict=$$(grep -v '^- ' $(2)/$$run.log | tail -1); \
+	  [ $$status = 0 ] || verdict="exit $$status, $$verdict"; \
 	  printf '%-72s %-28s %6.1f s\n' $$run "$$verdict" $$(( ($$(date +%s%N) - start) / 100000000 ))e-1; \
-	  grep '^FIGURE' $(TB_BUILD)/logs/$$run.log || true; \
+	  grep '^FIGURE' $(2)/$$run.log || true; \
 	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
 	done; exit $$failed
+endef
+
+bench: $(TB_BUILD)/lanes4/fgs_tb
+	$(call run_benches,$<,$(TB_BUILD)/logs,$(TB_RANDOM_START))
 
 bench-lanes5: $(TB_BUILD)/lanes5/fgs_tb_lanes5
 	$< +test=workload +period_ns=$(TB_PERIOD) | tee $(TB_BUILD)/lanes5.log | grep -v '^- '
 	@grep -v '^- ' $(TB_BUILD)/lanes5.log | tail -1 | grep -qx 'BENCH PASS'
 
 # ----------------------------------------------------------------------------
-# The simulator, four-state
+# The simulator, four-state, and two-state from a random start for resets
 # ----------------------------------------------------------------------------
 
+TB_SIM_RUN = $(SIM_RUN) $(TB_SOURCES) tb/fgs_tb.sv $(SIM_TOP) fgs_tb
+
 bench-sim: $(TB_MODELS)
-	@mkdir -p $(TB_BUILD)/sim
-	@failed=0; for run in $(TB_RUNS); do \
-	  start=$$(date +%s%N); \
-	  $(SIM_RUN) $(TB_SOURCES) tb/fgs_tb.sv $(SIM_TOP) fgs_tb \
-	      $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(TB_PERIOD) > $(TB_BUILD)/sim/$$run.log 2>&1; \
-	  verdict=$$(tail -1 $(TB_BUILD)/sim/$$run.log); \
-	  printf '%-72s %-28s %6.1f s\n' $$run "$$verdict" $$(( ($$(date +%s%N) - start) / 100000000 ))e-1; \
-	  [ "$$verdict" = "BENCH PASS" ] || failed=1; \
-	done; exit $$failed
+	$(call run_benches,$(TB_SIM_RUN),$(TB_BUILD)/sim,$(SIM_RANDOM_START))

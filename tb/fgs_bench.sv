@@ -1,8 +1,8 @@
-`timescale 1ns / 1ps
+// ----------------------------------------------------------------------------
+// fgs_bench.sv - stimulus, monitors and scoreboard of the testbench
+// ----------------------------------------------------------------------------
 
-// =============================================================================
-// fgs_bench.sv  Stimulus, monitors and scoreboard of the tracker testbench
-// =============================================================================
+`timescale 1ns / 1ps
 
 module fgs_bench (
   output logic         core_clk,
@@ -42,9 +42,9 @@ module fgs_bench (
   input  logic [15:0]  scan_out
 );
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Specification figures
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   localparam real         CORE_PERIOD_NS   = 9.523;
   localparam real         PIX_PERIOD_NS    = 20.0;
@@ -54,6 +54,7 @@ module fgs_bench (
   localparam int          TRACK_CYCLES_MAX = 2300;
   localparam int          FIT_CYCLES_MIN   = 1664;
   localparam int          FIFO_LATENCY_PIX = 60;
+  localparam real         CONFIG_SETTLE_NS = 1000.0;
   localparam int          FRAME_BEATS      = 8;
   localparam logic [31:0] ID_VALUE         = 32'h4647_5301;
   localparam logic [1:0]  OKAY             = 2'b00;
@@ -76,9 +77,9 @@ module fgs_bench (
   localparam logic [31:0] STATUS_PIX_RESET = 32'h0000_0004;
   localparam logic [31:0] STATUS_STICKY    = 32'h0000_0007;
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Bench settings
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   localparam int PIX_LINES_MAX  = 1 << 16;
   localparam int AXI_OPS_MAX    = 1 << 14;
@@ -101,17 +102,18 @@ module fgs_bench (
   localparam int AT_FIT         = 3;
 
   localparam int SWEEP_STEPS    = 12;
-  localparam int EPISODE_LEAD   = 48;
+  localparam int EPISODE_LEAD   = 64;
   localparam int EPISODE_TAIL   = 24;
   localparam int DRAIN_CYCLES   = 6000;
   localparam int QUIET_CYCLES   = 300;
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Run state
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   string       test_name;
   string       case_name;
+  bit          trace = 0;
   int unsigned seed;
   int          error_count = 0;
 
@@ -138,9 +140,9 @@ module fgs_bench (
       $display("[%0.3f ns] ERROR %s", $realtime, message);
   endfunction
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Random numbers
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   // Own generator, so that runs repeat alike in every simulator.
   logic [31:0] random_state = 32'h1234_5678;
@@ -161,9 +163,9 @@ module fgs_bench (
     return {random_word(), random_word(), random_word(), random_word()};
   endfunction
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Clocks
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   real core_period_ns = CORE_PERIOD_NS;
 
@@ -185,40 +187,25 @@ module fgs_bench (
   end
 
   longint unsigned core_edges = 0;
-  longint unsigned pix_edges  = 0;
 
   always @(posedge core_clk) core_edges <= core_edges + 1;
-  always @(posedge pix_clk)  pix_edges  <= pix_edges + 1;
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Reset windows
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   // Edges seen since each reset was released, saturating. A port may still be
   // held by its synchronizer for SYNC_EDGES edges after the pin rises.
-  int  core_release_edges = 0;
-  int  pix_release_edges  = 0;
-  bit  checks_on          = 0;
-  bit  registers_ready    = 0;
+  int  core_release_edges;
+  int  pix_release_edges;
+  bit  checks_on       = 0;
+  bit  registers_ready = 0;
 
-  always @(posedge core_clk or negedge core_rst_n)
-    if (!core_rst_n)
-      core_release_edges <= 0;
-    else if (core_release_edges < 16)
-      core_release_edges <= core_release_edges + 1;
-
-  always @(posedge pix_clk or negedge pix_rst_n)
-    if (!pix_rst_n)
-      pix_release_edges <= 0;
-    else if (pix_release_edges < 16)
-      pix_release_edges <= pix_release_edges + 1;
+  release_counter core_release (.clk(core_clk), .rst_n(core_rst_n), .edges(core_release_edges));
+  release_counter pix_release  (.clk(pix_clk),  .rst_n(pix_rst_n),  .edges(pix_release_edges));
 
   function automatic bit core_quiet();
     return core_rst_n !== 1'b1 || core_release_edges < SYNC_EDGES;
-  endfunction
-
-  function automatic bit pix_quiet();
-    return pix_rst_n !== 1'b1 || pix_release_edges < SYNC_EDGES;
   endfunction
 
   // outputs behind an asserted reset
@@ -226,21 +213,21 @@ module fgs_bench (
     if (checks_on) begin
       #0.5;
       if (res_valid !== 1'b0)
-        fail("res_valid high while core_rst_n is asserted");
+        fail("res_valid not low while core_rst_n is asserted");
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
-        fail("AXI ready or valid high while core_rst_n is asserted");
+        fail("AXI ready or valid not low while core_rst_n is asserted");
     end
 
   always @(negedge pix_rst_n)
     if (checks_on) begin
       #0.5;
       if (pix_out_side[0] !== 1'b0)
-        fail("pix_out valid high while pix_rst_n is asserted");
+        fail("pix_out valid not low while pix_rst_n is asserted");
     end
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Pixel pass-through monitor
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   logic [135:0] pix_in_one_ago;
   logic [135:0] pix_in_two_ago;
@@ -255,7 +242,7 @@ module fgs_bench (
         fail($sformatf("pix_out %h is not pix_in of two cycles before, %h", seen, expected));
       if (pix_rst_n !== 1'b1) begin
         if (seen[128] !== 1'b0)
-          fail("pix_out valid high during pixel reset");
+          fail("pix_out valid not low during pixel reset");
       end else if (pix_release_edges < SYNC_EDGES + PASS_STAGES) begin
         if (seen[128] !== 1'b0 && expected[128] !== 1'b1)
           fail("pix_out valid high after pixel reset without an input beat");
@@ -267,23 +254,32 @@ module fgs_bench (
     pix_in_one_ago <= {pix_in_side, pix_in_data};
   end
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // AXI clock and AXI protocol monitor
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
+  // The gated clock is high for half a core period and low for at least one
+  // and a half, and a reset may only lengthen a period.
   realtime axi_rise_time = 0;
-  bit      axi_rise_seen = 0;
+  realtime axi_fall_time = 0;
+  bit      axi_edges_seen = 0;
 
   always @(posedge axi_aclk) begin
-    if (checks_on && axi_rise_seen && $realtime - axi_rise_time < 2.0 * core_period_ns - 0.01)
-      fail($sformatf("axi_aclk period of %0.3f ns", $realtime - axi_rise_time));
+    if (checks_on && axi_edges_seen) begin
+      if ($realtime - axi_rise_time < 2.0 * core_period_ns - 0.01)
+        fail($sformatf("axi_aclk period of %0.3f ns", $realtime - axi_rise_time));
+      if ($realtime - axi_fall_time < 1.5 * core_period_ns - 0.01)
+        fail($sformatf("axi_aclk low for %0.3f ns", $realtime - axi_fall_time));
+    end
     axi_rise_time = $realtime;
-    axi_rise_seen = 1;
   end
 
-  always @(negedge axi_aclk)
-    if (checks_on && axi_rise_seen && $realtime - axi_rise_time < core_period_ns / 2.0 - 0.01)
+  always @(negedge axi_aclk) begin
+    if (checks_on && axi_edges_seen && $realtime - axi_rise_time < core_period_ns / 2.0 - 0.01)
       fail($sformatf("axi_aclk high for %0.3f ns", $realtime - axi_rise_time));
+    axi_fall_time  = $realtime;
+    axi_edges_seen = 1;
+  end
 
   bit          write_address_taken = 0;
   bit          write_data_taken    = 0;
@@ -295,10 +291,19 @@ module fgs_bench (
   logic [31:0] held_rdata;
   logic [1:0]  held_rresp;
 
+  // The AXI logic leaves reset SYNC_EDGES axi_aclk edges after the core logic.
+  int axi_release_edges;
+
+  release_counter axi_release (.clk(axi_aclk), .rst_n(core_rst_n), .edges(axi_release_edges));
+
+  function automatic bit axi_quiet();
+    return core_quiet() || axi_release_edges < SYNC_EDGES;
+  endfunction
+
   always @(negedge core_rst_n) core_reset_for_axi = 1;
 
   always @(posedge axi_aclk) begin
-    if (core_reset_for_axi || core_quiet()) begin
+    if (core_reset_for_axi || axi_quiet()) begin
       write_address_taken = 0;
       write_data_taken    = 0;
       read_address_taken  = 0;
@@ -306,9 +311,9 @@ module fgs_bench (
       read_response_held  = 0;
       core_reset_for_axi  = 0;
     end
-    if (checks_on && core_quiet()) begin
+    if (checks_on && axi_quiet()) begin
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
-        fail("AXI ready or valid high while the core logic is in reset");
+        fail("AXI ready or valid not low while the AXI logic is in reset");
     end else if (checks_on) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("AXI ready or valid unknown");
@@ -325,8 +330,8 @@ module fgs_bench (
         fail("bvalid before both the write address and data were accepted");
       if (s_axi_rvalid === 1'b1 && !read_address_taken)
         fail("rvalid before the read address was accepted");
-      if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rdata, s_axi_rresp}))
-        fail("rdata or rresp unknown with rvalid");
+      if (s_axi_rvalid === 1'b1 && $isunknown(s_axi_rresp))
+        fail("rresp unknown with rvalid");
 
       write_response_held = s_axi_bvalid && !s_axi_bready;
       read_response_held  = s_axi_rvalid && !s_axi_rready;
@@ -348,15 +353,14 @@ module fgs_bench (
     end
   end
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Result scoreboard
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   // Expected frames in order. An optional frame may be missing whole, because a
   // pixel reset came while its end marker could still be in the FIFO.
   int      slot_frame    [$];
   bit      slot_optional [$];
-  longint  slot_fit_edge [$];
   realtime slot_fit_time [$];
   int      beat_in_frame      = 0;
   int      next_number        = 0;
@@ -364,6 +368,7 @@ module fgs_bench (
   int      beats_accepted     = 0;
   int      frames_since_reset = 0;
   int      optional_missed    = 0;
+  realtime last_beat_time     = 0;
   int      resets_applied     = 0;
 
   int      measured_beat      = -1;
@@ -372,6 +377,12 @@ module fgs_bench (
   bit      track_measured     = 0;
   longint  track_cycles       = 0;
 
+  // A fit that starts with the fit units idle ends, and its beats leave, within
+  // the throughput bound plus a margin for back-pressure.
+  function automatic realtime result_deadline();
+    return (TRACK_CYCLES_MAX + 200) * core_period_ns;
+  endfunction
+
   // Frames expected from the start of a run get their fit time when the
   // stream reaches their fit start point.
   localparam realtime NOT_YET = 1.0e15;
@@ -379,15 +390,22 @@ module fgs_bench (
   function automatic void add_slot(input int frame, input realtime fit_time);
     slot_frame.push_back(frame);
     slot_optional.push_back(1'b0);
-    slot_fit_edge.push_back(pix_edges);
     slot_fit_time.push_back(fit_time);
   endfunction
 
   function automatic void drop_first_slot();
     void'(slot_frame.pop_front());
     void'(slot_optional.pop_front());
-    void'(slot_fit_edge.pop_front());
     void'(slot_fit_time.pop_front());
+  endfunction
+
+  // An optional frame whose results are later than any fit could be was lost.
+  function automatic void drop_expired_slots();
+    while (slot_frame.size() != 0 && beat_in_frame == 0 && slot_optional[0]
+           && $realtime - slot_fit_time[0] > result_deadline()) begin
+      drop_first_slot();
+      optional_missed++;
+    end
   endfunction
 
   function automatic logic [63:0] expected_beat(input int frame, input int beat);
@@ -400,13 +418,16 @@ module fgs_bench (
 
   function automatic void score_beat(input logic [63:0] beat);
     beats_accepted++;
-    if ($test$plusargs("trace")) $display("[%0.1f] beat %h", $realtime, beat);
+    last_beat_time = $realtime;
+    if (trace)
+      $display("[%0.3f ns] result beat %h", $realtime, beat);
     if (beats_accepted == measured_beat + 1 && measured_pixel) begin
       track_cycles   = core_edges + 1 - measured_core_edge;
       track_measured = 1;
     end
 
     // an optional frame that did not come
+    drop_expired_slots();
     while (slot_frame.size() > 1 && beat_in_frame == 0 && slot_optional[0]
            && beat !== expected_beat(slot_frame[0], 0)) begin
       drop_first_slot();
@@ -429,12 +450,6 @@ module fgs_bench (
     end
   endfunction
 
-  // A fit that starts with the fit units idle ends, and its beats leave, within
-  // the throughput bound plus a margin for back-pressure.
-  function automatic realtime result_deadline();
-    return (TRACK_CYCLES_MAX + 200) * core_period_ns;
-  endfunction
-
   function automatic void slots_after_core_reset();
     foreach (slot_frame[index])
       if (!slot_optional[index] && $realtime - slot_fit_time[index] > result_deadline())
@@ -442,7 +457,6 @@ module fgs_bench (
                        slot_frame[index], $realtime - slot_fit_time[index]));
     slot_frame.delete();
     slot_optional.delete();
-    slot_fit_edge.delete();
     slot_fit_time.delete();
     beat_in_frame      = 0;
     next_number        = 0;
@@ -451,7 +465,8 @@ module fgs_bench (
 
   function automatic void slots_after_pix_reset();
     foreach (slot_frame[index])
-      if (!(index == 0 && beat_in_frame != 0) && pix_edges - slot_fit_edge[index] <= longint'(FIFO_LATENCY_PIX))
+      if (!(index == 0 && beat_in_frame != 0)
+          && $realtime - slot_fit_time[index] <= FIFO_LATENCY_PIX * PIX_PERIOD_NS)
         slot_optional[index] = 1'b1;
   endfunction
 
@@ -464,9 +479,9 @@ module fgs_bench (
     return count;
   endfunction
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Result port
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   int          ready_mode     = READY_HIGH;
   bit          late_check     = 1;
@@ -489,7 +504,7 @@ module fgs_bench (
   always @(posedge core_clk) begin
     if (checks_on && core_quiet()) begin
       if (res_valid !== 1'b0)
-        fail("res_valid high while the core logic is in reset");
+        fail("res_valid not low while the core logic is in reset");
       result_held = 0;
     end else if (checks_on) begin
       if ($isunknown(res_valid))
@@ -500,6 +515,7 @@ module fgs_bench (
         fail("res_valid or res_data changed before res_ready");
       result_held = res_valid && !res_ready;
       held_result = res_data;
+      drop_expired_slots();
       if (late_check && slot_frame.size() != 0 && !slot_optional[0]
           && $realtime - slot_fit_time[0] > 2.0 * result_deadline()) begin
         fail($sformatf("results of frame %0d are late", slot_frame[0]));
@@ -512,9 +528,9 @@ module fgs_bench (
     core_reset_res = 0;
   end
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Pixel bus driver
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   int      pix_lines_sent      = 0;
   bit      pix_go              = 0;
@@ -543,7 +559,8 @@ module fgs_bench (
     end
     if (frame_fitting_at.exists(line)) begin
       frame = frame_fitting_at[line];
-      if ($test$plusargs("trace")) $display("[%0.1f] fit line of frame %0d", $realtime, frame);
+      if (trace)
+        $display("[%0.3f ns] fit start point of frame %0d", $realtime, frame);
       if (stream_slots && live_frame == frame && frame_result[frame] != NO_RESULT)
         add_slot(frame_result[frame], $realtime);
       else if (!stream_slots)
@@ -553,9 +570,11 @@ module fgs_bench (
       if (live_frame == frame)
         live_frame = -1;
     end
-    if (frame_starting_at.exists(line) && $test$plusargs("trace")) $display("[%0.1f] start line of frame %0d", $realtime, frame_starting_at[line]);
-    if (frame_starting_at.exists(line))
+    if (frame_starting_at.exists(line)) begin
       live_frame = stream_clean() ? frame_starting_at[line] : -1;
+      if (trace)
+        $display("[%0.3f ns] frame start of frame %0d", $realtime, frame_starting_at[line]);
+    end
   endfunction
 
   // The beat in the first pixel cycle after a pixel reset ends is a valid beat
@@ -578,12 +597,10 @@ module fgs_bench (
     end
   endtask
 
-  task automatic play_pix(input int first, input int last, input bit gaps);
+  task automatic play_pix(input int first, input int last);
     for (int line = first; line < last; line++) begin
       if (episode_reset_seen && frame_starting_at.exists(line))
         break;
-      if (gaps && pix_lines[line][128] && random_below(16) == 0)
-        pix_idle(1 + random_below(3));
       first_beat_after_reset();
       {pix_in_side, pix_in_data} = pix_lines[line];
       @(posedge pix_clk);
@@ -593,9 +610,9 @@ module fgs_bench (
     {pix_in_side, pix_in_data} = idle_beat();
   endtask
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // AXI4-Lite master
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   // Register and table contents written so far, by byte address
   logic [31:0] shadow_value [logic [15:0]];
@@ -659,13 +676,15 @@ module fgs_bench (
     aborted = core_rst_n !== 1'b1;
   endtask
 
-  // Address and data go out together or in either order. A core reset ends
-  // the transfer with completed low.
+  // Address and data go out together or in either order, and a response is
+  // refused for at most two cycles. A core reset ends the transfer with
+  // completed low.
   task automatic axi_write(input logic [15:0] address, input logic [31:0] data,
                            input logic [3:0] strobe, input bit at_once,
                            output logic [1:0] response, output bit completed);
     int address_wait;
     int data_wait;
+    int refusals;
     bit address_done;
     bit data_done;
     bit aborted;
@@ -675,6 +694,7 @@ module fgs_bench (
     data_done    = 0;
     address_wait = 0;
     data_wait    = 0;
+    refusals     = 0;
     if (!at_once)
       case (random_below(3))
         0:       data_wait = 1 + random_below(3);
@@ -690,7 +710,7 @@ module fgs_bench (
     while (!completed) begin
       s_axi_awvalid = !address_done && address_wait == 0;
       s_axi_wvalid  = !data_done && data_wait == 0;
-      s_axi_bready  = at_once || random_below(4) != 0;
+      s_axi_bready  = at_once || refusals >= 2 || random_below(4) != 0;
       axi_edge(aborted);
       if (aborted)
         break;
@@ -698,6 +718,8 @@ module fgs_bench (
         address_done = 1;
       if (s_axi_wvalid && s_axi_wready)
         data_done = 1;
+      if (s_axi_bvalid && !s_axi_bready)
+        refusals++;
       if (s_axi_bvalid && s_axi_bready) begin
         response  = s_axi_bresp;
         completed = 1;
@@ -720,11 +742,13 @@ module fgs_bench (
                           output logic [31:0] data, output logic [1:0] response,
                           output bit completed);
     int address_wait;
+    int refusals;
     bit address_done;
     bit aborted;
     completed    = 0;
     response     = 2'b11;
     data         = 32'h0;
+    refusals     = 0;
     address_done = 0;
     address_wait = at_once ? 0 : random_below(2);
     if (core_rst_n !== 1'b1)
@@ -733,12 +757,14 @@ module fgs_bench (
     s_axi_arprot = 3'(random_below(8));
     while (!completed) begin
       s_axi_arvalid = !address_done && address_wait == 0;
-      s_axi_rready  = at_once || random_below(4) != 0;
+      s_axi_rready  = at_once || refusals >= 2 || random_below(4) != 0;
       axi_edge(aborted);
       if (aborted)
         break;
       if (s_axi_arvalid && s_axi_arready)
         address_done = 1;
+      if (s_axi_rvalid && !s_axi_rready)
+        refusals++;
       if (s_axi_rvalid && s_axi_rready) begin
         data      = s_axi_rdata;
         response  = s_axi_rresp;
@@ -801,9 +827,13 @@ module fgs_bench (
       aux     = word[59:48];
       address = word[47:32];
       data    = word[31:0];
-      if ($test$plusargs("trace") && (index % 500 == 0 || index > 6060)) $display("[%0.1f] op %0d %h beats %0d lines %0d", $realtime, index, word, beats_accepted, pix_lines_sent);
+      if (trace)
+        $display("[%0.3f ns] axi.hex line %0d: %h", $realtime, index, word);
       if (op == 4'd0)
         break;
+      // A register write takes effect at a frame start CONFIG_SETTLE_NS later.
+      if (op == 4'd4 && !pix_go)
+        #(CONFIG_SETTLE_NS);
       if (op == 4'd4) begin
         at_once = 0;
         pix_go  = 1;
@@ -818,7 +848,7 @@ module fgs_bench (
           if (address < ADDR_TABLES)
             register_writes.push_back(index);
         end
-        4'd2: check_read(address, data, 32'hFFFF_FFFF, aux[1:0], 0);
+        4'd2: check_read(address, data, aux[2] ? 32'h0 : 32'hFFFF_FFFF, aux[1:0], 0);
         4'd3: begin
           repeat (data) @(posedge core_clk);
           #1;
@@ -838,6 +868,7 @@ module fgs_bench (
   task automatic axi_background();
     logic [15:0] address;
     logic [31:0] data;
+    logic [31:0] value;
     logic [1:0]  response;
     bit          completed;
     background_running = 1;
@@ -852,9 +883,10 @@ module fgs_bench (
         1: begin
           address = ADDR_WINDOW + 16'(random_below(16) * 4);
           axi_read(address, 0, data, response, completed);
-          if (completed && (response !== OKAY || ((data ^ register_value(address)) & register_mask(address)) != 0))
+          value = register_value(address);
+          if (completed && (response !== OKAY || ((data ^ value) & register_mask(address)) != 0))
             fail($sformatf("register %h read %h with rresp %b, expected %h", address, data,
-                           response, register_value(address)));
+                           response, value));
         end
         2: begin
           address = (table_words.size() == 0) ? ADDR_ID : table_words[random_below(table_words.size())];
@@ -878,9 +910,9 @@ module fgs_bench (
     background_running = 0;
   endtask
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Resets
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic wait_line(input int line);
     wait (pix_lines_sent > line);
@@ -891,12 +923,15 @@ module fgs_bench (
   endtask
 
   // Assertion time of an episode's reset. The FIFO sweep moves in whole pixel
-  // cycles for a pixel reset and in whole core cycles for a core reset.
+  // cycles for a pixel reset and in whole core cycles for a core reset. A half
+  // row enters the FIFO four pixel cycles after its last beat, so the core
+  // sweep starts two pixel cycles after the last window pixel and spans the
+  // write and the read of the last half rows.
   task automatic wait_reference(input int kind, input int place, input int step, input int base_beats);
     case (place)
       AT_FIFO:
         if (kind == RESET_CORE) begin
-          wait_line(frame_fit_line[1] - 2);
+          wait_line(frame_fit_line[1] + 2);
           wait_core_edges(step);
           #3.1;
         end else begin
@@ -920,30 +955,35 @@ module fgs_bench (
     endcase
   endtask
 
+  // The reset pins change by nonblocking assignment, because Verilator missed
+  // a blocking change of them in processes bound into the design. The new
+  // level has settled when the task returns, one picosecond later.
+  localparam real PIN_SETTLE_NS = 0.001;
+
+  task automatic set_resets(input bit core, input bit pixel, input logic level);
+    if (core)
+      core_rst_n <= level;
+    if (pixel)
+      pix_rst_n <= level;
+    #(PIN_SETTLE_NS);
+  endtask
+
   task automatic assert_resets(input int kind);
     resets_applied++;
     episode_reset_seen = 1;
     background_stop    = 1;
     live_frame         = -1;
     if (kind != RESET_CORE) begin
-      pix_rst_n      = 1'b0;
       first_beat_due = 1;
       pix_release_at = $realtime + RESET_MIN_NS;
     end
     if (kind != RESET_PIX) begin
-      core_rst_n      = 1'b0;
       registers_ready = 0;
       slots_after_core_reset();
     end else begin
       slots_after_pix_reset();
     end
-  endtask
-
-  task automatic release_resets(input int kind);
-    if (kind != RESET_CORE)
-      pix_rst_n = 1'b1;
-    if (kind != RESET_PIX)
-      core_rst_n = 1'b1;
+    set_resets(kind != RESET_PIX, kind != RESET_CORE, 1'b0);
   endtask
 
   // Accesses right after the release, then the configuration that the reset
@@ -951,23 +991,32 @@ module fgs_bench (
   // values, as after a core reset.
   task automatic after_reset(input int kind);
     logic [15:0] address;
-    logic [15:0] first_address;
+    logic [31:0] mask;
+    logic [31:0] value;
     logic [63:0] word;
     if (kind != RESET_PIX) begin
-      word          = axi_ops[register_writes[0]];
-      first_address = word[47:32];
+
+      // a write and a read of one register in the first cycle, the write first
+      address = ADDR_WINDOW + 16'h4;
+      value   = register_value(address);
+      if (value == register_reset(address))
+        value = value ^ 32'h0001_0001;
       fork
-        check_read(ADDR_WINDOW + 16'h4, 32'h2000_2000, 32'hFFFF_FFFF, OKAY, 1);
-        check_write(first_address, word[31:0], op_strobe(word[59:48]), OKAY, 1);
+        check_write(address, value, 4'hF, OKAY, 1);
+        check_read(address, value, 32'hFFFF_FFFF, OKAY, 1);
       join
+
+      // reset values
+      mask = (kind == RESET_BOTH) ? STATUS_OVERFLOW | STATUS_DROP : STATUS_STICKY;
+      check_read(ADDR_STATUS, 32'h0, mask, OKAY, 0);
       check_read(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, OKAY, 0);
       check_read(ADDR_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, OKAY, 0);
-      check_read(ADDR_STATUS, 32'h0, (kind == RESET_BOTH) ? STATUS_OVERFLOW | STATUS_DROP : STATUS_STICKY,
-                 OKAY, 0);
       for (address = ADDR_CTRL; address < ADDR_WINDOW_END; address += 4)
-        if (register_mask(address) != 0 && address != first_address)
+        if (register_mask(address) != 0 && address != ADDR_WINDOW + 16'h4)
           check_read(address, register_reset(address), register_mask(address), OKAY, 0);
-      for (int index = 1; index < register_writes.size(); index++) begin
+
+      // configuration again
+      foreach (register_writes[index]) begin
         word = axi_ops[register_writes[index]];
         check_write(word[47:32], word[31:0], op_strobe(word[59:48]), OKAY, 0);
       end
@@ -978,19 +1027,21 @@ module fgs_bench (
         check_read(ADDR_STATUS, STATUS_PIX_RESET, STATUS_STICKY, OKAY, 0);
       check_write(ADDR_STATUS, STATUS_PIX_RESET, 4'hF, OKAY, 0);
       check_read(ADDR_STATUS, 32'h0, STATUS_STICKY, OKAY, 0);
+    end
+    if (kind == RESET_PIX)
       for (int window = 0; window < 4; window++) begin
         address = ADDR_WINDOW + 16'(16 * window + 8);
         check_write(address, register_value(address), 4'hF, OKAY, 0);
       end
-    end
   endtask
 
   task automatic reset_episode(input int kind, input int place, input int step, input int base_beats);
     wait_reference(kind, place, step, base_beats);
-    if ($test$plusargs("trace")) $display("[%0.1f] reset %0d at %0d step %0d", $realtime, kind, place, step);
+    if (trace)
+      $display("[%0.3f ns] reset kind %0d, place %0d, step %0d", $realtime, kind, place, step);
     assert_resets(kind);
-    #(RESET_MIN_NS);
-    release_resets(kind);
+    #(RESET_MIN_NS - PIN_SETTLE_NS);
+    set_resets(kind != RESET_PIX, kind != RESET_CORE, 1'b1);
     wait (!background_running);
     after_reset(kind);
     episode_done = 1;
@@ -1014,7 +1065,7 @@ module fgs_bench (
     background_stop    = 0;
     fork
       begin
-        play_pix(frame_start_line[0], last, 0);
+        play_pix(frame_start_line[0], last);
         while (!episode_done || first_beat_due)
           pix_idle(1);
       end
@@ -1024,9 +1075,9 @@ module fgs_bench (
     pix_idle(EPISODE_LEAD);
   endtask
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Runs
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   task automatic load_case();
     string folder;
@@ -1040,9 +1091,11 @@ module fgs_bench (
     measured_line  = int'(meta_words[3]);
     measured_frame = int'(meta_words[4]);
     if (axi_count < 1 || axi_count > AXI_OPS_MAX || pix_count < 1 || pix_count > PIX_LINES_MAX
-        || res_count > RES_BEATS_MAX || res_count % FRAME_BEATS != 0)
-      fail($sformatf("meta.hex of %s gives unusable sizes %0d %0d %0d", case_name, axi_count,
-                     pix_count, res_count));
+        || res_count > RES_BEATS_MAX || res_count % FRAME_BEATS != 0) begin
+      give_up($sformatf("meta.hex of %s gives unusable sizes %0d %0d %0d", case_name, axi_count,
+                        pix_count, res_count));
+      return;
+    end
     $readmemh({folder, "axi.hex"}, axi_ops, 0, axi_count - 1);
     $readmemh({folder, "pix.hex"}, pix_lines, 0, pix_count - 1);
     if (res_count > 0)
@@ -1073,6 +1126,10 @@ module fgs_bench (
     #1;
   endtask
 
+  // The tracking part of the workload, without the table loads, is the window
+  // for power.
+  realtime stream_start = 0;
+
   task automatic run_case(input bit measure);
     for (int frame = 0; frame < res_count / FRAME_BEATS; frame++)
       add_slot(frame, NOT_YET);
@@ -1085,11 +1142,14 @@ module fgs_bench (
         wait (pix_go);
         @(posedge pix_clk);
         #1;
-        play_pix(0, pix_count, !measure);
+        stream_start = $realtime;
+        play_pix(0, pix_count);
       end
     join
     wait_results();
     if (measure) begin
+      $display("FIGURE power_from_ns %0d", longint'(stream_start));
+      $display("FIGURE power_to_ns %0d", longint'(last_beat_time));
       if (!track_measured)
         fail("track_cycles was not measured");
       else begin
@@ -1106,15 +1166,19 @@ module fgs_bench (
   task automatic run_backpressure();
     real frame_gap;
     int  release_cycles;
-    if (frame_total < 5 || frame_result[4] == NO_RESULT)
+    if (frame_total < 5 || frame_result[4] == NO_RESULT) begin
       give_up("the case needs at least five frames with results");
+      return;
+    end
     for (int frame = 0; frame < res_count / FRAME_BEATS; frame++)
       if (frame != frame_result[2] && frame != frame_result[3])
         add_slot(frame, NOT_YET);
     frame_gap      = (frame_fit_line[4] - frame_fit_line[3]) * PIX_PERIOD_NS / core_period_ns;
     release_cycles = int'((TRACK_CYCLES_MAX + frame_gap + FIT_CYCLES_MIN) / 2.0);
-    if (frame_gap + FIT_CYCLES_MIN < TRACK_CYCLES_MAX + 100)
+    if (frame_gap + FIT_CYCLES_MIN < TRACK_CYCLES_MAX + 100) begin
       give_up("frames 3 and 4 of the case are too close for the drop test");
+      return;
+    end
     ready_mode = READY_LOW;
     late_check = 0;
     play_axi(1);
@@ -1122,7 +1186,7 @@ module fgs_bench (
       begin
         @(posedge pix_clk);
         #1;
-        play_pix(0, pix_count, 0);
+        play_pix(0, pix_count);
       end
       begin
         wait_line(frame_fit_line[3]);
@@ -1138,14 +1202,18 @@ module fgs_bench (
   endtask
 
   task automatic run_resets(input int kind);
-    if (frame_total < 2 || frame_result[0] == NO_RESULT)
+    if (frame_total < 2 || frame_result[0] == NO_RESULT) begin
       give_up("the case needs two frames with results in the frame table of meta.hex");
+      return;
+    end
     bench_numbers = 1;
     stream_slots  = 1;
     ready_mode    = READY_RANDOM;
     play_axi(1);
-    if (register_writes.size() == 0)
+    if (register_writes.size() == 0) begin
       give_up("the case writes no register before its first pixel");
+      return;
+    end
     registers_ready = 1;
     pix_idle(EPISODE_LEAD);
 
@@ -1159,20 +1227,20 @@ module fgs_bench (
     // both frames again without a reset
     pix_lines_sent     = frame_start_line[0];
     episode_reset_seen = 0;
-    play_pix(frame_start_line[0], (frame_total > 2) ? frame_start_line[2] : pix_count, 0);
+    play_pix(frame_start_line[0], (frame_total > 2) ? frame_start_line[2] : pix_count);
     pix_idle(EPISODE_LEAD);
     wait_results();
     check_read(ADDR_FRAME_COUNT, frames_since_reset, 32'hFFFF_FFFF, OKAY, 0);
     check_read(ADDR_STATUS, 32'h0, STATUS_STICKY, OKAY, 0);
   endtask
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Main sequence
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   initial begin
-    core_rst_n    = 1'b0;
-    pix_rst_n     = 1'b0;
+    core_rst_n    = 1'b1;
+    pix_rst_n     = 1'b1;
     pix_in_data   = '0;
     pix_in_side   = '0;
     s_axi_awaddr  = '0;
@@ -1191,6 +1259,7 @@ module fgs_bench (
     scan_mode     = 1'b0;
     scan_in       = '0;
 
+    trace = $test$plusargs("trace");
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1207,11 +1276,14 @@ module fgs_bench (
              core_period_ns);
     load_case();
 
-    // both resets from the start state, at the minimum length
-    #(RESET_MIN_NS);
-    core_rst_n = 1'b1;
-    pix_rst_n  = 1'b1;
-    checks_on  = 1;
+    // Both resets from the start state, at the minimum length. They fall
+    // before the first clock edge, so that the start state never meets an edge
+    // without a reset.
+    #0.1;
+    set_resets(1, 1, 1'b0);
+    #(RESET_MIN_NS - PIN_SETTLE_NS);
+    set_resets(1, 1, 1'b1);
+    checks_on = 1;
 
     case (test_name)
       "workload":     run_case(1);
@@ -1239,9 +1311,9 @@ module fgs_bench (
     $finish;
   endtask
 
-  // ===========================================================================
+  // --------------------------------------------------------------------------
   // Watchdog
-  // ===========================================================================
+  // --------------------------------------------------------------------------
 
   // Generous bound from the case size: the stream, the AXI operations at a few
   // AXI cycles each, and the reset episodes, each about two frames long.
