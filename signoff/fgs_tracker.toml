@@ -172,3 +172,15 @@ sources.VGND = [
     ["met5", 3166.52, 2010.08], ["met5", 3166.52, 2037.28], ["met5", 3166.52, 2064.48],
     ["met5", 3166.52, 2091.68],
 ]
+
+# ---------------------------------------------------------------------
+# Mutants
+# ---------------------------------------------------------------------
+
+[[mutants.keep]]
+module = "sky130_sram_2kbyte_1rw1r_32x512_8"
+reason = "the kit's macro model gives read data after the falling edge by its delays, which a delay-free reading loses"
+
+[[mutants.keep]]
+module = "sky130_sram_1kbyte_1rw1r_32x256_8"
+reason = "the kit's macro model gives read data after the falling edge by its delays, which a delay-free reading loses"

@@ -85,7 +85,7 @@ PSF word, ``fx``, ``fy``, F and B, and computes the following values.
    r  = sat(c - m, 18)
 
 The 14 terms are ``J0*J0, J0*J1, J0*J2, J0, J1*J1, J1*J2, J1, J2*J2, J2,
-1, J0*r, J1*r, J2*r, r``, in the order of the sums in section 5. A pixel
+1, J0*r, J1*r, J2*r, r``, in the order of the sums in section 4.5. A pixel
 whose valid bit is 0 gives 14 zero terms. Every product is exact, and its
 operands are at most 18 bits wide.
 
@@ -171,7 +171,7 @@ The clamp acts only at ``Dn = 2^22``.
 1. ``w[j][j] = msub(w[j][j], L[j][k], w[j][k])`` for k = 0 .. j-1, in that
    order. The result is the pivot ``D[j]``.
 2. If ``D[j] < 2^10`` the system is singular and the solve stops.
-3. ``R[j], h[j]`` from section 6.3.
+3. ``R[j], h[j]`` from section 4.6.3.
 4. For each ``i`` from j+1 to 3, ``w[i][j] = msub(w[i][j], L[i][k],
    w[j][k])`` for k = 0 .. j-1 in that order, then
    ``L[i][j] = scale(w[i][j], R[j], h[j] + 5)``.
@@ -207,7 +207,7 @@ and it is clamped before it is added.
 
 The offsets follow from the units: the flux unknown is ``dF / 4096``
 counts and F is Q.6 (+18), X and Y are Q.10 (+10), B is Q.6 (+6), and the
-solution is ``x / 2^16`` scaled by ``2^(t + 6 - s[k])`` (section 6.1).
+solution is ``x / 2^16`` scaled by ``2^(t + 6 - s[k])`` (section 4.6.1).
 
 6.7 Outputs
 -----------

@@ -40,18 +40,17 @@ lies 0.8 um above a multiple of 6.9 um.
 
 The orientations below put each read edge towards its flop strip.
 
-=================== =========== =================== ==========================
-Macros              Orientation Read edge faces     Write edge faces
-=================== =========== =================== ==========================
-``dark_map``,       R270        east, 20 um strip   west channel
-``flat_map``
-``win_buf0``, ``2`` MX          south, 110 um gap   north (corridor for 2)
-``win_buf1``, ``3`` R0          north, 110 um gap   south (corridor for 1)
-``psf_bank0``, ``1``  MX        channel A (90 um)   north core edge
-``psf_bank2``, ``3``  R0        channel A           channel B (130 um)
-``psf_bank4``, ``5``  MX        channel C (90 um)   channel B
-``psf_bank6``, ``7``  R0        channel C           south core edge
-=================== =========== =================== ==========================
+============================ =========== ================= ======================
+Macros                       Orientation Read edge faces   Write edge faces
+============================ =========== ================= ======================
+``dark_map``, ``flat_map``   R270        east, 20 um strip west channel
+``win_buf0``, ``win_buf2``   MX          south, 110 um gap north (corridor for 2)
+``win_buf1``, ``win_buf3``   R0          north, 110 um gap south (corridor for 1)
+``psf_bank0``, ``psf_bank1`` MX          channel A (90 um) north core edge
+``psf_bank2``, ``psf_bank3`` R0          channel A         channel B (130 um)
+``psf_bank4``, ``psf_bank5`` MX          channel C (90 um) channel B
+``psf_bank6``, ``psf_bank7`` R0          channel C         south core edge
+============================ =========== ================= ======================
 
 The window corridor (150 um) is level with PSF channel B, so that the
 pass-through bus runs straight from the west pins to the east pins. Channels

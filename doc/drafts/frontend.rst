@@ -63,7 +63,7 @@ after a reset are ignored.
 ------------
 
 The geometry of a frame is fixed at its frame start from the configuration
-set last received (section 3.6). For window w with origin (x0, y0) and a
+set last received (section 3.3.6). For window w with origin (x0, y0) and a
 frame size (W, H) the following values are derived. A size of 0 means that
 the dimension is not clipped.
 
@@ -414,7 +414,7 @@ the first read.
 
 ``clock_gate`` holds a ``sky130_fd_sc_hd__sdlclkp_2`` (``GATE`` = enable,
 ``SCE`` = test enable). ``sync_2ff`` has a width, an optional asynchronous
-reset and a reset value. ``reset_sync`` is described in section 7.2.
+reset and a reset value. ``reset_sync`` is described in section 3.7.2.
 
 9 Verification
 ==============
@@ -443,5 +443,5 @@ Bench               Checks
 =================== ============================================================
 
 Each bench was shown to fail on a deliberately broken copy of its unit. The
-benches do not cover ``scan_mode``, the skipped-frame case of section 3.4, or
+benches do not cover ``scan_mode``, the skipped-frame case of section 3.3.4, or
 a core reset during an AXI transfer.
