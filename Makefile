@@ -99,4 +99,5 @@ images: $(BUILD)/place/place.odb
 # ----------------------------------------------------------------------------
 include mk/model.mk
 include mk/tb.mk
+include mk/checks.mk
 include mk/ci.mk

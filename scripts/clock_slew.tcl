@@ -2,8 +2,7 @@
 # clock_slew.tcl - slew at every clock tree pin, one corner and mode
 # ----------------------------------------------------------------------------
 # CHECK_DEF names the layout, CHECK_ROLE the corner role (slow, typical,
-# fast), CHECK_MODE the mode (func, shift) and CHECK_SPEF the extracted
-# parasitics of that corner.
+# fast), CHECK_MODE the mode (func, shift) and CHECK_SPEF the parasitics.
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
@@ -19,10 +18,10 @@ puts "note corner $corner_name($role), mode $mode, layout $::env(CHECK_DEF)"
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# Extracted parasitics of this corner where they are newer than the layout.
-# Else the routed wires are extracted with the platform's rules into that
-# file, which the other mode then reads. A layout without wires gets an
-# estimate from the placement, which the report states.
+# CHECK_SPEF is read where it is newer than the layout. Else the routed
+# wires are extracted with the platform's rules into that file, which the
+# later sessions then read. A layout without wires gets an estimate from the
+# placement, which the report states.
 set spef $::env(CHECK_SPEF)
 set routed 0
 foreach net [$block getNets] {
@@ -77,7 +76,7 @@ set over [lsort -real -decreasing -index 1 $over]
 puts "note clock pins by role: $counts"
 verdict [expr {[dict exists $counts register] && [dict get $counts register] > 0}] \
     "[expr {[dict exists $counts register] ? [dict get $counts register] : 0}] register clock pins found on the trees of [clock_ports $block]"
-verdict [expr {![llength $unknown]}] "[llength $unknown] clock pins without a timed slew: [lrange $unknown 0 2]"
+verdict [expr {![llength $unknown]}] "[llength $unknown] clock pins without a timed slew[listed $unknown]"
 verdict [expr {![llength $over]}] [format "%d clock pins over %.2f ns in %s %s, worst %.3f ns at %s" \
     [llength $over] $clock_slew_limit $corner_name($role) $mode $worst $worst_pin]
 foreach item [lrange $over 0 9] {

@@ -11,6 +11,16 @@ proc verdict {ok text} {
     if {!$ok} { incr ::check_failures }
 }
 
+# The first few offenders for a verdict line, or nothing
+proc listed {items {count 3}} {
+    expr {[llength $items] ? ": [lrange $items 0 [expr {$count - 1}]]" : ""}
+}
+
+# Every offender of a verdict, one line each, for the log
+proc list_faults {kind items} {
+    foreach item $items { puts "fault $kind $item" }
+}
+
 # Last line of every check, and its exit status
 proc finish_check {name} {
     if {$::check_failures} {

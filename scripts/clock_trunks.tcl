@@ -103,12 +103,17 @@ foreach name $trunks {
     }
 }
 
-verdict [expr {![llength $no_rule]}] "[llength $no_rule] of [llength $trunks] trunk nets without a non-default rule: [lrange $no_rule 0 2]"
-verdict [expr {![llength $weak_rule]}] "[llength $weak_rule] trunk rules below double width and spacing on met4 and met5: [lrange $weak_rule 0 2]"
-verdict [expr {![llength $unrouted]}] "[llength $unrouted] trunk nets without routed wires: [lrange $unrouted 0 2]"
-verdict [expr {![llength $off_layer]}] [format "%d trunk segments below met4 beyond %.0f um of a pin: %s" \
-    [llength $off_layer] $access_reach [lrange $off_layer 0 2]]
-verdict [expr {![llength $narrow]}] "[llength $narrow] trunk segments on met4 and met5 below double width: [lrange $narrow 0 2]"
+verdict [expr {![llength $no_rule]}] "[llength $no_rule] of [llength $trunks] trunk nets without a non-default rule[listed $no_rule]"
+verdict [expr {![llength $weak_rule]}] "[llength $weak_rule] trunk rules below double width and spacing on met4 and met5[listed $weak_rule]"
+verdict [expr {![llength $unrouted]}] "[llength $unrouted] trunk nets without routed wires[listed $unrouted]"
+verdict [expr {![llength $off_layer]}] [format "%d trunk segments below met4 beyond %.0f um of a pin%s" \
+    [llength $off_layer] $access_reach [listed $off_layer]]
+verdict [expr {![llength $narrow]}] "[llength $narrow] trunk segments on met4 and met5 below double width[listed $narrow]"
+list_faults "no rule" $no_rule
+list_faults "weak rule" $weak_rule
+list_faults unrouted $unrouted
+list_faults "below met4" $off_layer
+list_faults narrow $narrow
 puts [format "note trunk wire %.0f um on met4 and met5, %.0f um of pin access below, longest piece %.1f um" \
     $trunk_length $lower_length $lower_longest]
 
@@ -141,7 +146,7 @@ proc gap {a b} {
 }
 
 set crowded {}
-set closest {}
+array set crowded_pairs {}
 proc near_trunk {owner layer x0 y0 x1 y1} {
     set seen {}
     for {set bx [expr {$x0 / $::bin}]} {$bx <= $x1 / $::bin} {incr bx} {
@@ -154,7 +159,8 @@ proc near_trunk {owner layer x0 y0 x1 y1} {
                 if {$name eq $owner || ![info exists ::spacing($name,$layer)]} continue
                 set distance [gap [list $sx0 $sy0 $sx1 $sy1] [list $x0 $y0 $x1 $y1]]
                 if {$distance < $::spacing($name,$layer)} {
-                    lappend ::crowded [format "%s %s %.2f um from %s at (%.1f, %.1f)" $name $layer \
+                    set ::crowded_pairs($name,$owner) 1
+                    lappend ::crowded [format "%s %s %.3f um from %s at (%.1f, %.1f)" $name $layer \
                         [um $distance] $owner [um $x0] [um $y0]]
                 }
             }
@@ -178,7 +184,9 @@ if {[llength $trunk_segments]} {
             near_trunk $owner $layer $x0 $y0 $x1 $y1
         }
     }
-    verdict [expr {![llength $crowded]}] "[llength $crowded] shapes of other nets inside the trunk spacing, of $neighbours on met4 and met5: [lrange $crowded 0 2]"
+    verdict [expr {![llength $crowded]}] [format "%d shapes of other nets inside the trunk spacing, of %d on met4 and met5, %d pairs of nets%s" \
+        [llength $crowded] $neighbours [array size crowded_pairs] [listed $crowded]]
+    list_faults spacing $crowded
 } else {
     verdict 0 "no trunk segments on met4 or met5 to hold to the spacing rule"
 }

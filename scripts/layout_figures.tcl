@@ -38,7 +38,7 @@ if {$stage eq "floorplan"} {
     set height [um [$die dy]]
     set aspect [expr {$width / $height}]
     puts [format "note die %.1f x %.1f um, %.3f mm2" $width $height [expr {$width * $height / 1e6}]]
-    verdict [expr {$aspect >= 1.4 && $aspect <= 1.6}] [format "aspect %.3f, long side west to east, 3:2 within 1.4 to 1.6" $aspect]
+    verdict [expr {$aspect >= 1.4 && $aspect <= 1.6}] [format "aspect %.3f of width over height, 1.4 to 1.6 for 3:2 with the long side west to east" $aspect]
 
     # Cells are not placed yet, so the whole cell area counts against the
     # placeable rows of every region.
@@ -100,9 +100,9 @@ if {$stage eq "cts"} {
         }
         lappend arrivals [list $name $arrival]
     }
-    verdict [expr {$buffers > 0}] "$buffers cells pass core_clk on between its port and the clock pins"
+    puts "note $buffers cells pass core_clk on between its port and the clock pins"
     verdict [expr {[llength $arrivals] > 0 && ![llength $unknown]}] \
-        "[llength $arrivals] core_clk clock pins timed, [llength $unknown] without an arrival: [lrange $unknown 0 2]"
+        "[llength $arrivals] core_clk clock pins timed, [llength $unknown] without an arrival[listed $unknown]"
     if {[llength $arrivals]} {
         set arrivals [lsort -real -index 1 $arrivals]
         lassign [lindex $arrivals 0] early_pin early

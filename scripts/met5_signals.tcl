@@ -28,6 +28,7 @@ foreach net [$block getNets] {
 }
 
 verdict [expr {$routed > 0}] "$routed signal and leaf clock nets carry routed wires"
-verdict [expr {![llength $offenders]}] "[llength $offenders] of them reach met5, where [llength $trunks] trunk nets may: [lrange $offenders 0 4]"
+verdict [expr {![llength $offenders]}] "[llength $offenders] of them reach met5, where [llength $trunks] trunk nets may[listed $offenders 5]"
+list_faults met5 $offenders
 
 finish_check "MET5 CHECK"
