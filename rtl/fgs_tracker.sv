@@ -236,21 +236,21 @@ module fgs_tracker #(
   psf_table #(
     .LANES (LANES)
   ) u_psf_table (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
+    .clk           (core_clk),
+    .rst_n         (core_rst_sync_n),
     .pass_load     (pass_load),
     .pass_offset_x (pass_offset_x),
     .pass_offset_y (pass_offset_y),
     .feed_active   (feed_active),
     .feed_index    (feed_index),
     .lane_psf      (lane_psf),
-    .table_en    (psf_en),
-    .table_we    (tbl_we),
-    .table_wmask (tbl_wmask),
-    .table_index (tbl_index),
-    .table_wdata (tbl_wdata),
-    .table_hold  (psf_hold),
-    .table_rdata (psf_rdata)
+    .table_en      (psf_en),
+    .table_we      (tbl_we),
+    .table_wmask   (tbl_wmask),
+    .table_index   (tbl_index),
+    .table_wdata   (tbl_wdata),
+    .table_hold    (psf_hold),
+    .table_rdata   (psf_rdata)
   );
 
   // --------------------------------------------------------------------------

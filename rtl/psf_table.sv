@@ -29,43 +29,34 @@ module psf_table #(
   // --------------------------------------------------------------------------
   // Pass constants
   // --------------------------------------------------------------------------
-  // Pixel i reads u = 32 + 4i - (X >>> 8) = 4(8 - c + i) + r, where c is the
-  // offset divided by 4 and rounded up and r = (-offset) mod 4. The sample
-  // is in range for c - 8 <= i < c + 8, so each lane needs a 4-bit add and
-  // two compares against bounds taken when the pass starts.
+  // Pixel (i, j) reads u = base_u + 4i with base_u = 32 - (X >>> 8), and v
+  // likewise. Only the add of i to base_u[5:2] is left to each lane. Its
+  // carry, with the upper bits of base_u taken at the pass start, tells
+  // whether u stays within 0 to 63.
+  logic [9:0] load_base_u;
+  logic [9:0] load_base_v;
   logic [1:0] u_fine;
   logic [1:0] v_fine;
   logic [3:0] u_step;
   logic [3:0] v_step;
-  logic [4:0] i_low;
-  logic [4:0] i_high;
-  logic [4:0] j_low;
-  logic [4:0] j_high;
+  logic       u_base_zero;
+  logic       u_base_minus;
+  logic       v_base_zero;
+  logic       v_base_minus;
 
-  function automatic logic signed [6:0] ceil_quarter(logic [7:0] offset);
-    return 7'(signed'(offset[7:2])) + 7'(offset[1:0] != 2'd0);
-  endfunction
-
-  function automatic logic [4:0] bound(logic signed [6:0] value);
-    if (value < 7'sd0) begin
-      return 5'd0;
-    end else if (value > 7'sd16) begin
-      return 5'd16;
-    end else begin
-      return value[4:0];
-    end
-  endfunction
+  assign load_base_u = 10'd32 - 10'(signed'(pass_offset_x));
+  assign load_base_v = 10'd32 - 10'(signed'(pass_offset_y));
 
   always_ff @(posedge clk) begin
     if (pass_load) begin
-      u_fine <= -pass_offset_x[1:0];
-      v_fine <= -pass_offset_y[1:0];
-      u_step <= 4'd8 - ceil_quarter(pass_offset_x)[3:0];
-      v_step <= 4'd8 - ceil_quarter(pass_offset_y)[3:0];
-      i_low <= bound(ceil_quarter(pass_offset_x) - 7'sd8);
-      i_high <= bound(ceil_quarter(pass_offset_x) + 7'sd8);
-      j_low <= bound(ceil_quarter(pass_offset_y) - 7'sd8);
-      j_high <= bound(ceil_quarter(pass_offset_y) + 7'sd8);
+      u_fine <= load_base_u[1:0];
+      v_fine <= load_base_v[1:0];
+      u_step <= load_base_u[5:2];
+      v_step <= load_base_v[5:2];
+      u_base_zero <= load_base_u[9:6] == 4'b0000;
+      u_base_minus <= load_base_u[9:6] == 4'b1111;
+      v_base_zero <= load_base_v[9:6] == 4'b0000;
+      v_base_minus <= load_base_v[9:6] == 4'b1111;
     end
   end
 
@@ -78,21 +69,19 @@ module psf_table #(
 
   for (genvar k = 0; k < LANES; k++) begin : lane_index
     logic [8:0] index;
-    logic [3:0] i;
-    logic [3:0] j;
-    logic [3:0] u_coarse;
-    logic [3:0] v_coarse;
-    logic       in_range;
+    logic [4:0] u_coarse;
+    logic [4:0] v_coarse;
+    logic       u_in_range;
+    logic       v_in_range;
 
-    assign index    = feed_index + 9'(k);
-    assign i        = index[3:0];
-    assign j        = index[7:4];
-    assign u_coarse = u_step + i;
-    assign v_coarse = v_step + j;
-    assign in_range = {1'b0, i} >= i_low && {1'b0, i} < i_high && {1'b0, j} >= j_low && {1'b0, j} < j_high;
+    assign index      = feed_index + 9'(k);
+    assign u_coarse   = {1'b0, u_step} + {1'b0, index[3:0]};
+    assign v_coarse   = {1'b0, v_step} + {1'b0, index[7:4]};
+    assign u_in_range = u_coarse[4] ? u_base_minus : u_base_zero;
+    assign v_in_range = v_coarse[4] ? v_base_minus : v_base_zero;
 
-    assign sample_addr[k] = {u_coarse[3], v_coarse, v_fine, u_fine};
-    assign sample_read[k] = feed_active && !index[8] && in_range;
+    assign sample_addr[k] = {u_coarse[3], v_coarse[3:0], v_fine, u_fine};
+    assign sample_read[k] = feed_active && !index[8] && u_in_range && v_in_range;
     assign sample_bank[k] = u_coarse[2:0];
   end
 

@@ -20,11 +20,11 @@ module result_out (
   input  logic              res_ready
 );
 
-  // The output register holds one beat, so the queue is 15 entries plus that
-  // register, 16 beats in all.
-  localparam int DEPTH      = 15;
-  localparam int BEATS      = 8;
-  localparam int CAPACITY   = DEPTH + 1;
+  // The output register and its skid register hold a beat each, so the ring
+  // has 14 entries for 16 beats in all.
+  localparam int DEPTH    = 14;
+  localparam int BEATS    = 8;
+  localparam int CAPACITY = DEPTH + 2;
 
   // --------------------------------------------------------------------------
   // Beat formatting
@@ -54,12 +54,13 @@ module result_out (
   // --------------------------------------------------------------------------
   // A frame is taken whole or dropped whole, decided on its first cycle.
   logic [3:0] ring_count;
+  logic       skid_valid;
   logic [4:0] queued;
   logic       admit;
   logic       push;
   logic       pop;
 
-  assign queued      = {1'b0, ring_count} + {4'd0, res_valid};
+  assign queued      = {1'b0, ring_count} + {4'd0, res_valid} + {4'd0, skid_valid};
   assign admit       = (CAPACITY - 32'(queued)) >= BEATS;
   assign push        = writing;
   assign frame_taken = (writing && beat == 3'(BEATS - 1)) || (!writing && frame_valid && !admit);
@@ -79,30 +80,22 @@ module result_out (
     end
   end
 
-  // The drop flag crosses to the AXI clock, which runs at half rate, so the
-  // pulse is held for two core cycles.
-  logic [1:0] drop_pulse;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_pulse <= '0;
-    end else if (!writing && frame_valid && !admit) begin
-      drop_pulse <= 2'b11;
-    end else begin
-      drop_pulse <= {1'b0, drop_pulse[1]};
-    end
-  end
-
-  assign result_drop = drop_pulse[0];
+  assign result_drop = !writing && frame_valid && !admit;
 
   // --------------------------------------------------------------------------
   // Queue
   // --------------------------------------------------------------------------
+  // The ring is read only into an empty skid register, never by res_ready,
+  // which arrives late in the cycle and so drives only the output register's
+  // enable.
   logic [63:0] ring [DEPTH];
   logic [3:0]  write_ptr;
   logic [3:0]  read_ptr;
+  logic        ring_filled;
+  logic [3:0]  ring_next;
 
-  assign pop = (ring_count != 4'd0) && (!res_valid || res_ready);
+  assign pop       = ring_filled && !skid_valid;
+  assign ring_next = ring_count + {3'd0, push} - {3'd0, pop};
 
   always_ff @(posedge clk) begin
     if (push) begin
@@ -115,6 +108,7 @@ module result_out (
       write_ptr <= '0;
       read_ptr <= '0;
       ring_count <= '0;
+      ring_filled <= 1'b0;
     end else begin
       if (push) begin
         write_ptr <= (write_ptr == 4'(DEPTH - 1)) ? 4'd0 : write_ptr + 4'd1;
@@ -122,23 +116,44 @@ module result_out (
       if (pop) begin
         read_ptr <= (read_ptr == 4'(DEPTH - 1)) ? 4'd0 : read_ptr + 4'd1;
       end
-      ring_count <= ring_count + {3'd0, push} - {3'd0, pop};
+      ring_count <= ring_next;
+      ring_filled <= ring_next != 4'd0;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Output register
+  // Output and skid registers
   // --------------------------------------------------------------------------
-  // The port is reset too, so that it never shows an unknown value.
+  // A beat popped while the port is stalled waits in the skid register. The
+  // port registers are reset too, so that they never show an unknown value.
+  logic        out_load;
+  logic [63:0] skid_data;
+
+  assign out_load = !res_valid || res_ready;
+
+  always_ff @(posedge clk) begin
+    if (pop && !out_load) begin
+      skid_data <= ring[read_ptr];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else if (out_load) begin
+      skid_valid <= 1'b0;
+    end else if (pop) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_data <= '0;
       res_valid <= 1'b0;
-    end else if (pop) begin
-      res_data <= ring[read_ptr];
-      res_valid <= 1'b1;
-    end else if (res_ready) begin
-      res_valid <= 1'b0;
+    end else if (out_load) begin
+      res_data <= skid_valid ? skid_data : ring[read_ptr];
+      res_valid <= skid_valid || pop;
     end
   end
 
@@ -147,6 +162,9 @@ module result_out (
   // --------------------------------------------------------------------------
   assert property (@(posedge clk) disable iff (!rst_n)
                    !(push && !pop && ring_count == 4'(DEPTH)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   32'(queued) <= CAPACITY);
 
   assert property (@(posedge clk) disable iff (!rst_n)
                    res_valid && !res_ready |=> res_valid && $stable(res_data));

@@ -150,14 +150,23 @@ module track_ctrl #(
     end
   end
 
+  // The frame count steps at most once a frame, so the carry out of its low
+  // half is registered ahead and the two halves add apart.
+  logic low_count_full;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
+      low_count_full <= 1'b0;
       release_en <= 1'b0;
     end else begin
       release_en <= fit_end;
+      low_count_full <= frame_count[15:0] == 16'hFFFF;
       if (release_en) begin
-        frame_count <= frame_count + 32'd1;
+        frame_count[15:0] <= frame_count[15:0] + 16'd1;
+      end
+      if (release_en && low_count_full) begin
+        frame_count[31:16] <= frame_count[31:16] + 16'd1;
       end
     end
   end
@@ -190,47 +199,65 @@ module track_ctrl #(
   logic        feed_last;
   logic [1:0]  next_window;
   logic [87:0] est [4];
-  logic [87:0] pass_est;
+  logic [7:0]  pass_frac_x;
+  logic [7:0]  pass_frac_y;
+  logic [23:0] pass_flux;
+  logic [23:0] pass_background;
   logic [3:0]  est_pending;
 
-  assign feed_last   = feed_index >= 9'(256 - LANES);
   assign next_window = feed_window + 2'd1;
 
+  // feed_last and pass_load are registered a cycle ahead, because they load
+  // the next pass into wide registers. feed_window is set to 3 in the cycle
+  // before the first pass, so that the first load takes window 0 too.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       feed_active <= 1'b0;
       feed_first <= 1'b0;
       feed_window <= '0;
       feed_index <= '0;
+      feed_last <= 1'b0;
+      pass_load <= 1'b0;
       pass <= '0;
+    end else if (fit_start) begin
+      feed_window <= 2'd3;
+      pass_load <= 1'b1;
     end else if (state == LOAD) begin
       feed_active <= 1'b1;
       feed_first <= 1'b1;
       feed_window <= '0;
       feed_index <= '0;
+      feed_last <= 1'b0;
+      pass_load <= 1'b0;
       pass <= '0;
     end else if (feed_active && feed_last) begin
       feed_active <= pass != 5'(PASSES - 1);
       feed_first <= 1'b1;
       feed_window <= next_window;
       feed_index <= '0;
+      feed_last <= 1'b0;
+      pass_load <= 1'b0;
       pass <= pass + 5'd1;
     end else if (feed_active) begin
       feed_first <= 1'b0;
       feed_index <= feed_index + 9'(LANES);
+      feed_last <= feed_index >= 9'(256 - 2 * LANES);
+      pass_load <= feed_index >= 9'(256 - 2 * LANES) && pass != 5'(PASSES - 1);
     end
   end
 
   logic [87:0] load_est;
 
-  assign pass_load     = state == LOAD || (feed_active && feed_last);
-  assign load_est      = state == LOAD ? est[0] : est[next_window];
+  assign load_est      = est[next_window];
   assign pass_offset_x = load_est[39:32];
   assign pass_offset_y = load_est[55:48];
 
   always_ff @(posedge clk) begin
     if (pass_load) begin
-      pass_est <= load_est;
+      pass_frac_x <= load_est[31:24];
+      pass_frac_y <= load_est[47:40];
+      pass_flux <= load_est[23:0];
+      pass_background <= load_est[79:56];
     end
   end
 
@@ -261,13 +288,13 @@ module track_ctrl #(
   assign acc_window = window_delay[FEED_LATENCY-1];
 
   // The generator loads the next pass's estimate at least one pass later, so
-  // pass_est still holds this pass's estimate here.
+  // the pass registers still hold this pass's values here.
   always_ff @(posedge clk) begin
     if (first_delay[FEED_LATENCY-2]) begin
-      lane_frac_x <= pass_est[31:24];
-      lane_frac_y <= pass_est[47:40];
-      lane_flux <= pass_est[23:0];
-      lane_background <= pass_est[79:56];
+      lane_frac_x <= pass_frac_x;
+      lane_frac_y <= pass_frac_y;
+      lane_flux <= pass_flux;
+      lane_background <= pass_background;
     end
   end
 
@@ -373,7 +400,7 @@ module track_ctrl #(
       end
     end
 
-    // A pass reads its estimate when the generator loads pass_est, so the
+    // A pass reads its estimate when the generator loads the pass, so the
     // previous solve of the window must have been written by then.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin

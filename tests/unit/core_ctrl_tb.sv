@@ -7,6 +7,10 @@ module core_ctrl_tb;
 
   parameter int LANES = 4;
 
+  localparam realtime WATCHDOG = 3ms;
+
+  `include "unit_bench.svh"
+
   localparam int PASS_CYCLES   = (256 + LANES - 1) / LANES;
   localparam int DRAIN         = 15;
   localparam int SOLVE_LATENCY = 100;
@@ -684,11 +688,22 @@ module core_ctrl_tb;
         end
       end
       begin
-        // Frames 3 to 5 meet a stalled result port, so frame 5 is dropped.
+        // Frames 3 and 4 fill the stalled result port. Seven beats leave
+        // before frame 5, which then finds 7 entries free and is dropped.
         // Random back-pressure follows.
+        int beats_before;
+
         wait (frames_fitted == 3);
         wait (expected_beats.size() == 0);
         @(negedge clk);
+        res_ready = 1'b0;
+        wait (frames_fitted == 5);
+        repeat (20) @(negedge clk);
+        beats_before = beats_seen;
+        while (beats_seen < beats_before + 7) begin
+          res_ready = 1'b1;
+          @(negedge clk);
+        end
         res_ready = 1'b0;
         wait (frames_fitted == 6);
         repeat (50) @(negedge clk);
@@ -714,8 +729,8 @@ module core_ctrl_tb;
     wait (expected_beats.size() == 0);
     repeat (20) @(posedge clk);
 
-    if (expected_drops != 1 || drops_seen != 2) begin
-      fail($sformatf("drops: expected %0d, saw a %0d-cycle pulse", expected_drops, drops_seen));
+    if (expected_drops != 1 || drops_seen != 1) begin
+      fail($sformatf("drops: expected %0d, saw %0d", expected_drops, drops_seen));
     end
     if (frame_count != FRAMES) begin
       fail($sformatf("frame count %0d", frame_count));
@@ -726,17 +741,7 @@ module core_ctrl_tb;
     end
     $display("LANES %0d: %0d frames, %0d beats, %0d buffer reads (%0d waits), %0d table writes (%0d held)",
              LANES, frames_fitted, beats_seen, buffer_reads, buffer_waits, table_writes, table_holds);
-    if (errors == 0) begin
-      $display("PASS");
-    end else begin
-      $fatal(1, "FAIL: %0d errors", errors);
-    end
-    $finish;
-  end
-
-  initial begin
-    #3ms;
-    $fatal(1, "FAIL: watchdog");
+    finish_bench(errors);
   end
 
 endmodule
