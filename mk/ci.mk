@@ -4,7 +4,7 @@
 
 CI_OUT       ?= build/ci
 SIGNOFF_CFG  := signoff/fgs_tracker.toml
-CI_FUNCTION  ?= lock,design,bench
+CI_FUNCTION  ?= lock,design,bench,mutants
 CI_CORES     ?= 8
 
 # Each step runs even when an earlier one failed, so that one landing shows

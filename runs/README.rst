@@ -64,3 +64,4 @@ Each record gives the cause, the fix and the figures before and after.
 
    r01_first_synthesis
    r02_first_placement
+   r04_mutants
