@@ -30,7 +30,7 @@ The findings are listed in the order in which they were raised.
      - Two solvers take the passes in turn, each with its own copy of the sums, 100 cycles of latency on
        normalized 24-bit mantissas, a reciprocal unit that retires two bits a cycle.
      - Bench assertions on the acceptance interval and latency; workload ``track_cycles`` at L = 4 and 5.
-     - open
+     - met: ``track_cycles`` 2,188 (L = 4) and 1,804 (L = 5); the interval and write-back assertions fired in a run with a 140-cycle solver
    * - DR-2
      - A lone ``pix_rst_n`` clears the write pointer while the read pointer is at 5. Three Gray bits fall
        together, the core side can see 14 or 15 entries and read entries never written.
@@ -38,14 +38,14 @@ The findings are listed in the order in which they were raised.
      - Both sides of every crossing are cleared by either reset, and the pointers restart together.
      - Bench reset runs: each reset alone at every cycle offset of a transfer, at the minimum length, from
        a random start, with the next frame checked against the model.
-     - open
+     - met: runs ``reset_pix``, ``reset_core`` and ``reset_both`` pass; ``pix_fifo_tb`` passes 400 resets
    * - DR-3
      - About 66,000 cells in a 480 um lane column give 78% local density at L = 4 while the block is at 56%.
      - critical
      - Lane column of about 730 um, 20 um keep-outs on sides with few pins, channel blockages, region
        budgets of at most 65%, die 3,240 x 2,120 um.
      - Region densities and the congestion map at the first placement and global route.
-     - open
+     - met at placement (run R3: 54.8% to 61.9%); global route open
    * - DR-4
      - ``dout1`` may drive 27.6 fF (about 120 um of met3), but the read flops lie 183 to 570 um from the
        pins of the turned maps and of the 256x32 macros.
@@ -53,13 +53,13 @@ The findings are listed in the order in which they were raised.
      - Window buffers in MX/R0 pairs with read edges facing a 110 um gap, a 20 um flop strip beside each
        map's read edge, read flops within 50 um of the pins.
      - The electrical check on the ``dout1`` nets and the floorplan check's read-flop distance.
-     - open
+     - open: judged on the routed layout
    * - DR-5
      - The turned maps' met4 supply bars run parallel to the met5 straps, which then cross none of them.
      - major
      - A macro grid lays a met5 strap along each bar of the turned maps.
      - The grid and macros checks on the first power grid.
-     - open
+     - open: judged on the routed layout
    * - DR-6
      - The divider's phase after a core reset depends on the releasing edge. A master on the other core
        edge leaves 0.62 ns for AXI inputs and outputs.
@@ -67,34 +67,34 @@ The findings are listed in the order in which they were raised.
      - The divided clock leaves on ``axi_aclk``, a generated clock on that port, and the AXI budgets count
        from it.
      - Functional-mode sdc and slack checks; bench AXI traffic clocked from ``axi_aclk``.
-     - open
+     - partly met: the early sdc check passes in both modes and the bench clocks AXI from ``axi_aclk``; slack open
    * - DR-7
      - With a window origin at row H-8, rows H to H+7 never arrive, so no window of any frame is fitted.
      - major
      - The fit starts at the last window pixel inside the frame or at the next frame start, missing pixels
        are masked and the window is flagged incomplete.
      - Bench run ``edges``.
-     - open
+     - met: run ``edges`` passes
    * - DR-8
      - A bank rotation alone takes the PSF column modulo 16, which gives a ghost at 13.5% of the peak and
        an alias 16 pixels away.
      - major
      - Range check on the unwrapped sample index, zero outside 0 to 63, lost-star flag.
      - Bench run ``psf_edge``.
-     - open
+     - met: run ``psf_edge`` passes
    * - DR-9
      - At L = 5 pixels 5 to 9 need two words of bank 1, so 25 of 52 groups collide and a pass takes
        77 cycles.
      - major
      - The feeder reads aligned half rows into a 16-pixel staging register and issues L pixels a cycle.
      - Workload at L = 5 asserting 52-cycle passes.
-     - open
+     - met: 52-cycle passes asserted in ``core_ctrl_tb``; ``track_cycles`` 1,804 at L = 5
    * - DR-10
      - At L = 3 a frame takes about 2,925 cycles.
      - major
      - L is 4 or 5.
      - Cell counts at both values and ``track_cycles``.
-     - open
+     - met: 92,912 cells at L = 4 and 105,228 at L = 5 (runs R1, R2), L = 4
    * - DR-11
      - Window-buffer port 0 carries both correction writes and AXI reads, and an AXI table write to the
        word that port 1 reads gives undefined data.
@@ -102,13 +102,13 @@ The findings are listed in the order in which they were raised.
      - Correction first with the AXI read waiting, a port 0 write held one cycle on an address match, and
        the specification states that a table written during a frame gives old or new words.
      - Bench run ``during``.
-     - open
+     - met: run ``during`` and ``pix_correct_tb`` (about 640 held writes) pass
    * - DR-12
      - Channels A and C run west to east for 1,500 um while met2 and met4 are vertical.
      - minor
      - The crossbar's west-to-east legs use met3 in channels A and C.
      - Congestion map at the first global route.
-     - open
+     - open: judged at global route
    * - R2-1
      - Only ``pix_rst_n`` is asserted. The core side of the crossings is cleared asynchronously, so two of
        its state bits can capture different values on one ``core_clk`` edge.
@@ -116,14 +116,14 @@ The findings are listed in the order in which they were raised.
      - In the domain that keeps running, the other domain's reset is synchronized on assertion and release
        and clears its side synchronously. The delay is part of the minimum reset length.
      - Bench reset runs; crossings check.
-     - open
+     - met in simulation: reset runs and ``pix_fifo_tb``; the crossings check is open
    * - R2-2
      - A shared exponent for all sums loses the flux pivot at F = 50,000 and the position pivots at F = 300.
      - major
      - Each unknown is scaled by its own power of two from its diagonal sum, the right-hand side has its
        own exponent, and both are undone in the update.
      - Model tests and bench run ``flux``.
-     - open
+     - met: run ``flux`` and the model tests (300 and 50,000 counts converge)
    * - R2-3
      - A window that overhangs the frame edge by one column delays all four results to the next frame
        start, about 500 us instead of 22 us.
@@ -131,7 +131,7 @@ The findings are listed in the order in which they were raised.
      - ``FRAME_SIZE`` clips each window to the frame, and the fit starts at the last window pixel that
        the frame contains.
      - Bench run ``edges``.
-     - open
+     - met: run ``edges`` passes, with and without ``FRAME_SIZE``
    * - R2-4
      - Asserting ``core_rst_n`` clears the divider's enable while the gate's latch closes, which can put a
        runt pulse on ``axi_aclk`` and then stop it or let it run at 105 MHz.
@@ -139,11 +139,11 @@ The findings are listed in the order in which they were raised.
      - The divider is never reset asynchronously. A synchronized copy of the reset clears its enable
        synchronously, which can lengthen an ``axi_aclk`` period but never shorten one.
      - Bench reset runs measuring every ``axi_aclk`` high and low phase.
-     - open
+     - met: the reset runs check every ``axi_aclk`` high and low phase; the divider has no asynchronous reset
    * - R2-5
      - The starting estimate of a frame is not defined, so a lost star can stay lost in every later frame.
      - major
      - Per-window start registers are used after reset, after a write to the window's origin or start
        registers and after a lost frame. A zero pivot gives the lost flag.
      - Bench run ``psf_edge``.
-     - open
+     - met: run ``psf_edge`` loses a star and recovers it from the start registers

@@ -18,7 +18,7 @@ background of the four stars leave on a 64-bit valid/ready result port. Tables a
 The pixel bus itself passes through the block with exactly two pixel-clock register stages.
 
 ``LANES`` is the only sizing parameter. The program accepts 2 to 5, but only 4 and 5 meet the cycle budget
-of section 7. The value is set from the first synthesis (section 8).
+of section 5.8. The value is set from the first synthesis (section 8).
 
 2 Data Flow
 ===========
@@ -150,7 +150,7 @@ after a reset are ignored.
 ~~~~~~~~~~~~~~
 
 The geometry of a frame is fixed at its frame start from the configuration
-set last received (section 3.6). For window w with origin (x0, y0) and a
+set last received (section 3.3.6). For window w with origin (x0, y0) and a
 frame size (W, H) the following values are derived. A size of 0 means that
 the dimension is not clipped.
 
@@ -501,7 +501,7 @@ the first read.
 
 ``clock_gate`` holds a ``sky130_fd_sc_hd__sdlclkp_2`` (``GATE`` = enable,
 ``SCE`` = test enable). ``sync_2ff`` has a width, an optional asynchronous
-reset and a reset value. ``reset_sync`` is described in section 7.2.
+reset and a reset value. ``reset_sync`` is described in section 3.7.2.
 
 3.9 Verification
 ----------------
@@ -530,7 +530,7 @@ Bench               Checks
 =================== ============================================================
 
 Each bench was shown to fail on a deliberately broken copy of its unit. The
-benches do not cover ``scan_mode``, the skipped-frame case of section 3.4, or
+benches do not cover ``scan_mode``, the skipped-frame case of section 3.3.4, or
 a core reset during an AXI transfer.
 
 4 Fit Arithmetic
@@ -614,7 +614,7 @@ PSF word, ``fx``, ``fy``, F and B, and computes the following values.
    r  = sat(c - m, 18)
 
 The 14 terms are ``J0*J0, J0*J1, J0*J2, J0, J1*J1, J1*J2, J1, J2*J2, J2,
-1, J0*r, J1*r, J2*r, r``, in the order of the sums in section 5. A pixel
+1, J0*r, J1*r, J2*r, r``, in the order of the sums in section 4.5. A pixel
 whose valid bit is 0 gives 14 zero terms. Every product is exact, and its
 operands are at most 18 bits wide.
 
@@ -700,7 +700,7 @@ The clamp acts only at ``Dn = 2^22``.
 1. ``w[j][j] = msub(w[j][j], L[j][k], w[j][k])`` for k = 0 .. j-1, in that
    order. The result is the pivot ``D[j]``.
 2. If ``D[j] < 2^10`` the system is singular and the solve stops.
-3. ``R[j], h[j]`` from section 6.3.
+3. ``R[j], h[j]`` from section 4.6.3.
 4. For each ``i`` from j+1 to 3, ``w[i][j] = msub(w[i][j], L[i][k],
    w[j][k])`` for k = 0 .. j-1 in that order, then
    ``L[i][j] = scale(w[i][j], R[j], h[j] + 5)``.
@@ -736,7 +736,7 @@ and it is clamped before it is added.
 
 The offsets follow from the units: the flux unknown is ``dF / 4096``
 counts and F is Q.6 (+18), X and Y are Q.10 (+10), B is Q.6 (+6), and the
-solution is ``x / 2^16`` scaled by ``2^(t + 6 - s[k])`` (section 6.1).
+solution is ``x / 2^16`` scaled by ``2^(t + 6 - s[k])`` (section 4.6.1).
 
 4.6.7 Outputs
 ~~~~~~~~~~~~~
@@ -1286,7 +1286,7 @@ faults in a copy of the RTL (a bank rotation off by one, a missing first
 read of a pass, masks off by one, a feed latency of 6, a capacity of 15 or
 17 beats, range checks removed on each edge, the restart after a lost
 window removed, and others) each made ``core_ctrl_tb`` fail. The assertions
-of section 2 fired in a run with a solver latency of 140 cycles at
+of section 5.2 fired in a run with a solver latency of 140 cycles at
 ``LANES`` = 5. Timing was judged only by synthesis of each unit alone at the
 slow corner with the long-life derate, before layout.
 

@@ -347,6 +347,6 @@ faults in a copy of the RTL (a bank rotation off by one, a missing first
 read of a pass, masks off by one, a feed latency of 6, a capacity of 15 or
 17 beats, range checks removed on each edge, the restart after a lost
 window removed, and others) each made ``core_ctrl_tb`` fail. The assertions
-of section 2 fired in a run with a solver latency of 140 cycles at
+of section 5.2 fired in a run with a solver latency of 140 cycles at
 ``LANES`` = 5. Timing was judged only by synthesis of each unit alone at the
 slow corner with the long-life derate, before layout.
