@@ -8,3 +8,7 @@ SYNTH_SCRIPT = tools/synth.tcl
 
 # Floorplan, power grid and placement: laypnr runs the OpenROAD scripts of flow/
 PNR          = laypnr -exit
+
+# Detailed routing keeps the clock trunks on met4 and met5 only when laypnr
+# is told so by its own command
+export FLOW_TRUNK_HOOK = tools/trunk_layers.tcl
