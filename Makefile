@@ -78,6 +78,82 @@ $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	@cat $(BUILD)/place/place.txt
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing, ECO and final layout
+# ----------------------------------------------------------------------------
+# $(call run_stage,NAME) runs flow/NAME.tcl into the stage's log and shows
+# the stage's timing figures.
+define run_stage
+	$(PNR) flow/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@cat $(BUILD)/$(1)/timing.txt
+endef
+
+.PHONY: cts route eco final views layout-picture
+
+cts: $(BUILD)/cts/cts.odb
+
+$(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
+	$(call stamp,$(BUILD)/place/place.odb $(FLOW_LIB) $(CONSTRAINTS) flow/cts.tcl,PNR=$(PNR))
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
+	$(call run_stage,cts)
+
+route: $(BUILD)/route/route.odb
+
+$(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts/cts.odb $(FLOW_LIB) $(CONSTRAINTS) flow/route.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
+
+$(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
+	$(call run_stage,route)
+	@tail -n +1 $(BUILD)/route/summary.txt
+
+# The ECO stage repairs the routed design where it misses setup, hold, slew
+# or capacitance, and otherwise passes it on unchanged.
+eco: $(BUILD)/eco/eco.odb
+
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call stamp,$(BUILD)/route/route.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
+	$(call run_stage,eco)
+	@tail -n +1 $(BUILD)/eco/summary.txt
+
+final: $(BUILD)/final/final.gds
+
+$(BUILD)/final/inputs.sha: $(BUILD)/eco/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco/eco.odb $(FLOW_LIB) flow/final.tcl flow/gds.py,PNR=$(PNR))
+
+$(BUILD)/final/final.gds: $(BUILD)/final/inputs.sha
+	$(PNR) flow/final.tcl > $(BUILD)/final/final.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/final.log; exit 1; }
+	FLOW_BUILD=$(BUILD) klayout -zz -r flow/gds.py > $(BUILD)/final/gds.log 2>&1 \
+	    || { tail -20 $(BUILD)/final/gds.log; exit 1; }
+	@tail -3 $(BUILD)/final/gds.log
+
+# The picture for the README, from the final layout
+layout-picture: $(BUILD)/final/final.gds
+	IMAGE_DEF=$(BUILD)/final/final.def IMAGE_PNG=doc/layout.png IMAGE_RESOLUTION=4.0 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/layout_image.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each corner's Liberty model and parasitics come from a session of its own.
+VIEW_ROLES := slow typical fast
+
+views: $(BUILD)/views/views.done
+
+$(BUILD)/views/views.done: $(BUILD)/final/final.gds $(CONSTRAINTS) flow/views.tcl
+	@mkdir -p $(@D)
+	@for role in $(VIEW_ROLES); do \
+	    VIEW_ROLE=$$role $(PNR) flow/views.tcl > $(@D)/views_$$role.log 2>&1 \
+	        || { tail -20 $(@D)/views_$$role.log; exit 1; }; \
+	done
+	cp $(BUILD)/final/final.gds $(BUILD)/final/final.v $(@D)/
+	@ls -1 $(@D) | grep -v log
+	@touch $@
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD)/place/place.odb

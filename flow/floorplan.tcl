@@ -38,6 +38,11 @@ set channel_read  90.0
 set channel_write 130.0
 set psf_between   60.0
 set east_strip    30.0
+# Routing channel between the maps' read strips and the window buffers. The
+# maps' read ports, the front end's links to its strips and the core_clk
+# trunks share it, and at 40 um global routing asked for up to 186% of
+# its tracks there.
+set map_channel   60.0
 
 set map_master  [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set win_master  [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
@@ -46,7 +51,7 @@ set map_short   [expr {[$map_master getHeight] / double($dbu)}]
 set win_width   [expr {[$win_master getWidth]  / double($dbu)}]
 set win_height  [expr {[$win_master getHeight] / double($dbu)}]
 
-set front_width  [expr {$map_west_gap + $map_short + $strip_width}]
+set front_width  [expr {$map_west_gap + $map_short + $strip_width + $map_channel}]
 set window_width [expr {$side_keepout + $win_width + $side_keepout}]
 set psf_width    [expr {$side_keepout + 2 * $map_long + $psf_between + $side_keepout + $east_strip}]
 set core_width   [expr {$front_width + $window_width + $lane_width + $psf_width}]
@@ -280,6 +285,10 @@ soft_blockage [expr {$west_column_edge + $side_keepout}] $core_bottom [expr {$ea
 # Strips between a write edge's keep-out and the core edge hold that port's
 # read flops, which are put there by hand before legalization.
 foreach box $strip_boxes { soft_blockage {*}$box }
+
+# Channel between the maps' read strips and the window buffers
+soft_blockage [expr {$core_left + $front_width - $map_channel}] $core_bottom \
+              [expr {$core_left + $front_width}] $core_top
 
 # Window-buffer corridor
 lassign [macro_box win_buf1] window_x0 corridor_top

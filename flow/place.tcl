@@ -69,7 +69,10 @@ puts "place: [llength $read_cells] read flops and their multiplexers held beside
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -density 0.58
+# Routability weighs in, because the timing-driven spread alone packed
+# logic into the read-flop strips and the east strip, and global routing of
+# the narrow channels beside them overflowed by up to 340%.
+global_placement -timing_driven -routability_driven -density 0.58
 foreach cell $read_cells { $cell setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# query.tcl - macro pin sides and read flops by query
+# query.tcl - macro pin sides, read flops and clock trunks by query
 # ----------------------------------------------------------------------------
 
 # Side of a macro's outline nearest to a box {x0 y0 x1 y1}
@@ -59,4 +59,38 @@ proc register_loads {net {limit 2} {depth 0}} {
         }
     }
     return $found
+}
+
+# Clock trunk nets: those that drive repeaters of a tree, from the clock
+# port down to the last buffer level. A clock gate starts a tree of its own.
+proc clock_trunk_nets {ports} {
+    set trunks {}
+    set queue {}
+    foreach port $ports { lappend queue [[$::block findBTerm $port] getNet] }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[info exists seen([$net getName])]} continue
+        set seen([$net getName]) 1
+        set repeaters 0
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                incr sinks
+            } elseif {[is_repeater $inst] || [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+                if {[is_repeater $inst]} { incr repeaters } else { incr sinks }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                incr sinks
+            }
+        }
+        if {$repeaters && $sinks} {
+            error "clock trunks: [$net getName] drives $repeaters repeaters and $sinks clock pins"
+        }
+        if {$repeaters} { lappend trunks $net }
+    }
+    return $trunks
 }

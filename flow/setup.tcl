@@ -115,17 +115,93 @@ proc load_kit {role} {
 }
 
 # A stage's folder under the build, with the flow's query procedures and the
-# slow corner loaded
-proc open_stage {name} {
+# slow corner loaded, or the libraries of every role in roles
+proc open_stage {name {roles slow}} {
     foreach library {query regions scan} {
         uplevel #0 [list source [file join $::flow_dir $library.tcl]]
     }
     set folder [file join $::build_dir $name]
     file mkdir $folder
-    load_kit slow
+    if {[llength $roles] == 1} {
+        load_kit $roles
+    } else {
+        read_lef $::tech_lef
+        read_lef $::cell_lef
+        foreach lef $::sram_lefs { read_lef $lef }
+        foreach role $roles { read_liberty [cell_lib $role] }
+        foreach lib $::sram_libs { read_liberty $lib }
+    }
     return $folder
+}
+
+# One timing scene for each {mode role} pair, each with a mode of its own,
+# because the long-life derates of a role hold for a whole mode. Sourcing
+# again after the clock tree refreshes the port budgets.
+set scene_modes {{func slow} {func fast} {shift slow} {shift fast}}
+
+proc read_scene_constraints {} {
+    foreach pair $::scene_modes {
+        lassign $pair mode role
+        set ::env(SIGNOFF_ROLE) $role
+        read_sdc -mode ${mode}_$role [file join $::repo_dir constraints $mode.sdc]
+    }
+    if {[info exists ::scenes_defined]} return
+    set ::scenes_defined 1
+    foreach pair $::scene_modes {
+        lassign $pair mode role
+        define_scene ${mode}_$role -mode ${mode}_$role -liberty [list [cell_lib $role] {*}$::sram_libs]
+    }
 }
 
 proc set_kit_rc {} {
     source [file join $::platform_dir setRC.tcl]
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+# Worst slack, failing sum and count of setup and hold in each scene, with
+# the worst endpoint
+proc write_timing_figures {path} {
+    set report [open $path w]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        foreach {side check} {max setup min hold} {
+            set worst ""
+            foreach path [find_timing_paths -path_delay $side -scenes $name -group_path_count 1] {
+                if {$worst eq "" || [$path slack] < [$worst slack]} { set worst $path }
+            }
+            if {$worst eq ""} {
+                puts $report [format "%-11s %-5s no paths" $name $check]
+                continue
+            }
+            set total 0.0
+            set failing 0
+            foreach path [find_timing_paths -path_delay $side -scenes $name -slack_max 0 \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+                set total [expr {$total + [sta::time_sta_ui [$path slack]]}]
+                incr failing
+            }
+            puts $report [format "%-11s %-5s wns %7.3f  tns %9.3f  failing %5d  worst %s" $name $check \
+                [sta::time_sta_ui [$worst slack]] $total $failing [get_full_name [$worst pin]]]
+        }
+    }
+    close $report
+}
+
+# Parasitics of the routed wires, with the kit's maximum RC rules for the
+# slow scenes and its minimum ones for the fast scenes, as sign-off takes them
+set rc_rules(slow)    [file join $pdk_dir libs.tech openlane rules.openrcx.sky130A.max.calibre]
+set rc_rules(fast)    [file join $pdk_dir libs.tech openlane rules.openrcx.sky130A.min.calibre]
+set rc_rules(typical) [file join $pdk_dir libs.tech openlane rules.openrcx.sky130A.nom.calibre]
+
+proc read_routed_parasitics {folder} {
+    foreach role {slow fast} {
+        extract_parasitics -ext_model_file $::rc_rules($role)
+        write_spef [file join $folder $role.spef]
+    }
+    foreach pair $::scene_modes {
+        lassign $pair mode role
+        read_spef -corner ${mode}_$role [file join $folder $role.spef]
+    }
 }

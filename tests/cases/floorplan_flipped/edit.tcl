@@ -29,4 +29,4 @@ set pin [odb::dbBPin_create [$block findBTerm scan_en]]
 set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer met2] \
     $middle [expr {[$die yMax] - $height}] [expr {$middle + $width}] [$die yMax]
-$pin setPlacementStatus FIXED
+$pin setPlacementStatus PLACED

@@ -1,0 +1,255 @@
+# ----------------------------------------------------------------------------
+# cts.tcl - clock trees, test signal trees and repair after the tree
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage_dir [open_stage cts]
+
+read_db [file join $build_dir place place.odb]
+read_sdc [file join $repo_dir constraints func.sdc]
+set_kit_rc
+set_dont_use $dont_use_cells
+set_thread_count 8
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Test signal trees
+# ----------------------------------------------------------------------------
+# scan_en and scan_mode are constant in both timing modes, so repair never
+# shapes their nets. Repair at placement left scan_en as a chain of about a
+# thousand buffers, 17 deep. Both are rebuilt here as trees: sinks are cut
+# into clusters by halving along the longer side, each cluster gets a buffer
+# at its centre, and a last buffer stands at the port.
+proc repeater_network {net {inverted 0}} {
+    set repeaters {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_repeater $inst]} {
+            lappend repeaters $inst
+            set flip [expr {$inverted ^ [string match *inv* [[$inst getMaster] getName]]}]
+            foreach output [output_nets_of $inst] {
+                lassign [repeater_network $output $flip] more_repeaters more_sinks
+                lappend repeaters {*}$more_repeaters
+                lappend sinks {*}$more_sinks
+            }
+        } elseif {$inverted} {
+            error "cts: [$iterm getName] takes [$net getName] inverted"
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    list $repeaters $sinks
+}
+
+proc output_nets_of {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+proc cluster_sinks {items limit} {
+    if {[llength $items] <= $limit} { return [list $items] }
+    set xs [lmap item $items { lindex $item 1 }]
+    set ys [lmap item $items { lindex $item 2 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    concat [cluster_sinks [lrange $sorted 0 $half-1] $limit] [cluster_sinks [lrange $sorted $half end] $limit]
+}
+
+proc build_signal_tree {port fanouts leaf_master trunk_master} {
+    set root [[$::block findBTerm $port] getNet]
+    lassign [repeater_network $root] repeaters sinks
+    foreach inst $repeaters {
+        foreach net [output_nets_of $inst] { odb::dbNet_destroy $net }
+        odb::dbInst_destroy $inst
+    }
+
+    set items {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend items [list $iterm $x $y]
+    }
+
+    set level 0
+    set buffers 0
+    foreach limit $fanouts {
+        set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $trunk_master}]]
+        set next {}
+        foreach group [cluster_sinks $items $limit] {
+            set name ${port}_tree_${level}_[incr buffers]
+            set inst [odb::dbInst_create $::block $master $name]
+            set net  [odb::dbNet_create $::block ${name}_net]
+            set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+            set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$inst findITerm X] connect $net
+            lappend next [list [$inst findITerm A] $x $y]
+        }
+        set items $next
+        incr level
+    }
+
+    # The port buffer
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $trunk_master] ${port}_tree_port]
+    set net  [odb::dbNet_create $::block ${port}_tree_port_net]
+    set pin  [[$::block findBTerm $port] getBBox]
+    $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {max([$pin yMin], [[$::block getCoreArea] yMin])}]
+    $inst setPlacementStatus PLACED
+    foreach item $items {
+        [lindex $item 0] disconnect
+        [lindex $item 0] connect $net
+    }
+    [$inst findITerm X] connect $net
+    [$inst findITerm A] connect $root
+    incr buffers
+
+    puts "cts: $port drives [llength $sinks] pins through $buffers buffers in [expr {$level + 1}] levels, [llength $repeaters] old repeaters removed"
+}
+
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Only the largest buffers and inverters, because smaller ones put core_clk
+# at 4.4 to 5.5 ns of insertion delay against the 4.5 ns target, and these
+# at 3.9. Leaves aim at 0.2 ns at the slow corner, which keeps the typical
+# corner's clock pins under 0.15 ns. The trunks get their non-default rule
+# before global routing, because the rule on clock nets stopped repair.
+set clock_cells {
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16
+    sky130_fd_sc_hd__buf_16    sky130_fd_sc_hd__inv_16
+}
+clock_tree_synthesis -buf_list $clock_cells -max_slew 0.2 -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Trunk and leaf nets apart
+# ----------------------------------------------------------------------------
+# Trunk nets drive repeaters alone and leaf nets drive clock pins and ports
+# alone, so that each net routes on its own layers. Where the tree builder
+# hung a clock gate on a trunk net, or the forwarded clock's port buffer on a
+# leaf net, a copy of the net's driver takes those pins over from the same
+# input, which keeps their phase and arrival.
+proc split_clock_net {net pins} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    set master [$driver getMaster]
+    set name   [$driver getName]_split
+    set copy   [odb::dbInst_create $::block $master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    $output setSigType CLOCK
+    foreach iterm [$driver getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isOutputSignal]} {
+            [$copy findITerm $pin] connect $output
+        } elseif {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            [$copy findITerm $pin] connect [$iterm getNet]
+        }
+    }
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+        set box [$pin getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        $pin disconnect
+        $pin connect $output
+    }
+    set core [$::block getCoreArea]
+    set x [expr {min(max([tcl::mathop::+ {*}$xs] / [llength $xs], [$core xMin]), [$core xMax])}]
+    set y [expr {min(max([tcl::mathop::+ {*}$ys] / [llength $ys], [$core yMin]), [$core yMax])}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+# The forwarded clock's port buffer is dropped, and the port is driven by
+# its own copy of the leaf driver.
+set aclk_net [[$block findBTerm axi_aclk] getNet]
+foreach iterm [$aclk_net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set port_buffer [$iterm getInst]
+    if {[is_repeater $port_buffer]} {
+        set leaf [[$port_buffer findITerm A] getNet]
+        puts "cts: axi_aclk taken from [$port_buffer getName] to a driver of its own"
+        odb::dbInst_destroy $port_buffer
+        [$block findBTerm axi_aclk] disconnect
+        odb::dbNet_destroy $aclk_net
+        [$block findBTerm axi_aclk] connect $leaf
+        split_clock_net $leaf [list [$block findBTerm axi_aclk]]
+    }
+    break
+}
+
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set repeaters 0
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[is_repeater [$iterm getInst]]} { incr repeaters } else { lappend sinks $iterm }
+    }
+    if {$repeaters && [llength $sinks]} {
+        puts "cts: [llength $sinks] clock pins of trunk net [$net getName] moved to a copy of its driver"
+        split_clock_net $net $sinks
+    }
+}
+
+# The test signal trees come after the clock trees, since their buffers in
+# the rows first cost the clock tree 0.6 ns of insertion delay.
+build_signal_tree scan_en   {24 8 8 8} sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+build_signal_tree scan_mode {1}        sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# The tree is built with the slow corner alone, because with the fast
+# library loaded it came out 0.3 ns later. Repair then works on both modes
+# at the slow and the fast corner. Port budgets count from the mean arrival
+# at the registers, so the constraints are read again once the tree stands.
+set ::clock_tree_built 1
+read_liberty [cell_lib fast]
+read_scene_constraints
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+optimize_mirroring
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_clock_skew                                                  > [file join $stage_dir skew.txt]
+report_clock_latency                                               > [file join $stage_dir latency.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $stage_dir electrical.txt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $stage_dir paths.txt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $stage_dir hold_paths.txt]
+write_timing_figures [file join $stage_dir timing.txt]
+report_design_area
+
+write_db  [file join $stage_dir cts.odb]
+write_def [file join $stage_dir cts.def]

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# route.tcl - trunk rule, global and detailed routing, antennas and fill
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set stage_dir [open_stage route {slow fast}]
+
+read_db [file join $build_dir cts cts.odb]
+set ::clock_tree_built 1
+read_scene_constraints
+set_kit_rc
+set_dont_use $dont_use_cells
+set_thread_count 8
+set block [ord::get_db_block]
+
+set_placement_padding -masters $tie_master -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Clock trunks
+# ----------------------------------------------------------------------------
+# Trunks take met4 and met5 at twice the width and spacing, and leaf nets
+# stay on met1 to met4.
+create_ndr -name clock_trunk -width {met4:met5 *2} -spacing {met4:met5 *2}
+set trunks [clock_trunk_nets {core_clk pix_clk}]
+foreach net $trunks {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "route: [llength $trunks] clock trunk nets on met4 and met5 at double width and spacing"
+
+set_routing_layers -signal $signal_layers -clock met4-met5
+
+# The router's own settings for the trunks, where the tools give any
+if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
+    source [file join $repo_dir $::env(FLOW_TRUNK_HOOK)]
+}
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route -congestion_report_file [file join $stage_dir congestion.rpt] -verbose
+
+# Repair on the global routes, which read about 0.8 ns worse than the
+# extracted wires at the slow corner, so that detailed routing starts with
+# margin. The repaired nets are routed again incrementally.
+estimate_parasitics -global_routing
+write_timing_figures [file join $stage_dir global_timing.txt]
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_timing_figures [file join $stage_dir repaired_timing.txt]
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The margin keeps long nets clear of the rule after detailed routing.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
+
+set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    puts "route: $antennas antenna violations, repair round $round"
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+filler_placement $fill_masters
+global_connect
+check_placement
+
+write_db  [file join $stage_dir route.odb]
+write_def [file join $stage_dir route.def]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+drt::check_drc -output_file [file join $stage_dir check_drc.rpt]
+report_wire_length -summary > [file join $stage_dir wire_length.txt]
+read_routed_parasitics $stage_dir
+write_timing_figures [file join $stage_dir timing.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $stage_dir electrical.txt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $stage_dir paths.txt]
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $stage_dir hold_paths.txt]
