@@ -54,6 +54,26 @@ produce the figure.
      - not run
      - not run
      - 1.106 mm2 with scan flops
+   * - R4
+     - Mutant check start
+     - 08a4ad7
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R5
+     - First whole sign-off
+     - 08a4ad7
+     - detailed route
+     - -0.693
+     - -32.05
+     - 0.038
+     - 0
+     - 0
+     - 1.292 mm2
 
 2 Records
 =========
@@ -65,3 +85,4 @@ Each record gives the cause, the fix and the figures before and after.
    r01_first_synthesis
    r02_first_placement
    r04_mutants
+   r05_first_signoff
