@@ -27,7 +27,7 @@ ci:
 ci-function:
 	signoff run $(SIGNOFF_CFG) --only $(CI_FUNCTION) -j $(CI_CORES) --out $(CI_OUT)/function
 
-ci-flow: route
+ci-flow: place
 
 ci-early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place/place.def -j $(CI_CORES) --out $(CI_OUT)/early
