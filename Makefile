@@ -154,6 +154,23 @@ $(BUILD)/views/views.done: $(BUILD)/final/final.gds $(CONSTRAINTS) flow/views.tc
 	@touch $@
 
 # ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# The layout is brought up to date from synthesis to GDS, ECO included, then
+# sign-off runs whole and the project's own checks follow. Both always run,
+# and the target fails if either fails.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+
+signoff:
+	$(MAKE) final BUILD=build/flow
+	@status=0; \
+	signoff run signoff/fgs_tracker.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks BUILD=build/flow || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 check-floorplan: $(BUILD)/place/place.odb
@@ -177,3 +194,4 @@ include mk/model.mk
 include mk/tb.mk
 include mk/checks.mk
 include mk/ci.mk
+include tools/equiv.mk

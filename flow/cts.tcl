@@ -17,7 +17,7 @@ set dbu   [$block getDbUnitsPerMicron]
 set_placement_padding -masters $tie_master -left 1 -right 1
 
 # ----------------------------------------------------------------------------
-# Test signal trees
+# Test signal trees and port buffers
 # ----------------------------------------------------------------------------
 # scan_en and scan_mode are constant in both timing modes, so repair never
 # shapes their nets. Repair at placement left scan_en as a chain of about a
@@ -55,18 +55,41 @@ proc output_nets_of {inst} {
     return $nets
 }
 
-proc cluster_sinks {items limit} {
-    if {[llength $items] <= $limit} { return [list $items] }
+# Items are {iterm x y}. A cluster is halved while it has more than limit
+# items or spans more than span database units.
+proc cluster_sinks {items limit span} {
     set xs [lmap item $items { lindex $item 1 }]
     set ys [lmap item $items { lindex $item 2 }]
     set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $limit && max($span_x, $span_y) <= $span)} {
+        return [list $items]
+    }
     set sorted [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $items]
     set half [expr {[llength $sorted] / 2}]
-    concat [cluster_sinks [lrange $sorted 0 $half-1] $limit] [cluster_sinks [lrange $sorted $half end] $limit]
+    concat [cluster_sinks [lrange $sorted 0 $half-1] $limit $span] [cluster_sinks [lrange $sorted $half end] $limit $span]
 }
 
-proc build_signal_tree {port fanouts leaf_master trunk_master} {
+# A placed buffer of master that drives the given iterms
+proc drive_pins {name master x y iterms} {
+    set core [$::block getCoreArea]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set inst [odb::dbInst_create $::block $master $name]
+    set net  [odb::dbNet_create $::block ${name}_net]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+# levels holds {count span_um} for each level from the leaves up, and the
+# last one is repeated until the port buffer drives no more than its count.
+proc build_signal_tree {port levels leaf_master trunk_master} {
     set root [[$::block findBTerm $port] getNet]
     lassign [repeater_network $root] repeaters sinks
     foreach inst $repeaters {
@@ -83,44 +106,54 @@ proc build_signal_tree {port fanouts leaf_master trunk_master} {
 
     set level 0
     set buffers 0
-    foreach limit $fanouts {
+    while {$level < [llength $levels] || [llength $items] > [lindex $levels end 0]} {
+        lassign [lindex $levels [expr {min($level, [llength $levels] - 1)}]] limit span
         set master [[ord::get_db] findMaster [expr {$level == 0 ? $leaf_master : $trunk_master}]]
         set next {}
-        foreach group [cluster_sinks $items $limit] {
-            set name ${port}_tree_${level}_[incr buffers]
-            set inst [odb::dbInst_create $::block $master $name]
-            set net  [odb::dbNet_create $::block ${name}_net]
+        foreach group [cluster_sinks $items $limit [expr {round($span * $::dbu)}]] {
             set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
-            $inst setLocation $x $y
-            $inst setPlacementStatus PLACED
-            foreach item $group {
-                set iterm [lindex $item 0]
-                $iterm disconnect
-                $iterm connect $net
-            }
-            [$inst findITerm X] connect $net
-            lappend next [list [$inst findITerm A] $x $y]
+            set inst [drive_pins ${port}_tree_${level}_[incr buffers] $master $x $y [lmap item $group { lindex $item 0 }]]
+            lappend next [list [$inst findITerm A] {*}[$inst getLocation]]
         }
         set items $next
         incr level
     }
 
-    # The port buffer
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $trunk_master] ${port}_tree_port]
-    set net  [odb::dbNet_create $::block ${port}_tree_port_net]
-    set pin  [[$::block findBTerm $port] getBBox]
-    $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {max([$pin yMin], [[$::block getCoreArea] yMin])}]
-    $inst setPlacementStatus PLACED
-    foreach item $items {
-        [lindex $item 0] disconnect
-        [lindex $item 0] connect $net
-    }
-    [$inst findITerm X] connect $net
+    set pin [[$::block findBTerm $port] getBBox]
+    set inst [drive_pins ${port}_tree_port [[ord::get_db] findMaster $trunk_master] \
+        [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] \
+        [lmap item $items { lindex $item 0 }]]
     [$inst findITerm A] connect $root
     incr buffers
 
     puts "cts: $port drives [llength $sinks] pins through $buffers buffers in [expr {$level + 1}] levels, [llength $repeaters] old repeaters removed"
+}
+
+# Every input port that reaches logic gets a buffer of its own at the pin,
+# which sign-off asks of each port that switches. Placement buffered most
+# of them, but core_rst_n kept a multiplexer on its port net.
+proc buffer_input_ports {master_name} {
+    set master [[ord::get_db] findMaster $master_name]
+    set added {}
+    foreach bterm [$::block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set loads {}
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            if {![is_repeater [$iterm getInst]]} { set bare 1 }
+        }
+        if {!$bare} continue
+        set pin [$bterm getBBox]
+        drive_pins [$bterm getName]_port_buffer $master \
+            [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $loads
+        [[$::block findInst [$bterm getName]_port_buffer] findITerm A] connect $net
+        lappend added [$bterm getName]
+    }
+    puts "cts: port buffers added on [llength $added] inputs: $added"
 }
 
 
@@ -129,14 +162,22 @@ proc build_signal_tree {port fanouts leaf_master trunk_master} {
 # ----------------------------------------------------------------------------
 # Only the largest buffers and inverters, because smaller ones put core_clk
 # at 4.4 to 5.5 ns of insertion delay against the 4.5 ns target, and these
-# at 3.9. Leaves aim at 0.2 ns at the slow corner, which keeps the typical
-# corner's clock pins under 0.15 ns. The trunks get their non-default rule
-# before global routing, because the rule on clock nets stopped repair.
+# at 3.9 to 4.3. Leaves aim at 0.2 ns at the slow corner, which keeps the
+# typical corner's clock pins under 0.15 ns. The trunks get their
+# non-default rule at routing.
 set clock_cells {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16
     sky130_fd_sc_hd__buf_16    sky130_fd_sc_hd__inv_16
 }
+
+# The trunks are routed at double width and spacing on met4 and met5, where
+# extraction gave 0.33 fF/um against the 0.21 of the kit's clock estimate,
+# and a 1,240 um trunk net reached the 0.6 ns clock slew limit. The tree is
+# built with wires of that capacitance and the lower resistance of the wide
+# upper metal, and repair goes back to the kit's estimate.
+set_wire_rc -clock -resistance 0.5e-4 -capacitance 3.0e-4
 clock_tree_synthesis -buf_list $clock_cells -max_slew 0.2 -apply_ndr none
+set_kit_rc
 
 # ----------------------------------------------------------------------------
 # Trunk and leaf nets apart
@@ -199,24 +240,34 @@ foreach iterm [$aclk_net getITerms] {
     break
 }
 
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set repeaters 0
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        if {[is_repeater [$iterm getInst]]} { incr repeaters } else { lappend sinks $iterm }
-    }
-    if {$repeaters && [llength $sinks]} {
-        puts "cts: [llength $sinks] clock pins of trunk net [$net getName] moved to a copy of its driver"
-        split_clock_net $net $sinks
+# Repair after the tree can hang a buffer on a leaf net too, so this runs
+# again after it.
+proc split_mixed_clock_nets {} {
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set repeaters 0
+        set sinks {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[is_repeater [$iterm getInst]]} { incr repeaters } else { lappend sinks $iterm }
+        }
+        if {$repeaters && [llength $sinks]} {
+            puts "cts: [llength $sinks] clock pins of trunk net [$net getName] moved to a copy of its driver"
+            split_clock_net $net $sinks
+        }
     }
 }
 
+split_mixed_clock_nets
+
 # The test signal trees come after the clock trees, since their buffers in
 # the rows first cost the clock tree 0.6 ns of insertion delay.
-build_signal_tree scan_en   {24 8 8 8} sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
-build_signal_tree scan_mode {1}        sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+# Clusters of scan_en are bounded in span as well as count: with a count
+# limit alone, a leaf cluster along a macro edge left 2.1 ns of slew at its
+# scan enables. Upper levels drive few loads, since they span the die.
+build_signal_tree scan_en   {{24 120} {6 400} {4 1000} {4 2000} {2 4000}} sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+build_signal_tree scan_mode {{1 0} {4 4000}} sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+buffer_input_ports sky130_fd_sc_hd__buf_8
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -234,6 +285,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
+split_mixed_clock_nets
 detailed_placement
 optimize_mirroring
 global_connect

@@ -42,24 +42,60 @@ proc design_misses {} {
     return $misses
 }
 
+# The net on a pin named as the timer prints it, or on a port
+proc pin_net {name} {
+    set cut [string last / $name]
+    if {$cut < 0} {
+        set bterm [$::block findBTerm $name]
+        return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    }
+    set inst [$::block findInst [string range $name 0 $cut-1]]
+    if {$inst eq "NULL"} { return NULL }
+    set iterm [$inst findITerm [string range $name $cut+1 end]]
+    return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
 proc miss_count {misses} {
     tcl::mathop::+ {*}[dict values $misses]
+}
+
+# Database, DEF and reports of one state of the design, with its suffix;
+# returns its layout figures
+proc write_state {suffix} {
+    set folder $::stage_dir
+    drt::check_drc -output_file [file join $folder check_drc$suffix.rpt]
+    set antennas [check_antennas -report_file [file join $folder antenna$suffix.rpt]]
+    write_db  [file join $folder eco$suffix.odb]
+    write_def [file join $folder eco$suffix.def]
+    write_timing_figures [file join $folder timing$suffix.txt]
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $folder electrical$suffix.txt]
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $folder paths$suffix.txt]
+    report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $folder hold_paths$suffix.txt]
+    routed_figures $folder $antennas $suffix
 }
 
 set summary [open [file join $stage_dir summary.txt] w]
 read_routed_parasitics $stage_dir
 set misses [design_misses]
 puts $summary "routed    $misses"
+flush $summary
+set best_round 0
+set best_misses $misses
 
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
-# Each round repairs on the extracted wires. Cells that the repair left as
-# they were are locked while the new and resized ones are legalized, the
-# wires of every net whose pins changed or moved are removed, and those nets
-# are routed again.
+# Each round repairs on the extracted wires, with a little setup margin for
+# the wires that are routed again, and changes only cells of failing paths:
+# a repair free to size the whole design resized 6,722 cells in one round
+# and tripled the failing endpoints. Cells that the repair left as they were
+# are locked while the new and resized ones are legalized, the wires of
+# every net whose pins changed or moved are removed, and those nets are
+# routed again. The clock tree is left as it is. The state with the fewest
+# misses is kept.
 set round 0
-while {[miss_count $misses] > 0 && $round < 2} {
+while {[miss_count $misses] > 0 && $round < 6} {
+    if {$round == 0} { puts $summary "          [write_state _round0]" }
     incr round
     foreach inst [$block getInsts] {
         set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -67,9 +103,21 @@ while {[miss_count $misses] > 0 && $round < 2} {
 
     remove_fillers
     global_route -start_incremental
+
+    # Nets over a slew or load limit lose their wires before repair,
+    # because repair cuts no routed net for length, and one such net kept
+    # 1.4 ns of slew through four rounds.
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    set unrouted {}
+    foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $text] {
+        set net [pin_net $pin]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        dict set unrouted [$net getName] $net
+    }
     repair_design
-    repair_timing -setup -skip_cell_moves -skip_placing_again
-    repair_timing -hold -hold_margin 0.05 -skip_cell_moves -skip_placing_again
+    repair_timing -setup -setup_margin 0.05 -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp
+    repair_timing -hold -hold_margin 0.05 -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -83,7 +131,7 @@ while {[miss_count $misses] > 0 && $round < 2} {
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
 
-    set touched {}
+    set touched $unrouted
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
@@ -108,25 +156,34 @@ while {[miss_count $misses] > 0 && $round < 2} {
     filler_placement $fill_masters
     global_connect
     check_placement
+    set open [unrouted_nets]
+    if {[llength $open]} {
+        error "eco: round $round left [llength $open] nets without wires: [lrange $open 0 4]"
+    }
 
     read_routed_parasitics $stage_dir
     set misses [design_misses]
     puts $summary "round $round   $misses, [dict size $touched] nets routed again, $antennas antenna violations"
+    puts $summary "          [write_state _round$round]"
+    flush $summary
+    if {[miss_count $misses] < [miss_count $best_misses]} {
+        set best_round $round
+        set best_misses $misses
+    }
 }
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
 if {$round == 0} {
     puts $summary "no round: the routed design is passed on unchanged"
+    puts $summary [write_state ""]
+} else {
+    puts $summary "round $best_round kept"
+    foreach name {eco.odb eco.def timing.txt electrical.txt paths.txt hold_paths.txt check_drc.rpt antenna.rpt} {
+        set root [file rootname $name]
+        set extension [file extension $name]
+        file copy -force [file join $stage_dir ${root}_round$best_round$extension] [file join $stage_dir $name]
+    }
 }
-
-write_db  [file join $stage_dir eco.odb]
-write_def [file join $stage_dir eco.def]
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-drt::check_drc -output_file [file join $stage_dir check_drc.rpt]
-check_antennas -report_file [file join $stage_dir antenna.rpt]
-write_timing_figures [file join $stage_dir timing.txt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $stage_dir electrical.txt]
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > [file join $stage_dir paths.txt]
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > [file join $stage_dir hold_paths.txt]
 close $summary

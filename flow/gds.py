@@ -31,6 +31,10 @@ config.lef_files = [
 ] + sorted(glob.glob(os.path.join(build_dir, "kit", "*.lef")))
 config.read_lef_with_def = False
 
+# Placement blockages and regions are no masks, so they stay out of the GDS.
+config.produce_placement_blockages = False
+config.produce_regions = False
+
 # Drawn views of the cells and SRAMs take the place of their abstracts.
 sram_masters = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 config.macro_layout_files = [

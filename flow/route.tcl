@@ -38,17 +38,20 @@ if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
+file delete [file join $stage_dir congestion.rpt]
 global_route -congestion_report_file [file join $stage_dir congestion.rpt] -verbose
 
 # Repair on the global routes, which read about 0.8 ns worse than the
 # extracted wires at the slow corner, so that detailed routing starts with
-# margin. The repaired nets are routed again incrementally.
+# margin. Slew and load keep a margin too, and long wires are cut, since a
+# 2.8 mm net that met its limit here reached 1.3 ns of slew once routed. The repaired nets are routed again incrementally. The clock tree
+# is left as it is, because its trunks already carry their rule and layers.
 estimate_parasitics -global_routing
 write_timing_figures [file join $stage_dir global_timing.txt]
 global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin 0.05
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 1000
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.05 -skip_last_gasp
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -80,14 +83,22 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
 filler_placement $fill_masters
 global_connect
 check_placement
+set open [unrouted_nets]
+if {[llength $open]} {
+    error "route: [llength $open] nets without wires: [lrange $open 0 4]"
+}
 
-write_db  [file join $stage_dir route.odb]
-write_def [file join $stage_dir route.def]
+write_db      [file join $stage_dir route.odb]
+write_def     [file join $stage_dir route.def]
+write_verilog -remove_cells [concat $fill_masters [list $tap_master]] [file join $stage_dir route.v]
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 drt::check_drc -output_file [file join $stage_dir check_drc.rpt]
+set summary [open [file join $stage_dir summary.txt] w]
+puts $summary [routed_figures $stage_dir $antennas]
+close $summary
 report_wire_length -summary > [file join $stage_dir wire_length.txt]
 read_routed_parasitics $stage_dir
 write_timing_figures [file join $stage_dir timing.txt]

@@ -205,3 +205,37 @@ proc read_routed_parasitics {folder} {
         read_spef -corner ${mode}_$role [file join $folder $role.spef]
     }
 }
+
+# Global route overflow, router violations, antenna violations and cell
+# area of a routed stage, from its reports in folder
+proc routed_figures {folder antennas {suffix ""}} {
+    set counts {}
+    foreach report [list congestion.rpt check_drc$suffix.rpt] {
+        set count 0
+        if {[file exists [file join $folder $report]]} {
+            set channel [open [file join $folder $report] r]
+            set count [regexp -all -line {^violation type} [read $channel]]
+            close $channel
+        }
+        lappend counts $count
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] in [concat $::fill_masters [list $::tap_master]]} continue
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    format "overflow %d  drc %d  antenna %d  cell_area_um2 %.0f" {*}$counts $antennas $area
+}
+
+# Signal nets with two pins or more and no wire
+proc unrouted_nets {} {
+    set open {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend open [$net getName] }
+    }
+    return $open
+}
