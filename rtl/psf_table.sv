@@ -64,7 +64,7 @@ module psf_table #(
   // Sample index per lane
   // --------------------------------------------------------------------------
   logic [8:0] sample_addr [LANES];
-  logic       sample_read [LANES];
+  logic [LANES-1:0] sample_read;
   logic [2:0] sample_bank [LANES];
 
   for (genvar k = 0; k < LANES; k++) begin : lane_index
@@ -89,7 +89,7 @@ module psf_table #(
   // Stage A: lane addresses
   // --------------------------------------------------------------------------
   logic [8:0] a_addr [LANES];
-  logic       a_read [LANES];
+  logic [LANES-1:0] a_read;
   logic [2:0] a_first_bank;
 
   always_ff @(posedge clk) begin
@@ -99,7 +99,7 @@ module psf_table #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      a_read <= '{default: 1'b0};
+      a_read <= '0;
     end else begin
       a_read <= sample_read;
     end
@@ -109,9 +109,9 @@ module psf_table #(
   // Stage B: rotation to the banks
   // --------------------------------------------------------------------------
   logic [8:0] b_addr [BANKS];
-  logic       b_en [BANKS];
+  logic [BANKS-1:0] b_en;
   logic [2:0] b_first_bank;
-  logic       b_read [LANES];
+  logic [LANES-1:0] b_read;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank_select
     logic [8:0] addr;
@@ -154,7 +154,7 @@ module psf_table #(
   logic [8:0]  table_addr;
   logic [2:0]  table_bank_d1;
   logic [2:0]  table_bank_d2;
-  logic        port0_en [BANKS];
+  logic [BANKS-1:0] port0_en;
   logic [31:0] port0_rdata [BANKS];
   logic [31:0] port1_rdata [BANKS];
 
@@ -190,8 +190,8 @@ module psf_table #(
   // --------------------------------------------------------------------------
   logic [2:0] c_first_bank;
   logic [2:0] d_first_bank;
-  logic       c_read [LANES];
-  logic       d_read [LANES];
+  logic [LANES-1:0] c_read;
+  logic [LANES-1:0] d_read;
 
   always_ff @(posedge clk) begin
     c_first_bank <= b_first_bank;
@@ -202,9 +202,9 @@ module psf_table #(
   // first read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      b_read <= '{default: 1'b0};
-      c_read <= '{default: 1'b0};
-      d_read <= '{default: 1'b0};
+      b_read <= '0;
+      c_read <= '0;
+      d_read <= '0;
     end else begin
       b_read <= a_read;
       c_read <= b_read;

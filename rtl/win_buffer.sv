@@ -57,7 +57,7 @@ module win_buffer #(
   logic [1:0]  axi_bank;
   logic [1:0]  axi_bank_d1;
   logic [1:0]  axi_bank_d2;
-  logic        port0_en [BANKS];
+  logic [BANKS-1:0] port0_en;
   logic [7:0]  port0_addr;
   logic [31:0] port0_rdata [BANKS];
 
@@ -157,7 +157,7 @@ module win_buffer #(
   // 1 odd ones. Position p of a half row sits in bank p mod 4, upper half word
   // for p >= 4.
   logic [15:0] stage_pixel [16];
-  logic        stage_mask [16];
+  logic [15:0]  stage_mask;
 
   for (genvar p = 0; p < 8; p++) begin : stage_position
     always_ff @(posedge clk) begin
@@ -191,7 +191,7 @@ module win_buffer #(
   // address, two for the macro and its read flop, one for the staging load.
   // Each lane's staging position is found a cycle early, beside the load.
   logic [8:0] index_delay [3];
-  logic       active_delay [3];
+  logic [2:0] active_delay;
 
   always_ff @(posedge clk) begin
     index_delay[0] <= feed_index;
@@ -200,10 +200,9 @@ module win_buffer #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_delay <= '{default: 1'b0};
+      active_delay <= '0;
     end else begin
-      active_delay[0] <= feed_active;
-      active_delay[1:2] <= active_delay[0:1];
+      active_delay <= {active_delay[1:0], feed_active};
     end
   end
 

@@ -104,8 +104,8 @@ module win_capture (
   logic [3:0]  clip0 [WINDOWS];
   logic [3:0]  clip1 [WINDOWS];
   logic [3:0]  last_row [WINDOWS];
-  logic        last_half [WINDOWS];
-  logic        outside [WINDOWS];
+  logic [WINDOWS-1:0] last_half;
+  logic [WINDOWS-1:0] outside;
 
   assign frame_width  = shadow_size[11:0];
   assign frame_height = shadow_size[23:12];
@@ -251,12 +251,12 @@ module win_capture (
   logic [127:0]       a_data [WINDOWS];
   logic [3:0]         a_count [WINDOWS];
   logic [3:0]         partial_row [WINDOWS];
-  logic               partial_half [WINDOWS];
-  logic               partial_tag [WINDOWS];
+  logic [WINDOWS-1:0] partial_half;
+  logic [WINDOWS-1:0] partial_tag;
   logic [127:0]       b_data [WINDOWS];
   logic [3:0]         b_count [WINDOWS];
   logic [3:0]         b_row [WINDOWS];
-  logic               b_half [WINDOWS];
+  logic [WINDOWS-1:0] b_half;
 
   for (genvar w = 0; w < WINDOWS; w++) begin : window
     logic [12:0]  row_diff;

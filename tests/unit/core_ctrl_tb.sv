@@ -597,7 +597,7 @@ module core_ctrl_tb;
   // that port 1 reads in the same cycle.
   task automatic rewrite_table(int n, logic collide);
     logic [8:0] port1_addr [8];
-    logic       port1_en [8];
+    logic [7:0] port1_en;
 
     @(negedge clk);
     port1_addr = u_psf_table.b_addr;
@@ -626,7 +626,7 @@ module core_ctrl_tb;
 
   task automatic check_hold(int n);
     logic [8:0] port1_addr [8];
-    logic       port1_en [8];
+    logic [7:0] port1_en;
 
     port1_addr = u_psf_table.b_addr;
     port1_en = u_psf_table.b_en;
