@@ -87,6 +87,17 @@ proc scan_first_stage {inst root} {
     return 0
 }
 
+# The second stage of a synchronizer, for its first stage, or ""
+proc scan_second_stage {block inst} {
+    if {![regexp {^(.*)\.stage1((\\?\[[0-9]+\\?\])?)(\$.*)?$} [$inst getName] - prefix bit]} { return "" }
+    set second $prefix.stage2$bit
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "D" && [string first $second [$load getName]] == 0} { return $load }
+    }
+    error "scan: no second stage after [$inst getName]"
+}
+
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
@@ -98,8 +109,17 @@ proc scan_stitch {block} {
     set dbu [$block getDbUnitsPerMicron]
     set scan_en [[$block findBTerm scan_en] getNet]
 
+    # A first synchronizer stage is stitched straight into its second stage,
+    # with no lockup latch, since any other load on it breaks the synchronizer.
     foreach inst [$block getInsts] {
         if {![scan_is_flop $inst]} continue
+        set second [scan_second_stage $block $inst]
+        if {$second ne ""} { set first_of([$second getName]) $inst }
+    }
+
+    foreach inst [$block getInsts] {
+        if {![scan_is_flop $inst]} continue
+        if {[scan_second_stage $block $inst] ne ""} continue
         lassign [scan_clock_of $inst] root leaf
         if {![info exists ::scan_chains($root)]} {
             error "scan: [$inst getName] is clocked from $root, which has no chains"
@@ -134,7 +154,17 @@ proc scan_stitch {block} {
             set keyed [lsort -integer -index 2 $keyed]
             set keyed [lsort -integer -index 1 $keyed]
             set keyed [lsort -index 0 $keyed]
-            set order [lmap entry $keyed { lindex $entry 4 }]
+            set order {}
+            foreach entry $keyed {
+                set member [lindex $entry 4]
+                set name [[lindex $member 0] getName]
+                if {[info exists first_of($name)]} {
+                    set first $first_of($name)
+                    lassign [scan_clock_of $first] - first_leaf
+                    lappend order [list $first {*}[lrange $member 1 2] $first_leaf [lindex $member 4] paired]
+                }
+                lappend order $member
+            }
 
             # The last element may not be a first synchronizer stage
             for {set tail [expr {[llength $order] - 1}]} {$tail > 0} {incr tail -1} {
@@ -149,7 +179,7 @@ proc scan_stitch {block} {
             set previous ""
             foreach member $order {
                 lassign $member inst x y leaf edge
-                if {$previous ne "" && [lindex $previous 3] ne $leaf} {
+                if {$previous ne "" && [lindex $previous 3] ne $leaf && [lindex $previous 5] ne "paired"} {
                     set launch [lindex $previous 0]
                     set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_lockup_master] \
                         scan_lockup_[incr lockups]]
