@@ -61,6 +61,60 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a chain passes from one clock net to another"
 
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[1]", "s_axi_awaddr[0]", "s_axi_araddr[1]", "s_axi_araddr[0]"]
+reason = "AXI4-Lite protection is ignored and registers are word aligned (interface, section 2)"
+
+# ---------------------------------------------------------------------
+# Clock domain crossings
+# ---------------------------------------------------------------------
+
+# Reset synchronizers first, so that the other domain's reset, which is
+# sampled as data, does not take them.
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clk_rst.u_core_reset.stage1", "u_clk_rst.u_core_reset.stage2",
+          "u_clk_rst.u_axi_reset.stage1", "u_clk_rst.u_axi_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two flops of core_clk and axi_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n"]
+to     = ["u_clk_rst.u_pix_reset.stage1", "u_clk_rst.u_pix_reset.stage2"]
+modes  = ["func"]
+reason = "asynchronous assertion, release through two flops of pix_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n", "pix_rst_n"]
+to     = ["u_clk_rst.u_div_clear.stage1", "u_clk_rst.u_core_rst_pix.stage1",
+          "u_clk_rst.u_pix_rst_core.stage1", "u_clk_rst.u_pix_rst_axi.stage1"]
+reason = "each reset sampled as data by the other domains, for synchronous clears and the clock divider"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_pix_fifo.wr_gray", "u_pix_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_axi_regs.cfg_offer", "u_win_capture.taken", "u_win_capture.overflow_toggle"]
+reason = "toggle handshakes of the window configuration and the overflow event, two flops"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_pix_fifo.mem"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_axi_regs.cfg_frame_size", "u_axi_regs.cfg_origin", "u_axi_regs.cfg_enable"]
+to     = ["u_win_capture.shadow_size", "u_win_capture.shadow_origin", "u_win_capture.shadow_enable"]
+reason = "configuration held from its offer until taken, and loaded on the synchronized offer toggle"
+
 # ---------------------------------------------------------------------
 # Ports outside the locked budgets
 # ---------------------------------------------------------------------
