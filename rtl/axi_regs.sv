@@ -203,6 +203,9 @@ module axi_regs (
   logic [11:0] frame_height;
   logic [11:0] origin_x [4];
   logic [11:0] origin_y [4];
+  logic [31:0] start_xy_word [4];
+  logic [23:0] start_f_word [4];
+  logic [23:0] start_b_word [4];
   logic [2:0]  sticky;
   logic [31:0] reg_value;
   logic [31:0] byte_mask;
@@ -233,9 +236,9 @@ module axi_regs (
     if (is_window) begin
       case (op_addr[3:2])
         2'd0: reg_value = {4'd0, origin_y[window], 4'd0, origin_x[window]};
-        2'd1: reg_value = start_xy[32*window +: 32];
-        2'd2: reg_value = {8'd0, start_f[24*window +: 24]};
-        default: reg_value = {8'd0, start_b[24*window +: 24]};
+        2'd1: reg_value = start_xy_word[window];
+        2'd2: reg_value = {8'd0, start_f_word[window]};
+        default: reg_value = {8'd0, start_b_word[window]};
       endcase
     end
   end
@@ -258,9 +261,9 @@ module axi_regs (
       for (int w = 0; w < 4; w++) begin
         origin_x[w] <= '0;
         origin_y[w] <= '0;
-        start_xy[32*w +: 32] <= START_XY_RST;
-        start_f[24*w +: 24] <= START_F_RST;
-        start_b[24*w +: 24] <= '0;
+        start_xy_word[w] <= START_XY_RST;
+        start_f_word[w] <= START_F_RST;
+        start_b_word[w] <= '0;
       end
     end else if (reg_write) begin
       if (is_ctrl) begin
@@ -276,12 +279,18 @@ module axi_regs (
             origin_x[window] <= merged[11:0];
             origin_y[window] <= merged[27:16];
           end
-          2'd1: start_xy[32*window +: 32] <= merged;
-          2'd2: start_f[24*window +: 24] <= merged[23:0];
-          default: start_b[24*window +: 24] <= merged[23:0];
+          2'd1: start_xy_word[window] <= merged;
+          2'd2: start_f_word[window] <= merged[23:0];
+          default: start_b_word[window] <= merged[23:0];
         endcase
       end
     end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : start_ports
+    assign start_xy[32*w +: 32] = start_xy_word[w];
+    assign start_f[24*w +: 24]  = start_f_word[w];
+    assign start_b[24*w +: 24]  = start_b_word[w];
   end
 
   // Restart pulses last one core cycle, the first of the AXI cycle
