@@ -1381,6 +1381,12 @@ with scan flops is 1.106 mm2, and the starting utilization is 56% (section 9.1).
 Section 5 derives the cycle budget from the pipeline latencies. The measured ``track_cycles`` is 2,188 at
 ``LANES`` = 4 and 1,804 at ``LANES`` = 5, against 2,300.
 
+The RTL is frozen at commit ``c818db4``, after the first whole sign-off (run R5). That run called for two
+changes of form and none of function. One-bit flags became packed vectors, so that the RTL comparison names
+their bits as synthesis does, and the register block's per-window start values became word arrays, so that no
+register write uses a variable part-select base. Every later RTL change cites the sign-off report, review
+row or failing test that needs it.
+
 9 Floorplan, Constraints and Placement
 ======================================
 
