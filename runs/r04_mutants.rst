@@ -37,9 +37,35 @@ what is mapped to gates before it is written. The results are given below.
    * - Word-level netlist with memories, ``$demux``, ``$bmux``, ``$aldff`` or the shifts mapped
      - fail
 
-The failure thus rests on how the 17 ``$shiftx`` cells (indexed part selects with a variable base) are
-written and then simulated, not on the RTL. Recoding the selects of ``result_out`` as array reads did not
-change the outcome. The item stays open with a ``tool:`` reason in ``signoff/pending``. In its place
-stand the planted faults of the unit benches (each unit bench failed on deliberately broken copies of its
-unit) and of the testbench (six broken RTL copies, each caught by the run meant to catch it). Those are
-not the sign-off draw of 50 mutants.
+The failure thus rests on how some ``$shiftx`` cells are written and then simulated, not on the RTL.
+
+Cause
+-----
+
+Mapping the cells one group at a time narrowed it to three, the writes of the register block's per-window
+start values (``start_xy[32*window +: 32] <= merged`` and the two 24-bit fields). Yosys turns each such write
+into a mask and a data select whose base is ``-32*window``, and writes the select as
+``merged[$signed(base) +: 128]``. The standard defines a partly out-of-range select, in which the bits
+inside the vector are read and the rest are X. The simulator of the check instead wraps a negative base
+modulo the vector width, so the data lands at bits [31:0] for every window. The mask is right, and windows 1
+to 3 were loaded with zero start values, which gave the zero estimates. This module reproduces it on its own:
+
+::
+
+   module negbase(input [31:0] a, input [1:0] w, output [127:0] y);
+     wire [33:0] b = - { w, 5'h00 };
+     assign y = a[$signed(b) +: 128];
+   endmodule
+
+With ``a = 32'hdeadbeef`` and ``w = 1``, a four-state simulator gives ``deadbeef`` at bits [63:32] and X
+elsewhere, while the check's simulator gives ``deadbeef`` at bits [31:0] for every ``w``.
+
+Fix
+---
+
+The start values are now held as word arrays indexed by window, as the origins already were, and packed
+onto the unchanged ports by a generate loop (commit ``c818db4``). A sequential equivalence proof of the old
+and new register block (946 points) and the front-end unit bench passed. The check's netlist then has no
+negative select base, every run passes with no mutant on, and the check scores the draw. It caught 21 of 30
+mutants (70%, against 85%) and 19 of 20 control mutants. The nine survivors are listed in ``signoff/pending``
+and get stronger testbench checks.
