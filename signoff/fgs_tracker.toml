@@ -7,13 +7,15 @@ design  = "design.json"
 # Files
 # ---------------------------------------------------------------------
 
-# The flow's build folder; another one is judged with -D flow=FOLDER.
+# The flow's build folder and layout stage; another is judged with
+# -D flow=FOLDER or -D layout=route/route.
 [vars]
-flow = "build/flow"
+flow   = "build/flow"
+layout = "final/final"
 
 [files]
 synth = "$flow/synth/synth.v"
-def   = "$flow/final/final.def"
+def   = "$flow/$layout.def"
 gds   = "$flow/final/final.gds"
 
 # ---------------------------------------------------------------------
