@@ -67,6 +67,7 @@
       "+test=edges +seed=4",
       "+test=psf_edge +seed=5",
       "+test=flux +seed=6",
+      "+test=limits +seed=11",
       "+test=backpressure +seed=7",
       "+test=reset_pix +case=reset +seed=8",
       "+test=reset_core +case=reset +seed=9",

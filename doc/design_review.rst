@@ -138,8 +138,10 @@ The findings are listed in the order in which they were raised.
      - major
      - The divider is never reset asynchronously. A synchronized copy of the reset clears its enable
        synchronously, which can lengthen an ``axi_aclk`` period but never shorten one.
-     - Bench reset runs measuring every ``axi_aclk`` high and low phase.
-     - met: the reset runs check every ``axi_aclk`` high and low phase; the divider has no asynchronous reset
+     - Bench reset runs measuring every ``axi_aclk`` high and low phase, and the stop of ``axi_aclk``
+       during a core reset.
+     - met: the reset runs check every ``axi_aclk`` high and low phase and that the clock stops by the
+       third ``core_clk`` edge of a core reset; the divider has no asynchronous reset
    * - R2-5
      - The starting estimate of a frame is not defined, so a lost star can stay lost in every later frame.
      - major

@@ -372,12 +372,13 @@ Both resets are active low and asserted asynchronously, and each must be held fo
      - Outcome
    * - ``pix_rst_n``
      - The frame being captured and the FIFO contents are discarded, and ``STATUS.pix_reset_seen`` is set.
-       ``pix_out_side[0]`` is low from the assertion until the second ``pix_clk`` edge after the release,
-       while the data bits keep moving. A frame already handed to the fit is fitted and reported. Capture
+       ``pix_out_side[0]`` is low from the assertion until the fourth ``pix_clk`` edge after the release,
+       so the first input beat that passes is the one taken at the third edge. The data bits keep moving. A frame already handed to the fit is fitted and reported. Capture
        resumes at the first frame start after the configuration has been offered again
    * - ``core_rst_n``
      - The registers return to their reset values (``CTRL.enable`` is 0), the fit in progress and the
        queued results are lost, and frame numbers restart at 0. No AXI channel and no result transfer is
        accepted until the reset has been released through its synchronizers (the AXI channels are ready
-       from the third ``axi_aclk`` rising edge). ``axi_aclk`` stops during the reset, and its periods can
-       only be lengthened. The pixel side clears its capture state, and the pass-through continues
+       from the third ``axi_aclk`` rising edge). ``axi_aclk`` stops during the reset, with no rising edge
+       after the third ``core_clk`` rising edge that follows the assertion, and its periods can only be
+       lengthened. The pixel side clears its capture state, and the pass-through continues

@@ -129,8 +129,9 @@ Every bus bit passes through exactly two ``pix_clk`` registers, so
 ``pix_out_*`` equals ``pix_in_*`` two cycles earlier. Stage 1 is placed at
 the west pins and stage 2 at the east pins. Only the valid bit (bit 0 of the
 sideband) is reset. It is low from the assertion of ``pix_rst_n`` until the
-second ``pix_clk`` edge after its release, and the data bits keep moving
-during that time.
+fourth ``pix_clk`` edge after its release, because the release first passes
+the two flops of the reset synchronizer. The first input beat that passes is
+the one taken at the third edge. The data bits keep moving during that time.
 
 3.3 Window Capture
 ------------------
@@ -460,8 +461,8 @@ alone           registers return to their reset values, so ``CTRL.enable`` is
 
 After ``core_rst_n`` is released the AXI channels are ready from the third
 ``axi_aclk`` rising edge (about nine core cycles). After ``pix_rst_n`` is
-released ``pix_out_side[0]`` follows the input from the second ``pix_clk``
-edge.
+released ``pix_out_side[0]`` follows the input from the fourth ``pix_clk``
+edge (section 3.2).
 
 3.7.4 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,8 +507,10 @@ reset and a reset value. ``reset_sync`` is described in section 3.7.2.
 3.9 Verification
 ----------------
 
-Four unit benches in ``tests/unit`` check the front end in the simulator and
-build in Verilator. Each ends with ``BENCH PASS`` or stops on the first error.
+Four unit benches in ``tests/unit`` check the front end. ``tests/unit/run_core.sh``
+builds and runs them in Verilator and, with ``UNIT_SIM=tools/unit_sim.sh``, in
+the simulator, and ``make unit`` runs them with every other unit bench. Each
+ends with ``BENCH PASS`` or stops on the first error.
 
 =================== ============================================================
 Bench               Checks

@@ -17,6 +17,7 @@ TB_RUNS ?= test=workload \
            test=edges,seed=4 \
            test=psf_edge,seed=5 \
            test=flux,seed=6 \
+           test=limits,seed=11 \
            test=backpressure,seed=7 \
            test=reset_pix,case=reset,seed=8 \
            test=reset_core,case=reset,seed=9 \
@@ -39,7 +40,7 @@ TB_SOURCES    = $(TB_CELLS) $(TB_MODELS) $(TB_RTL) $(TB_BENCH)
 TB_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style \
                 -DFUNCTIONAL -DUNIT_DELAY= -j $(TB_THREADS)
 
-.PHONY: bench bench-sim bench-lanes5
+.PHONY: bench bench-sim bench-lanes5 unit
 
 $(TB_BUILD)/models/%.v: $(TB_KIT)/sky130_sram_macros/verilog/%.v
 	@mkdir -p $(@D)
@@ -90,3 +91,16 @@ TB_SIM_RUN = $(SIM_RUN) $(TB_SOURCES) tb/fgs_tb.sv $(SIM_TOP) fgs_tb
 
 bench-sim: $(TB_MODELS)
 	$(call run_benches,$(TB_SIM_RUN),$(TB_BUILD)/sim,$(SIM_RANDOM_START))
+
+# ----------------------------------------------------------------------------
+# Unit benches
+# ----------------------------------------------------------------------------
+
+UNIT_BUILD ?= build/unit
+
+# Both scripts run to the end, so one failure still shows every verdict.
+unit:
+	@status=0; \
+	tests/unit/run_unit.sh $(UNIT_BUILD) || status=1; \
+	tests/unit/run_core.sh $(UNIT_BUILD) || status=1; \
+	exit $$status

@@ -26,6 +26,10 @@ READ_NOISE = 3.0
 # start at four different offsets within a beat.
 ORIGINS = ((3, 2), (26, 8), (49, 4), (77, 6))
 
+# PSF peak of the limits case, 25 of 4096. A star then fits to an F of
+# about 164 times its peak in counts.
+LOW_PEAK = 25 / 4096
+
 
 # -----------------------------------------------------------------------------
 # Scene
@@ -592,9 +596,38 @@ def case_reset():
     return case
 
 
+def case_limits():
+    """A PSF table of low peak, and window 0 beyond the frame's right edge."""
+    case = Case(89)
+    case.psf_words = psf.gaussian_psf_table(SIGMA, LOW_PEAK)
+    program = case.program
+    stream = case.stream
+    origins = ((77, 6), (26, 8), (49, 4), (3, 2))
+    positions = [(7.6, 8.3, 500), (8.2, 7.5, 400), (7.4, 8.1, 3000),
+                 (8.5, 7.8, 700)]
+    starts = [(70000, 7.5, 8.0, 200), (60000, 8.0, 7.5, 200),
+              (100000, 7.5, 8.0, 200), (100000, 8.5, 8.0, 200)]
+    case.begin(origins, starts)
+
+    period = 1280
+    frame_starts = [LEAD_IN, LEAD_IN + period]
+    for start in frame_starts:
+        stream.idle_until(start)
+        stream.frame(case.image(origins, positions, 200))
+    stream.idle(8)
+
+    # Frame 1 is clipped to 72 columns, so window 0 lies outside in x alone
+    program.sync(frame_starts[0] + 600)
+    program.write(tracker.ADDR_FRAME_SIZE, 72 | HEIGHT << 16)
+
+    case.finish(len(frame_starts))
+    return case
+
+
 CASES = {"workload": case_workload, "tables": case_tables,
          "during": case_during, "edges": case_edges,
-         "psf_edge": case_psf_edge, "flux": case_flux, "reset": case_reset}
+         "psf_edge": case_psf_edge, "flux": case_flux, "reset": case_reset,
+         "limits": case_limits}
 
 
 # -----------------------------------------------------------------------------

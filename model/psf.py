@@ -5,15 +5,15 @@
 import math
 
 
-def gaussian_psf_table(sigma=1.0):
-    """4096 PSF words for a Gaussian of peak 1, index v * 64 + u."""
+def gaussian_psf_table(sigma=1.0, peak=1.0):
+    """4096 PSF words for a Gaussian of the given peak, index v * 64 + u."""
     table = []
     for v in range(64):
         for u in range(64):
             offset_x = (u - 32) / 4.0
             offset_y = (v - 32) / 4.0
-            value = math.exp(-(offset_x ** 2 + offset_y ** 2)
-                             / (2.0 * sigma ** 2))
+            value = peak * math.exp(-(offset_x ** 2 + offset_y ** 2)
+                                    / (2.0 * sigma ** 2))
             # Derivative with respect to the star position, per pixel
             slope_x = offset_x / sigma ** 2 * value
             slope_y = offset_y / sigma ** 2 * value

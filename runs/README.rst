@@ -74,6 +74,16 @@ produce the figure.
      - 0
      - 0
      - 1.292 mm2
+   * - R6
+     - Mutant survivors
+     - c818db4
+     - RTL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
 
 2 Records
 =========
@@ -86,3 +96,4 @@ Each record gives the cause, the fix and the figures before and after.
    r02_first_placement
    r04_mutants
    r05_first_signoff
+   r06_mutant_survivors

@@ -51,6 +51,7 @@ module fgs_bench (
   localparam real         RESET_MIN_NS     = 320.0;
   localparam int          SYNC_EDGES       = 2;
   localparam int          PASS_STAGES      = 2;
+  localparam int          AXI_STOP_CYCLES  = 3;
   localparam int          TRACK_CYCLES_MAX = 2300;
   localparam int          FIT_CYCLES_MIN   = 1664;
   localparam int          FIFO_LATENCY_PIX = 60;
@@ -232,6 +233,10 @@ module fgs_bench (
   logic [135:0] pix_in_one_ago;
   logic [135:0] pix_in_two_ago;
 
+  // After the pixel reset the valid bit stays low for the synchronizer's two
+  // edges and the two stages, so the first input beat that passes is the one
+  // taken at the third pix_clk edge after the pin rises. The edge count read
+  // here is that of the edges before this one.
   always @(posedge pix_clk) begin
     logic [135:0] seen;
     logic [135:0] expected;
@@ -244,8 +249,9 @@ module fgs_bench (
         if (seen[128] !== 1'b0)
           fail("pix_out valid not low during pixel reset");
       end else if (pix_release_edges < SYNC_EDGES + PASS_STAGES) begin
-        if (seen[128] !== 1'b0 && expected[128] !== 1'b1)
-          fail("pix_out valid high after pixel reset without an input beat");
+        if (seen[128] !== 1'b0)
+          fail($sformatf("pix_out valid high %0d pix_clk edges after the pixel reset",
+                         pix_release_edges));
       end else if (seen[128] !== expected[128]) begin
         fail($sformatf("pix_out valid %b, expected %b", seen[128], expected[128]));
       end
@@ -259,10 +265,15 @@ module fgs_bench (
   // --------------------------------------------------------------------------
 
   // The gated clock is high for half a core period and low for at least one
-  // and a half, and a reset may only lengthen a period.
+  // and a half, and a reset may only lengthen a period. A core reset stops it
+  // once the reset has passed the divider's two-flop clear and its enable
+  // flop, so no rising edge comes after the third core_clk edge.
   realtime axi_rise_time = 0;
   realtime axi_fall_time = 0;
   bit      axi_edges_seen = 0;
+  realtime core_reset_time = 0;
+
+  always @(negedge core_rst_n) core_reset_time = $realtime;
 
   always @(posedge axi_aclk) begin
     if (checks_on && axi_edges_seen) begin
@@ -271,6 +282,10 @@ module fgs_bench (
       if ($realtime - axi_fall_time < 1.5 * core_period_ns - 0.01)
         fail($sformatf("axi_aclk low for %0.3f ns", $realtime - axi_fall_time));
     end
+    if (checks_on && core_rst_n !== 1'b1
+        && $realtime - core_reset_time > AXI_STOP_CYCLES * core_period_ns + 0.01)
+      fail($sformatf("axi_aclk still running %0.3f ns into a core reset",
+                     $realtime - core_reset_time));
     axi_rise_time = $realtime;
   end
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# run_core.sh - build and run the core control and top-level smoke benches
+# run_core.sh - build and run the front-end, core and smoke benches
 # ----------------------------------------------------------------------------
 # Verilator runs the benches unless UNIT_SIM names another runner, which is
 # called as: UNIT_SIM WORK_DIR BENCH LANES VECTOR_DIR SOURCES...
@@ -29,29 +29,41 @@ top_rtl=$(ls "$repo"/rtl/*.sv)
 verilate() {
     local work=$1 bench=$2 lanes=$3
     shift 4
+    local parameter=()
+    [[ $lanes != - ]] && parameter=(-GLANES="$lanes")
     verilator --binary --timing --assert -j 8 -Wno-fatal -Wno-lint -Wno-style \
-        --top-module "$bench" -GLANES="$lanes" -Mdir "$work" -o sim \
+        --top-module "$bench" "${parameter[@]}" -Mdir "$work" -o sim \
         +incdir+"$repo/tests/unit" "$repo/tests/unit/$bench.sv" "$@" > "$work.build.log" 2>&1 \
         || { echo "$bench: build failed, see $work.build.log"; return 1; }
     "$work/sim"
 }
 
+# bench, lanes (or - for none), sources
+run_bench() {
+    local bench=$1 lanes=$2
+    shift 2
+    local work=$build/$bench.$lanes
+    mkdir -p "$work"
+    if ${UNIT_SIM:-verilate} "$work" "$bench" "$lanes" "$build" "$@" > "$work.log" 2>&1 \
+        && grep -q "^BENCH PASS" "$work.log"; then
+        grep -E "^(LANES|track_cycles|$bench:)" "$work.log" || true
+    else
+        grep -E "ERROR|FAIL|Error" "$work.log" | head -5
+        echo "$bench at LANES $lanes failed, see $work.log"
+        return 1
+    fi
+}
+
+# The front-end benches take the whole RTL and find their units in it.
 status=0
+for bench in win_capture_tb pix_fifo_tb pix_correct_tb frontend_tb; do
+    # shellcheck disable=SC2086
+    run_bench "$bench" - $top_rtl $macros $cells || status=1
+done
 for lanes in 4 5; do
-    for bench in core_ctrl_tb fgs_smoke_tb; do
-        sources="$core_rtl $macros"
-        [[ $bench == fgs_smoke_tb ]] && sources="$top_rtl $macros $cells"
-        work=$build/$bench.$lanes
-        mkdir -p "$work"
-        # shellcheck disable=SC2086
-        if ${UNIT_SIM:-verilate} "$work" "$bench" "$lanes" "$build" $sources > "$work.log" 2>&1 \
-            && grep -q "^BENCH PASS" "$work.log"; then
-            grep -E "^(LANES|track_cycles)" "$work.log"
-        else
-            grep -E "ERROR|FAIL|Error" "$work.log" | head -5
-            echo "$bench at LANES $lanes failed, see $work.log"
-            status=1
-        fi
-    done
+    # shellcheck disable=SC2086
+    run_bench core_ctrl_tb "$lanes" $core_rtl $macros || status=1
+    # shellcheck disable=SC2086
+    run_bench fgs_smoke_tb "$lanes" $top_rtl $macros $cells || status=1
 done
 exit $status
