@@ -22,7 +22,11 @@ space := $(empty) $(empty)
 # functional mode: scan_en is held at 0, scan_out, which the RTL ties low, is
 # taken off both designs, and the copy of the netlist loses its lockup
 # latches (tools/equiv_netlist.pl). With two clocks the pulse rule is off,
-# so glitches and crossings are left to sign-off.
+# so glitches and crossings are left to sign-off. Mode replace lets the
+# registers pair freely, because synthesis drops those that are constant or
+# that nothing reads (66 of them at LANES = 4), which a register-by-register
+# comparison refuses. That mode compares from the end of a reset of both
+# domains.
 equiv:
 	@test -n "$(EQUIV_NETLIST)" || { echo "equiv: no netlist under $(BUILD)"; exit 1; }
 	rm -rf $(EQUIV_DIR)
@@ -37,11 +41,14 @@ equiv:
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: 'fgs_tracker'"; \
 	  echo "verilog_design2_top: 'fgs_tracker'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))'))]"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_LIBS),'$(realpath $(lib))'))]"; \
+	  echo "mode: replace"; \
 	  echo "coarse_cells: true"; \
 	  echo "golden_x: free"; \
 	  echo "clock: [core_clk, pix_clk]"; \
-	  echo "constants: {scan_en: 0}"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "reset: {core_rst_n: 0, pix_rst_n: 0}"; \
+	  echo "reset_cycles: 8"; \
 	  echo "control_rule: off"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
