@@ -11,15 +11,16 @@ CHECKS_BUILD  ?= build/scripts
 CHECK_THREADS ?= 4
 CHECK_TCL      = FLOW_BUILD=$(BUILD) $(OPENROAD) -threads $(CHECK_THREADS)
 
-# Layouts of the flow's stages. The scan netlist comes from the latest one.
+# Layouts of the flow's stages
 CHECK_FLOORPLAN_DEF ?= $(BUILD)/floorplan/floorplan.def
 CHECK_PLACE_DEF     ?= $(BUILD)/place/place.def
-CHECK_CTS_DEF       ?= $(BUILD)/cts/cts.def
 CHECK_FINAL_DEF     ?= $(BUILD)/final/final.def
-CHECK_SCAN_DEF      ?= $(firstword $(wildcard $(CHECK_FINAL_DEF) $(BUILD)/route/route.def $(CHECK_CTS_DEF)) $(CHECK_PLACE_DEF))
+CHECK_FINAL_NETLIST ?= $(BUILD)/final/final.v
 CHECK_SCAN_CHAINS   ?= $(BUILD)/place/scan_chains.txt
-CHECK_SYNTH_NETLIST ?= $(BUILD)/synth/synth.v
-CHECK_SIGNOFF_SPEF  ?= build/signoff/fgs_tracker/parasitics
+
+# Sign-off extracts the layout of build/flow alone, so its parasitics serve
+# no other build folder.
+CHECK_SIGNOFF_SPEF  ?= $(if $(filter build/flow,$(BUILD)),build/signoff/fgs_tracker/parasitics,$(CHECKS_BUILD)/none)
 
 CHECK_CORNERS := slow:ss_100C_1v60 typical:tt_025C_1v80 fast:ff_n40C_1v95
 CHECK_MODES   := func shift
@@ -59,15 +60,17 @@ checks:
 # Layout
 # ----------------------------------------------------------------------------
 # The extracted parasitics of sign-off are used where they are newer than
-# the layout. Else the first session extracts the layout once, with the
-# platform's single set of rules, for every corner.
-CHECK_OWN_SPEF = $(CHECKS_BUILD)/slew/$(subst /,_,$(CHECK_FINAL_DEF)).spef
+# the layout. Else the first session of a corner has the flow's extraction
+# write them, and the later ones read that file.
+# $(call check_spef,ROLE,CORNER) sets spef in the shell.
+check_spef = spef=$(CHECK_SIGNOFF_SPEF)/$(2).spef; \
+             [ -f $$spef ] && [ $$spef -nt $(CHECK_FINAL_DEF) ] || \
+             spef=$(CHECKS_BUILD)/parasitics/$(subst /,_,$(CHECK_FINAL_DEF)).$(1).spef
 
 check-clock-slew:
 	@failed=0; for pair in $(CHECK_CORNERS); do \
 	    role=$${pair%%:*}; corner=$${pair#*:}; \
-	    spef=$(CHECK_SIGNOFF_SPEF)/$$corner.spef; \
-	    [ -f $$spef ] && [ $$spef -nt $(CHECK_FINAL_DEF) ] || spef=$(CHECK_OWN_SPEF); \
+	    $(call check_spef,$$role,$$corner); \
 	    for mode in $(CHECK_MODES); do \
 	        $(call check_run,$(CHECKS_BUILD)/slew/$$corner.$$mode.log, \
 	            CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_ROLE=$$role CHECK_MODE=$$mode CHECK_SPEF=$$spef \
@@ -84,10 +87,11 @@ check-met5:
 	    CHECK_DEF=$(CHECK_FINAL_DEF) $(CHECK_TCL) scripts/met5_signals.tcl)
 
 check-layout-figures:
-	@failed=0; for stage in floorplan place cts; do \
-	    case $$stage in floorplan) def=$(CHECK_FLOORPLAN_DEF);; place) def=$(CHECK_PLACE_DEF);; cts) def=$(CHECK_CTS_DEF);; esac; \
+	@failed=0; $(call check_spef,slow,ss_100C_1v60); \
+	for stage in floorplan place final; do \
+	    case $$stage in floorplan) def=$(CHECK_FLOORPLAN_DEF);; place) def=$(CHECK_PLACE_DEF);; final) def=$(CHECK_FINAL_DEF);; esac; \
 	    $(call check_run,$(CHECKS_BUILD)/figures.$$stage.log, \
-	        CHECK_STAGE=$$stage CHECK_DEF=$$def $(CHECK_TCL) scripts/layout_figures.tcl) || failed=1; \
+	        CHECK_STAGE=$$stage CHECK_DEF=$$def CHECK_SPEF=$$spef $(CHECK_TCL) scripts/layout_figures.tcl) || failed=1; \
 	done; exit $$failed
 
 # ----------------------------------------------------------------------------
@@ -99,20 +103,17 @@ $(CHECKS_BUILD)/models/%.v: $(CHECK_KIT)/sky130_sram_macros/verilog/%.v
 	sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $< > $@
 
 xprop: $(CHECK_MODELS)
-	@failed=0; for order in $(CHECK_ORDERS); do \
-	    $(call check_run,$(CHECKS_BUILD)/xprop/rtl.$$order.log, \
-	        $(CHECK_SIM) xprop_tb $(CHECK_CELLS) $(CHECK_MODELS) $(CHECK_RTL) tests/xprop/xprop_tb.sv +order=$$order) || failed=1; \
-	    if [ -f $(CHECK_SYNTH_NETLIST) ]; then \
-	        $(call check_run,$(CHECKS_BUILD)/xprop/synth.$$order.log, \
-	            $(CHECK_SIM) xprop_tb $(CHECK_CELLS) $(CHECK_MODELS) $(CHECK_SYNTH_NETLIST) tests/xprop/xprop_tb.sv +order=$$order) || failed=1; \
-	    else \
-	        echo "note no synthesized netlist at $(CHECK_SYNTH_NETLIST), RTL only"; \
-	    fi; \
+	@failed=0; for design in rtl final; do \
+	    case $$design in rtl) sources="$(CHECK_RTL)";; final) sources=$(CHECK_FINAL_NETLIST);; esac; \
+	    for order in $(CHECK_ORDERS); do \
+	        $(call check_run,$(CHECKS_BUILD)/xprop/$$design.$$order.log, \
+	            $(CHECK_SIM) xprop_tb $(CHECK_CELLS) $(CHECK_MODELS) $$sources tests/xprop/xprop_tb.sv +order=$$order) || failed=1; \
+	    done; \
 	done; exit $$failed
 
 scan-shift: $(CHECK_MODELS)
 	@$(call check_run,$(CHECKS_BUILD)/scan/netlist.log, \
-	    CHECK_DEF=$(CHECK_SCAN_DEF) CHECK_CHAINS=$(CHECK_SCAN_CHAINS) CHECK_WORK=$(CHECKS_BUILD)/scan \
+	    CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_CHAINS=$(CHECK_SCAN_CHAINS) CHECK_WORK=$(CHECKS_BUILD)/scan \
 	    $(CHECK_TCL) scripts/scan_netlist.tcl) && \
 	$(call check_run,$(CHECKS_BUILD)/scan/shift.log, \
 	    $(CHECK_SIM) scan_shift_tb $(CHECK_CELLS) $(CHECK_MODELS) $(CHECKS_BUILD)/scan/stitched.v \
@@ -133,23 +134,40 @@ check_fails = { $(3); } > $(CHECKS_BUILD)/cases/$(1).log 2>&1; status=$$?; \
 
 checks-cases: $(CHECK_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/cases; failed=0; \
+	$(call check_fails,missing_layout,no layout at , \
+	    CHECK_DEF=$(CHECKS_BUILD)/cases/absent.def $(CHECK_TCL) scripts/clock_trunks.tcl); \
 	$(call check_fails,trunk_without_rule,^fault no rule core_clk$$, \
 	    CHECK_EDIT=tests/cases/checks/trunk_without_rule.tcl CHECK_DEF=$(CHECK_FINAL_DEF) $(CHECK_TCL) scripts/clock_trunks.tcl); \
 	$(call check_fails,signal_beside_trunk,^fault spacing .* from trunk_neighbour , \
 	    CHECK_EDIT=tests/cases/checks/signal_beside_trunk.tcl CHECK_DEF=$(CHECK_FINAL_DEF) $(CHECK_TCL) scripts/clock_trunks.tcl); \
 	$(call check_fails,signal_on_met5,^fault met5 trunk_neighbour , \
 	    CHECK_EDIT=tests/cases/checks/signal_beside_trunk.tcl CHECK_DEF=$(CHECK_FINAL_DEF) $(CHECK_TCL) scripts/met5_signals.tcl); \
+	$(call check_spef,slow,ss_100C_1v60); \
 	$(call check_fails,weak_clock_root,clock pins over 0.60 ns in .* worst [1-9][0-9]*\.[0-9]+ ns, \
 	    CHECK_EDIT=tests/cases/checks/weak_clock_root.tcl CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_ROLE=slow CHECK_MODE=func \
-	    CHECK_SPEF=$(CHECK_OWN_SPEF) $(CHECK_TCL) scripts/clock_slew.tcl); \
+	    CHECK_SPEF=$$spef $(CHECK_TCL) scripts/clock_slew.tcl); \
 	$(call check_fails,narrow_outline,^FAIL aspect, \
 	    CHECK_EDIT=tests/cases/checks/narrow_outline.tcl CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
 	    $(CHECK_TCL) scripts/layout_figures.tcl); \
+	$(call check_fails,crowded_floorplan,^FAIL starting utilization (5[89]|[6-9][0-9])\., \
+	    CHECK_EDIT=tests/cases/checks/crowded_front_end.tcl CHECK_STAGE=floorplan CHECK_DEF=$(CHECK_FLOORPLAN_DEF) \
+	    $(CHECK_TCL) scripts/layout_figures.tcl); \
+	$(call check_fails,crowded_placement,^FAIL region front +(7[5-9]|[89][0-9])\., \
+	    CHECK_EDIT=tests/cases/checks/crowded_front_end.tcl CHECK_STAGE=place CHECK_DEF=$(CHECK_PLACE_DEF) \
+	    $(CHECK_TCL) scripts/layout_figures.tcl); \
+	$(call check_fails,slow_leaf_buffer,^FAIL core_clk skew, \
+	    CHECK_EDIT=tests/cases/checks/slow_leaf_buffer.tcl CHECK_STAGE=final CHECK_DEF=$(CHECK_FINAL_DEF) \
+	    CHECK_SPEF=$$spef $(CHECK_TCL) scripts/layout_figures.tcl); \
 	$(call check_fails,short_reset,XPROP FAIL, \
 	    $(CHECK_SIM) xprop_tb $(CHECK_CELLS) $(CHECK_MODELS) $(CHECK_RTL) tests/xprop/xprop_tb.sv +reset_ns=15); \
 	$(call check_fails,scan_outputs_crossed,^chain  5 .* [1-9][0-9]* wrong, \
-	    CHECK_EDIT=tests/cases/checks/scan_outputs_crossed.tcl CHECK_DEF=$(CHECK_SCAN_DEF) CHECK_CHAINS=$(CHECK_SCAN_CHAINS) \
+	    CHECK_EDIT=tests/cases/checks/scan_outputs_crossed.tcl CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_CHAINS=$(CHECK_SCAN_CHAINS) \
 	    CHECK_WORK=$(CHECKS_BUILD)/cases/scan $(CHECK_TCL) scripts/scan_netlist.tcl && \
 	    $(CHECK_SIM) scan_shift_tb $(CHECK_CELLS) $(CHECK_MODELS) $(CHECKS_BUILD)/cases/scan/stitched.v \
 	    tests/scan/scan_shift_tb.sv +lengths=$(CHECKS_BUILD)/cases/scan/lengths.hex); \
+	$(call check_fails,route_short,^FAIL 1 router violations Short/met2, \
+	    tclsh scripts/route_verdict.tcl tests/cases/checks/route_short signoff/pending signoff/fgs_tracker.limits.toml); \
+	$(call check_fails,route_hold,^FAIL hold/func/ff_n40C_1v95 slack -0.021, \
+	    tclsh scripts/route_verdict.tcl tests/cases/checks/route_short signoff/pending signoff/fgs_tracker.limits.toml); \
+	[ $$failed -eq 0 ] && echo "CHECK CASES PASSED" || echo "CHECK CASES FAILED"; \
 	exit $$failed

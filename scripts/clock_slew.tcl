@@ -1,8 +1,6 @@
 # ----------------------------------------------------------------------------
 # clock_slew.tcl - slew at every clock tree pin, one corner and mode
 # ----------------------------------------------------------------------------
-# CHECK_DEF names the layout, CHECK_ROLE the corner role (slow, typical,
-# fast), CHECK_MODE the mode (func, shift) and CHECK_SPEF the parasitics.
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 
@@ -15,33 +13,7 @@ read_sdc [file join $repo_dir constraints $mode.sdc]
 set_propagated_clock [all_clocks]
 puts "note corner $corner_name($role), mode $mode, layout $::env(CHECK_DEF)"
 
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-# CHECK_SPEF is read where it is newer than the layout. Else the routed
-# wires are extracted with the platform's rules into that file, which the
-# later sessions then read. A layout without wires gets an estimate from the
-# placement, which the report states.
-set spef $::env(CHECK_SPEF)
-set routed 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} { set routed 1; break }
-}
-if {[file isfile $spef] && [file mtime $spef] >= [file mtime $::env(CHECK_DEF)]} {
-    read_spef $spef
-    puts "note parasitics read from $spef"
-} elseif {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
-    file mkdir [file dirname $spef]
-    write_spef $spef
-    read_spef $spef
-    puts "note parasitics extracted with the platform's rules into $spef"
-} else {
-    set_kit_rc
-    estimate_parasitics -placement
-    puts "note parasitics estimated from the placement, as the layout has no routed wires"
-}
+read_check_parasitics $::env(CHECK_SPEF) $::env(CHECK_DEF) $role
 
 # ----------------------------------------------------------------------------
 # Slew

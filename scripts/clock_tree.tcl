@@ -60,6 +60,34 @@ proc read_layout {def {role ""}} {
 proc um {value} { expr {$value / double($::dbu)} }
 
 # ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+# The SPEF is read where it is newer than the layout. Else the flow's
+# extraction of the role writes that file from the layout, for the later
+# sessions too. A layout without wires gets an estimate from the placement,
+# which the report states.
+proc read_check_parasitics {spef def role} {
+    set routed 0
+    foreach net [$::block getNets] {
+        if {[$net getWire] ne "NULL"} { set routed 1; break }
+    }
+    if {[file isfile $spef] && [file mtime $spef] >= [file mtime $def]} {
+        read_spef $spef
+        puts "note parasitics read from $spef"
+    } elseif {$routed} {
+        file mkdir [file dirname $spef]
+        exec env EXTRACT_ROLE=$role EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+            openroad -exit -no_splash [file join $::flow_dir extract.tcl] >& $spef.log
+        read_spef $spef
+        puts "note parasitics extracted by the flow's extraction for the $role corner into $spef"
+    } else {
+        set_kit_rc
+        estimate_parasitics -placement
+        puts "note parasitics estimated from the placement, as the layout has no routed wires"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Cell kinds
 # ----------------------------------------------------------------------------
 proc is_clock_gate {master} {

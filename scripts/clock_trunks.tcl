@@ -10,7 +10,9 @@ set tech  [[ord::get_db] getTech]
 
 set trunk_layers {met4 met5}
 # Pin access from a cell pin up to met4 needs short pieces of the lower
-# layers. Each such piece must lie within this distance of a pin of its net.
+# layers, and the router tapers the met4 and met5 pieces at a pin to the
+# default width. Each such piece must lie within this distance of a pin of
+# its net.
 set access_reach 5.0
 
 # ----------------------------------------------------------------------------
@@ -41,6 +43,7 @@ set lower_length 0.0
 set lower_longest 0.0
 set trunk_length 0.0
 set trunk_segments {}
+set tapered 0
 
 foreach name $trunks {
     set net [$block findNet $name]
@@ -79,16 +82,7 @@ foreach name $trunks {
         lassign $shape layer x0 y0 x1 y1 kind
         if {$kind ne "segment"} continue
         set length [um [expr {max($x1 - $x0, $y1 - $y0)}]]
-        if {$layer in $trunk_layers} {
-            set trunk_length [expr {$trunk_length + $length}]
-            if {min($x1 - $x0, $y1 - $y0) < 2 * $default_width($layer)} {
-                lappend narrow [format "%s %s %.2f um wide" $name $layer [um [expr {min($x1 - $x0, $y1 - $y0)}]]]
-            }
-            lappend trunk_segments [list $name $layer $x0 $y0 $x1 $y1]
-            continue
-        }
-        set lower_length [expr {$lower_length + $length}]
-        set lower_longest [expr {max($lower_longest, $length)}]
+        set width  [expr {min($x1 - $x0, $y1 - $y0)}]
         set near 0
         foreach box $pin_boxes {
             lassign $box px0 py0 px1 py1
@@ -97,6 +91,20 @@ foreach name $trunks {
                 break
             }
         }
+        if {$layer in $trunk_layers} {
+            set trunk_length [expr {$trunk_length + $length}]
+            lappend trunk_segments [list $name $layer $x0 $y0 $x1 $y1]
+            if {$width >= 2 * $default_width($layer)} continue
+            if {$near} {
+                incr tapered
+                continue
+            }
+            lappend narrow [format "%s %s %.2f um wide, %.1f um at (%.1f, %.1f)" $name $layer [um $width] \
+                $length [um $x0] [um $y0]]
+            continue
+        }
+        set lower_length [expr {$lower_length + $length}]
+        set lower_longest [expr {max($lower_longest, $length)}]
         if {!$near} {
             lappend off_layer [format "%s %s %.1f um at (%.1f, %.1f)" $name $layer $length [um $x0] [um $y0]]
         }
@@ -108,7 +116,8 @@ verdict [expr {![llength $weak_rule]}] "[llength $weak_rule] trunk rules below d
 verdict [expr {![llength $unrouted]}] "[llength $unrouted] trunk nets without routed wires[listed $unrouted]"
 verdict [expr {![llength $off_layer]}] [format "%d trunk segments below met4 beyond %.0f um of a pin%s" \
     [llength $off_layer] $access_reach [listed $off_layer]]
-verdict [expr {![llength $narrow]}] "[llength $narrow] trunk segments on met4 and met5 below double width[listed $narrow]"
+verdict [expr {![llength $narrow]}] [format "%d trunk segments on met4 and met5 below double width beyond %.0f um of a pin%s" \
+    [llength $narrow] $access_reach [listed $narrow]]
 list_faults "no rule" $no_rule
 list_faults "weak rule" $weak_rule
 list_faults unrouted $unrouted
@@ -116,6 +125,7 @@ list_faults "below met4" $off_layer
 list_faults narrow $narrow
 puts [format "note trunk wire %.0f um on met4 and met5, %.0f um of pin access below, longest piece %.1f um" \
     $trunk_length $lower_length $lower_longest]
+puts "note $tapered tapered segments on met4 and met5 at pins"
 
 # ----------------------------------------------------------------------------
 # Spacing

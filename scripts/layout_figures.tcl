@@ -1,16 +1,16 @@
 # ----------------------------------------------------------------------------
 # layout_figures.tcl - outline, utilization, core_clk skew and insertion
 # ----------------------------------------------------------------------------
-# CHECK_DEF names the layout of CHECK_STAGE: floorplan (outline and starting
-# utilization), place (region budgets) or cts (core_clk tree at the slow
-# corner, and region figures).
+# CHECK_STAGE floorplan checks the outline and the starting utilization,
+# place the region budgets of the first placement, and final the outline
+# and the core_clk tree at the slow corner.
 
 source [file join [file dirname [info script]] clock_tree.tcl]
 source [file join $flow_dir regions.tcl]
 
 set stage $::env(CHECK_STAGE)
-if {$stage ni {floorplan place cts}} { error "unknown stage '$stage'" }
-read_layout $::env(CHECK_DEF) [expr {$stage eq "cts" ? "slow" : ""}]
+if {$stage ni {floorplan place final}} { error "unknown stage '$stage'" }
+read_layout $::env(CHECK_DEF) [expr {$stage eq "final" ? "slow" : ""}]
 puts "note stage $stage, layout $::env(CHECK_DEF)"
 
 set start_utilization 56.0
@@ -32,14 +32,16 @@ proc region_table {block} {
 # Outline and starting utilization
 # ----------------------------------------------------------------------------
 # The die area limit is a goal of sign-off, so it is only reported here.
-if {$stage eq "floorplan"} {
+if {$stage in {floorplan final}} {
     set die    [$block getDieArea]
     set width  [um [$die dx]]
     set height [um [$die dy]]
     set aspect [expr {$width / $height}]
     puts [format "note die %.1f x %.1f um, %.3f mm2" $width $height [expr {$width * $height / 1e6}]]
     verdict [expr {$aspect >= 1.4 && $aspect <= 1.6}] [format "aspect %.3f of width over height, 1.4 to 1.6 for 3:2 with the long side west to east" $aspect]
+}
 
+if {$stage eq "floorplan"} {
     # Cells are not placed yet, so the whole cell area counts against the
     # placeable rows of every region.
     set cells 0.0
@@ -73,16 +75,14 @@ if {$stage eq "place"} {
 # Arrivals are the late ones of the slow corner with the long-life derates,
 # taken at every flop and macro clock pin behind the core_clk port, the
 # gated AXI branch included.
-if {$stage eq "cts"} {
-    foreach {name cells rows density} [region_table $block] {
-        puts [format "note region %-7s %5.1f%% of %8.0f um2 placeable" $name $density $rows]
-    }
-
+if {$stage eq "final"} {
     read_sdc [file join $repo_dir constraints func.sdc]
     set_propagated_clock [all_clocks]
-    set_kit_rc
-    estimate_parasitics -placement
-    puts "note parasitics estimated from the placement"
+    read_check_parasitics $::env(CHECK_SPEF) $::env(CHECK_DEF) slow
+
+    # The arrival property crashes the timer before its graph exists, so a
+    # slack report builds the graph first.
+    report_worst_slack -max
 
     set network [clock_network $block]
     set buffers 0
@@ -93,7 +93,8 @@ if {$stage eq "cts"} {
         if {$port ne "core_clk"} continue
         if {$role eq "through"} { incr buffers }
         if {$role ni {register macro}} continue
-        set arrival [get_property [sta::find_pin $name] arrival_max_rise]
+        set pin [sta::find_pin $name]
+        set arrival [expr {$pin in {"" NULL} ? "" : [get_property $pin arrival_max_rise]}]
         if {![string is double -strict $arrival]} {
             lappend unknown $name
             continue
@@ -111,6 +112,20 @@ if {$stage eq "cts"} {
         verdict [expr {$late - $early <= $skew_limit}] [format "core_clk skew %.3f ns, from %.3f ns at %s, at most %.1f" \
             [expr {$late - $early}] $early $early_pin $skew_limit]
     }
+
+    # Fill cells leave the session once timing is done, so that the
+    # densities count cells alone.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} { odb::dbInst_destroy $inst }
+    }
+    set cells 0.0
+    set placeable 0.0
+    foreach {name region_cells rows density} [region_table $block] {
+        puts [format "note region %-7s %5.1f%% of %8.0f um2 placeable" $name $density $rows]
+        set cells [expr {$cells + $region_cells}]
+        set placeable [expr {$placeable + $rows}]
+    }
+    puts [format "note utilization %.1f%% of the placeable core on the final layout" [expr {100.0 * $cells / $placeable}]]
 }
 
 finish_check "LAYOUT FIGURES $stage"

@@ -40,10 +40,12 @@ if {![file isfile $::env(CHECK_CHAINS)]} {
 set channel [open $::env(CHECK_CHAINS) r]
 set report [split [string trim [read $channel]] "\n"]
 close $channel
+set clocks [dict create]
 foreach line $report {
     if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s+flops$} $line -> chain root flops]} {
         if {[info exists length($chain)]} { error "chain $chain twice in $::env(CHECK_CHAINS)" }
         set length($chain) $flops
+        dict incr clocks $root
     } elseif {![regexp {^lockup latches\s+\d+$} $line]} {
         error "unparsed line in $::env(CHECK_CHAINS): $line"
     }
@@ -54,6 +56,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [format %x $length($chain)]
 }
 verdict 1 "$chain_count chains stitched, [join [lmap chain [lsort -integer [array names length]] { set length($chain) }] { }] flops"
+set planned [dict create core_clk 14 pix_clk 2]
+verdict [expr {[lsort -stride 2 $clocks] eq [lsort -stride 2 $planned]}] \
+    "chains by clock: $clocks, planned $planned"
+
+# Every scan flop of the layout lies on some chain.
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
+}
+set chained [tcl::mathop::+ {*}[lmap chain [array names length] { set length($chain) }]]
+verdict [expr {$chained == $scan_flops}] "$chained flops on the chains, $scan_flops scan flops in the layout"
 
 # ----------------------------------------------------------------------------
 # Outputs
