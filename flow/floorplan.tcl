@@ -28,7 +28,7 @@ set stack_height  2100.0
 # The maps' write edges face west: 40 um of keep-out and a 20 um strip for
 # their port 0 read flops.
 set map_west_gap  60.0
-set strip_width   20.0
+set strip_width   26.0
 set side_keepout  20.0
 set heavy_keepout 40.0
 set read_strip    25.0

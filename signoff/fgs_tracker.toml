@@ -152,7 +152,7 @@ load_ff = 20
 # Supply feed points
 # ---------------------------------------------------------------------
 
-# The met5 strap ends at the west and east die edges of the 3,227.5 x
+# The met5 strap ends at the west and east die edges of the 3,233.5 x
 # 2,120 um outline. They move with the outline.
 
 [power]
@@ -167,32 +167,32 @@ sources.VPWR = [
     ["met5", 1.00, 1234.88], ["met5", 1.00, 1262.08], ["met5", 1.00, 1289.28],
     ["met5", 1.00, 1316.48], ["met5", 1.00, 1343.68], ["met5", 1.00, 1370.88],
     ["met5", 1.00, 1393.33], ["met5", 1.00, 2065.17], ["met5", 1.00, 2078.08],
-    ["met5", 1.00, 2105.28], ["met5", 3226.52, 38.08], ["met5", 3226.52, 65.28],
-    ["met5", 3226.52, 92.48], ["met5", 3226.52, 119.68], ["met5", 3226.52, 146.88],
-    ["met5", 3226.52, 174.08], ["met5", 3226.52, 201.28], ["met5", 3226.52, 228.48],
-    ["met5", 3226.52, 255.68], ["met5", 3226.52, 282.88], ["met5", 3226.52, 310.08],
-    ["met5", 3226.52, 337.28], ["met5", 3226.52, 364.48], ["met5", 3226.52, 391.68],
-    ["met5", 3226.52, 418.88], ["met5", 3226.52, 446.08], ["met5", 3226.52, 473.28],
-    ["met5", 3226.52, 500.48], ["met5", 3226.52, 527.68], ["met5", 3226.52, 554.88],
-    ["met5", 3226.52, 582.08], ["met5", 3226.52, 609.28], ["met5", 3226.52, 636.48],
-    ["met5", 3226.52, 663.68], ["met5", 3226.52, 690.88], ["met5", 3226.52, 718.08],
-    ["met5", 3226.52, 745.28], ["met5", 3226.52, 772.48], ["met5", 3226.52, 799.68],
-    ["met5", 3226.52, 826.88], ["met5", 3226.52, 854.08], ["met5", 3226.52, 881.28],
-    ["met5", 3226.52, 908.48], ["met5", 3226.52, 935.68], ["met5", 3226.52, 962.88],
-    ["met5", 3226.52, 990.08], ["met5", 3226.52, 1017.28], ["met5", 3226.52, 1044.48],
-    ["met5", 3226.52, 1071.68], ["met5", 3226.52, 1098.88], ["met5", 3226.52, 1126.08],
-    ["met5", 3226.52, 1153.28], ["met5", 3226.52, 1180.48], ["met5", 3226.52, 1207.68],
-    ["met5", 3226.52, 1234.88], ["met5", 3226.52, 1262.08], ["met5", 3226.52, 1289.28],
-    ["met5", 3226.52, 1316.48], ["met5", 3226.52, 1343.68], ["met5", 3226.52, 1370.88],
-    ["met5", 3226.52, 1398.08], ["met5", 3226.52, 1425.28], ["met5", 3226.52, 1452.48],
-    ["met5", 3226.52, 1479.68], ["met5", 3226.52, 1506.88], ["met5", 3226.52, 1534.08],
-    ["met5", 3226.52, 1561.28], ["met5", 3226.52, 1588.48], ["met5", 3226.52, 1615.68],
-    ["met5", 3226.52, 1642.88], ["met5", 3226.52, 1670.08], ["met5", 3226.52, 1697.28],
-    ["met5", 3226.52, 1724.48], ["met5", 3226.52, 1751.68], ["met5", 3226.52, 1778.88],
-    ["met5", 3226.52, 1806.08], ["met5", 3226.52, 1833.28], ["met5", 3226.52, 1860.48],
-    ["met5", 3226.52, 1887.68], ["met5", 3226.52, 1914.88], ["met5", 3226.52, 1942.08],
-    ["met5", 3226.52, 1969.28], ["met5", 3226.52, 1996.48], ["met5", 3226.52, 2023.68],
-    ["met5", 3226.52, 2050.88], ["met5", 3226.52, 2078.08], ["met5", 3226.52, 2105.28],
+    ["met5", 1.00, 2105.28], ["met5", 3232.52, 38.08], ["met5", 3232.52, 65.28],
+    ["met5", 3232.52, 92.48], ["met5", 3232.52, 119.68], ["met5", 3232.52, 146.88],
+    ["met5", 3232.52, 174.08], ["met5", 3232.52, 201.28], ["met5", 3232.52, 228.48],
+    ["met5", 3232.52, 255.68], ["met5", 3232.52, 282.88], ["met5", 3232.52, 310.08],
+    ["met5", 3232.52, 337.28], ["met5", 3232.52, 364.48], ["met5", 3232.52, 391.68],
+    ["met5", 3232.52, 418.88], ["met5", 3232.52, 446.08], ["met5", 3232.52, 473.28],
+    ["met5", 3232.52, 500.48], ["met5", 3232.52, 527.68], ["met5", 3232.52, 554.88],
+    ["met5", 3232.52, 582.08], ["met5", 3232.52, 609.28], ["met5", 3232.52, 636.48],
+    ["met5", 3232.52, 663.68], ["met5", 3232.52, 690.88], ["met5", 3232.52, 718.08],
+    ["met5", 3232.52, 745.28], ["met5", 3232.52, 772.48], ["met5", 3232.52, 799.68],
+    ["met5", 3232.52, 826.88], ["met5", 3232.52, 854.08], ["met5", 3232.52, 881.28],
+    ["met5", 3232.52, 908.48], ["met5", 3232.52, 935.68], ["met5", 3232.52, 962.88],
+    ["met5", 3232.52, 990.08], ["met5", 3232.52, 1017.28], ["met5", 3232.52, 1044.48],
+    ["met5", 3232.52, 1071.68], ["met5", 3232.52, 1098.88], ["met5", 3232.52, 1126.08],
+    ["met5", 3232.52, 1153.28], ["met5", 3232.52, 1180.48], ["met5", 3232.52, 1207.68],
+    ["met5", 3232.52, 1234.88], ["met5", 3232.52, 1262.08], ["met5", 3232.52, 1289.28],
+    ["met5", 3232.52, 1316.48], ["met5", 3232.52, 1343.68], ["met5", 3232.52, 1370.88],
+    ["met5", 3232.52, 1398.08], ["met5", 3232.52, 1425.28], ["met5", 3232.52, 1452.48],
+    ["met5", 3232.52, 1479.68], ["met5", 3232.52, 1506.88], ["met5", 3232.52, 1534.08],
+    ["met5", 3232.52, 1561.28], ["met5", 3232.52, 1588.48], ["met5", 3232.52, 1615.68],
+    ["met5", 3232.52, 1642.88], ["met5", 3232.52, 1670.08], ["met5", 3232.52, 1697.28],
+    ["met5", 3232.52, 1724.48], ["met5", 3232.52, 1751.68], ["met5", 3232.52, 1778.88],
+    ["met5", 3232.52, 1806.08], ["met5", 3232.52, 1833.28], ["met5", 3232.52, 1860.48],
+    ["met5", 3232.52, 1887.68], ["met5", 3232.52, 1914.88], ["met5", 3232.52, 1942.08],
+    ["met5", 3232.52, 1969.28], ["met5", 3232.52, 1996.48], ["met5", 3232.52, 2023.68],
+    ["met5", 3232.52, 2050.88], ["met5", 3232.52, 2078.08], ["met5", 3232.52, 2105.28],
 ]
 sources.VGND = [
     ["met5", 1.00, 24.48], ["met5", 1.00, 51.33], ["met5", 1.00, 729.97],
@@ -204,33 +204,33 @@ sources.VGND = [
     ["met5", 1.00, 1166.88], ["met5", 1.00, 1194.08], ["met5", 1.00, 1221.28],
     ["met5", 1.00, 1248.48], ["met5", 1.00, 1275.68], ["met5", 1.00, 1302.88],
     ["met5", 1.00, 1330.08], ["met5", 1.00, 1357.28], ["met5", 1.00, 1389.93],
-    ["met5", 1.00, 2068.57], ["met5", 1.00, 2091.68], ["met5", 3226.52, 24.48],
-    ["met5", 3226.52, 51.68], ["met5", 3226.52, 78.88], ["met5", 3226.52, 106.08],
-    ["met5", 3226.52, 133.28], ["met5", 3226.52, 160.48], ["met5", 3226.52, 187.68],
-    ["met5", 3226.52, 214.88], ["met5", 3226.52, 242.08], ["met5", 3226.52, 269.28],
-    ["met5", 3226.52, 296.48], ["met5", 3226.52, 323.68], ["met5", 3226.52, 350.88],
-    ["met5", 3226.52, 378.08], ["met5", 3226.52, 405.28], ["met5", 3226.52, 432.48],
-    ["met5", 3226.52, 459.68], ["met5", 3226.52, 486.88], ["met5", 3226.52, 514.08],
-    ["met5", 3226.52, 541.28], ["met5", 3226.52, 568.48], ["met5", 3226.52, 595.68],
-    ["met5", 3226.52, 622.88], ["met5", 3226.52, 650.08], ["met5", 3226.52, 677.28],
-    ["met5", 3226.52, 704.48], ["met5", 3226.52, 731.68], ["met5", 3226.52, 758.88],
-    ["met5", 3226.52, 786.08], ["met5", 3226.52, 813.28], ["met5", 3226.52, 840.48],
-    ["met5", 3226.52, 867.68], ["met5", 3226.52, 894.88], ["met5", 3226.52, 922.08],
-    ["met5", 3226.52, 949.28], ["met5", 3226.52, 976.48], ["met5", 3226.52, 1003.68],
-    ["met5", 3226.52, 1030.88], ["met5", 3226.52, 1058.08], ["met5", 3226.52, 1085.28],
-    ["met5", 3226.52, 1112.48], ["met5", 3226.52, 1139.68], ["met5", 3226.52, 1166.88],
-    ["met5", 3226.52, 1194.08], ["met5", 3226.52, 1221.28], ["met5", 3226.52, 1248.48],
-    ["met5", 3226.52, 1275.68], ["met5", 3226.52, 1302.88], ["met5", 3226.52, 1330.08],
-    ["met5", 3226.52, 1357.28], ["met5", 3226.52, 1384.48], ["met5", 3226.52, 1411.68],
-    ["met5", 3226.52, 1438.88], ["met5", 3226.52, 1466.08], ["met5", 3226.52, 1493.28],
-    ["met5", 3226.52, 1520.48], ["met5", 3226.52, 1547.68], ["met5", 3226.52, 1574.88],
-    ["met5", 3226.52, 1602.08], ["met5", 3226.52, 1629.28], ["met5", 3226.52, 1656.48],
-    ["met5", 3226.52, 1683.68], ["met5", 3226.52, 1710.88], ["met5", 3226.52, 1738.08],
-    ["met5", 3226.52, 1765.28], ["met5", 3226.52, 1792.48], ["met5", 3226.52, 1819.68],
-    ["met5", 3226.52, 1846.88], ["met5", 3226.52, 1874.08], ["met5", 3226.52, 1901.28],
-    ["met5", 3226.52, 1928.48], ["met5", 3226.52, 1955.68], ["met5", 3226.52, 1982.88],
-    ["met5", 3226.52, 2010.08], ["met5", 3226.52, 2037.28], ["met5", 3226.52, 2064.48],
-    ["met5", 3226.52, 2091.68],
+    ["met5", 1.00, 2068.57], ["met5", 1.00, 2091.68], ["met5", 3232.52, 24.48],
+    ["met5", 3232.52, 51.68], ["met5", 3232.52, 78.88], ["met5", 3232.52, 106.08],
+    ["met5", 3232.52, 133.28], ["met5", 3232.52, 160.48], ["met5", 3232.52, 187.68],
+    ["met5", 3232.52, 214.88], ["met5", 3232.52, 242.08], ["met5", 3232.52, 269.28],
+    ["met5", 3232.52, 296.48], ["met5", 3232.52, 323.68], ["met5", 3232.52, 350.88],
+    ["met5", 3232.52, 378.08], ["met5", 3232.52, 405.28], ["met5", 3232.52, 432.48],
+    ["met5", 3232.52, 459.68], ["met5", 3232.52, 486.88], ["met5", 3232.52, 514.08],
+    ["met5", 3232.52, 541.28], ["met5", 3232.52, 568.48], ["met5", 3232.52, 595.68],
+    ["met5", 3232.52, 622.88], ["met5", 3232.52, 650.08], ["met5", 3232.52, 677.28],
+    ["met5", 3232.52, 704.48], ["met5", 3232.52, 731.68], ["met5", 3232.52, 758.88],
+    ["met5", 3232.52, 786.08], ["met5", 3232.52, 813.28], ["met5", 3232.52, 840.48],
+    ["met5", 3232.52, 867.68], ["met5", 3232.52, 894.88], ["met5", 3232.52, 922.08],
+    ["met5", 3232.52, 949.28], ["met5", 3232.52, 976.48], ["met5", 3232.52, 1003.68],
+    ["met5", 3232.52, 1030.88], ["met5", 3232.52, 1058.08], ["met5", 3232.52, 1085.28],
+    ["met5", 3232.52, 1112.48], ["met5", 3232.52, 1139.68], ["met5", 3232.52, 1166.88],
+    ["met5", 3232.52, 1194.08], ["met5", 3232.52, 1221.28], ["met5", 3232.52, 1248.48],
+    ["met5", 3232.52, 1275.68], ["met5", 3232.52, 1302.88], ["met5", 3232.52, 1330.08],
+    ["met5", 3232.52, 1357.28], ["met5", 3232.52, 1384.48], ["met5", 3232.52, 1411.68],
+    ["met5", 3232.52, 1438.88], ["met5", 3232.52, 1466.08], ["met5", 3232.52, 1493.28],
+    ["met5", 3232.52, 1520.48], ["met5", 3232.52, 1547.68], ["met5", 3232.52, 1574.88],
+    ["met5", 3232.52, 1602.08], ["met5", 3232.52, 1629.28], ["met5", 3232.52, 1656.48],
+    ["met5", 3232.52, 1683.68], ["met5", 3232.52, 1710.88], ["met5", 3232.52, 1738.08],
+    ["met5", 3232.52, 1765.28], ["met5", 3232.52, 1792.48], ["met5", 3232.52, 1819.68],
+    ["met5", 3232.52, 1846.88], ["met5", 3232.52, 1874.08], ["met5", 3232.52, 1901.28],
+    ["met5", 3232.52, 1928.48], ["met5", 3232.52, 1955.68], ["met5", 3232.52, 1982.88],
+    ["met5", 3232.52, 2010.08], ["met5", 3232.52, 2037.28], ["met5", 3232.52, 2064.48],
+    ["met5", 3232.52, 2091.68],
 ]
 
 # ---------------------------------------------------------------------
