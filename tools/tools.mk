@@ -12,3 +12,6 @@ PNR          = laypnr -exit
 # Detailed routing keeps the clock trunks on met4 and met5 only when laypnr
 # is told so by its own command
 export FLOW_TRUNK_HOOK = tools/trunk_layers.tcl
+
+# The routed ECO holds laypnr's repair to the cells of failing paths
+export FLOW_ECO_HOOK = tools/eco_options.tcl
