@@ -93,7 +93,7 @@ endef
 cts: $(BUILD)/cts/cts.odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
-	$(call stamp,$(BUILD)/place/place.odb $(FLOW_LIB) $(CONSTRAINTS) flow/cts.tcl,PNR=$(PNR))
+	$(call stamp,$(BUILD)/place/place.odb $(FLOW_LIB) $(CONSTRAINTS) flow/cts.tcl flow/ports.tcl,PNR=$(PNR))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts)
@@ -101,7 +101,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts/cts.odb $(FLOW_LIB) $(CONSTRAINTS) flow/route.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
+	$(call stamp,$(BUILD)/cts/cts.odb $(FLOW_LIB) $(CONSTRAINTS) flow/route.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	$(call run_stage,route)
@@ -112,7 +112,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 eco: $(BUILD)/eco/eco.odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
-	$(call stamp,$(BUILD)/route/route.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
+	$(call stamp,$(BUILD)/route/route.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl flow/ports.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK) $(FLOW_ECO_HOOK),PNR=$(PNR))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco)
@@ -143,7 +143,7 @@ VIEW_ROLES := slow typical fast
 
 views: $(BUILD)/views/views.done
 
-$(BUILD)/views/views.done: $(BUILD)/final/final.gds $(CONSTRAINTS) flow/views.tcl
+$(BUILD)/views/views.done: $(BUILD)/final/final.gds $(CONSTRAINTS) flow/views.tcl flow/extract.tcl
 	@mkdir -p $(@D)
 	@for role in $(VIEW_ROLES); do \
 	    VIEW_ROLE=$$role $(PNR) flow/views.tcl > $(@D)/views_$$role.log 2>&1 \
@@ -156,19 +156,25 @@ $(BUILD)/views/views.done: $(BUILD)/final/final.gds $(CONSTRAINTS) flow/views.tc
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
-# The layout is brought up to date from synthesis to GDS, ECO included, then
-# sign-off runs whole and the project's own checks follow. Both always run,
-# and the target fails if either fails.
-SIGNOFF_JOBS ?= 8
+# The layout is brought up to date from synthesis to GDS, ECO included.
+# Sign-off then runs whole, and the project's own checks and their bad cases
+# follow on the same layout. Every step runs, a failing one adds its name to
+# the list, and the last line fails on a list that is not empty. No step
+# shares a line with $(MAKE), so that make -n prints the sign-off command
+# rather than running it.
+SIGNOFF_JOBS   ?= 8
+SIGNOFF_FAILED := build/flow/signoff_failed.txt
 
 .PHONY: signoff
 
 signoff:
 	$(MAKE) final BUILD=build/flow
-	@status=0; \
-	signoff run signoff/fgs_tracker.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) --no-print-directory checks BUILD=build/flow || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_FAILED)
+	signoff run signoff/fgs_tracker.toml -j $(SIGNOFF_JOBS) || echo signoff >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks BUILD=build/flow || echo checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory checks-cases BUILD=build/flow || echo checks-cases >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "make signoff passed"
 
 # ----------------------------------------------------------------------------
 # Checks and pictures

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir ports.tcl]
 
 set stage_dir [open_stage cts]
 
@@ -70,23 +71,6 @@ proc cluster_sinks {items limit span} {
     concat [cluster_sinks [lrange $sorted 0 $half-1] $limit $span] [cluster_sinks [lrange $sorted $half end] $limit $span]
 }
 
-# A placed buffer of master that drives the given iterms
-proc drive_pins {name master x y iterms} {
-    set core [$::block getCoreArea]
-    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
-    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
-    set inst [odb::dbInst_create $::block $master $name]
-    set net  [odb::dbNet_create $::block ${name}_net]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    [$inst findITerm X] connect $net
-    return $inst
-}
-
 # levels holds {count span_um} for each level from the leaves up, and the
 # last one is repeated until the port buffer drives no more than its count.
 proc build_signal_tree {port levels leaf_master trunk_master} {
@@ -130,33 +114,6 @@ proc build_signal_tree {port levels leaf_master trunk_master} {
     puts "cts: $port drives [llength $sinks] pins through $buffers buffers in [expr {$level + 1}] levels, [llength $repeaters] old repeaters removed"
 }
 
-# Every input port that reaches logic gets a buffer of its own at the pin,
-# which sign-off asks of each port that switches. Placement buffered most
-# of them, but core_rst_n kept a multiplexer on its port net.
-proc buffer_input_ports {master_name} {
-    set master [[ord::get_db] findMaster $master_name]
-    set added {}
-    foreach bterm [$::block getBTerms] {
-        set net [$bterm getNet]
-        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-        set loads {}
-        set bare 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lappend loads $iterm
-            if {![is_repeater [$iterm getInst]]} { set bare 1 }
-        }
-        if {!$bare} continue
-        set pin [$bterm getBBox]
-        drive_pins [$bterm getName]_port_buffer $master \
-            [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $loads
-        [[$::block findInst [$bterm getName]_port_buffer] findITerm A] connect $net
-        lappend added [$bterm getName]
-    }
-    puts "cts: port buffers added on [llength $added] inputs: $added"
-}
-
-
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
@@ -170,14 +127,11 @@ set clock_cells {
     sky130_fd_sc_hd__buf_16    sky130_fd_sc_hd__inv_16
 }
 
-# The trunks are routed at double width and spacing on met4 and met5, where
-# extraction gave 0.33 fF/um against the 0.21 of the kit's clock estimate,
-# and a 1,240 um trunk net reached the 0.6 ns clock slew limit. The tree is
-# built with wires of that capacitance and the lower resistance of the wide
-# upper metal, and repair goes back to the kit's estimate.
-set_wire_rc -clock -resistance 0.5e-4 -capacitance 3.0e-4
+# The tree is built on the kit's clock wire estimate. Built on the heavier
+# wires of the routed trunks (0.33 fF/um), core_clk came out 16 to 18 levels
+# deep at 4.2 ns against 10 to 12 levels at 3.3 ns, and the setup paths
+# across it lost the difference to the derates.
 clock_tree_synthesis -buf_list $clock_cells -max_slew 0.2 -apply_ndr none
-set_kit_rc
 
 # ----------------------------------------------------------------------------
 # Trunk and leaf nets apart
@@ -267,7 +221,7 @@ split_mixed_clock_nets
 # scan enables. Upper levels drive few loads, since they span the die.
 build_signal_tree scan_en   {{24 120} {6 400} {4 1000} {4 2000} {2 4000}} sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
 build_signal_tree scan_mode {{1 0} {4 4000}} sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
-buffer_input_ports sky130_fd_sc_hd__buf_8
+puts "cts: port buffers added on [join [buffer_input_ports sky130_fd_sc_hd__buf_8]]"
 detailed_placement
 
 # ----------------------------------------------------------------------------

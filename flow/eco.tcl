@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir ports.tcl]
 
 set stage_dir [open_stage eco {slow fast}]
 
@@ -19,6 +20,12 @@ set_routing_layers -signal $signal_layers -clock met4-met5
 set trunks [clock_trunk_nets {core_clk pix_clk}]
 if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
     source [file join $repo_dir $::env(FLOW_TRUNK_HOOK)]
+}
+
+# Options of the tools that hold a repair to the cells of failing paths
+set bounded_repair {}
+if {[info exists ::env(FLOW_ECO_HOOK)]} {
+    source [file join $repo_dir $::env(FLOW_ECO_HOOK)]
 }
 
 # ----------------------------------------------------------------------------
@@ -39,7 +46,22 @@ proc design_misses {} {
         with_output_to_variable text { report_check_types $check -violators }
         dict set misses $name [regexp -all -line {\(VIOLATED\)$} $text]
     }
+    dict set misses ports [llength [bare_input_ports]]
     return $misses
+}
+
+# Parasitics of the routed design, with the constraints read again on them:
+# port budgets count from the mean clock arrival that the constraints take
+# when they are read, and read before the parasitics they left res_ready
+# 0.07 ns short at sign-off. The loads that they set are timed only once
+# the parasitics are read once more.
+proc time_routed {folder} {
+    read_routed_parasitics $folder
+    read_scene_constraints
+    foreach pair $::scene_modes {
+        lassign $pair mode role
+        read_spef -corner ${mode}_$role [file join $folder $role.spef]
+    }
 }
 
 # The net on a pin named as the timer prints it, or on a port
@@ -74,8 +96,94 @@ proc write_state {suffix} {
     routed_figures $folder $antennas $suffix
 }
 
+# ----------------------------------------------------------------------------
+# Late capture clocks
+# ----------------------------------------------------------------------------
+# The multiplier paths of the lanes end some 0.8 ns after their capture
+# clock, most of it the long-life derates on a clock path of over 3 ns,
+# while the paths that start at those registers keep 0.5 ns and more. A
+# register that misses setup in this way gets its clock from a copy of its
+# leaf driver, hung on the same trunk net, made of the fastest delay cell
+# that meets setup at its input and leaves margin on the paths from it and
+# on hold at its inputs, the scan input included.
+# Trunk and leaf nets stay apart. Returns the leaf nets that lost a pin.
+set capture_delays {
+    sky130_fd_sc_hd__clkdlybuf4s15_2
+    sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+
+# Worst slack of max or min paths that the given options select
+proc worst_slack_of {side args} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 1] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    expr {$worst eq "" ? 1e9 : $worst}
+}
+
+proc late_capture {margin} {
+    set changed {}
+    set count 0
+    set failing {}
+    foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+        lappend failing [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+    }
+    foreach item $failing {
+        lassign $item pin_name slack
+        set inst [$::block findInst [string range $pin_name 0 [string last / $pin_name]-1]]
+        if {$inst eq "NULL" || ![is_register $inst] || [$inst findITerm CLK] eq "NULL"} continue
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set driver ""
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![is_repeater $driver] || [string match *_late [$driver getName]]} continue
+
+        set endpoint [sta::find_pin $pin_name]
+        set register [sta::find_instance [$inst getName]]
+        set name [$inst getName]_late
+        regsub -all {[^A-Za-z0-9_]} $name _ name
+        set copy [odb::dbInst_create $::block [[ord::get_db] findMaster [lindex $::capture_delays 0]] $name]
+        set net [odb::dbNet_create $::block ${name}_net]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$driver findITerm A] getNet]
+        [$copy findITerm X] connect $net
+        $clock_pin disconnect
+        $clock_pin connect $net
+        $copy setLocation {*}[$inst getLocation]
+        $copy setPlacementStatus PLACED
+
+        set kept ""
+        foreach master $::capture_delays {
+            $copy swapMaster [[ord::get_db] findMaster $master]
+            if {[worst_slack_of max -from $register] < $margin || [worst_slack_of min -to $register] < $margin} break
+            set kept $master
+            if {[worst_slack_of max -to $endpoint] >= $margin} break
+        }
+        if {$kept ne ""} {
+            $copy swapMaster [[ord::get_db] findMaster $kept]
+            if {[worst_slack_of max -to $endpoint] <= $slack} { set kept "" }
+        }
+        if {$kept eq ""} {
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+            odb::dbInst_destroy $copy
+            odb::dbNet_destroy $net
+            continue
+        }
+        dict set changed [$leaf getName] $leaf
+        incr count
+    }
+    puts "eco: $count registers take a late capture clock"
+    return $changed
+}
+
 set summary [open [file join $stage_dir summary.txt] w]
-read_routed_parasitics $stage_dir
+time_routed $stage_dir
 set misses [design_misses]
 puts $summary "routed    $misses"
 flush $summary
@@ -91,8 +199,8 @@ set best_misses $misses
 # and tripled the failing endpoints. Cells that the repair left as they were
 # are locked while the new and resized ones are legalized, the wires of
 # every net whose pins changed or moved are removed, and those nets are
-# routed again. The clock tree is left as it is. The state with the fewest
-# misses is kept.
+# routed again. The clock tree is left as it is, but for the late capture
+# clocks above. The state with the fewest misses is kept.
 set round 0
 while {[miss_count $misses] > 0 && $round < 6} {
     if {$round == 0} { puts $summary "          [write_state _round0]" }
@@ -115,9 +223,27 @@ while {[miss_count $misses] > 0 && $round < 6} {
         odb::dbWire_destroy [$net getWire]
         dict set unrouted [$net getName] $net
     }
-    repair_design
-    repair_timing -setup -setup_margin 0.05 -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp
-    repair_timing -hold -hold_margin 0.05 -few_cells -skip_cell_moves -skip_placing_again -skip_last_gasp
+    if {[dict get $misses slew] || [dict get $misses capacitance]} {
+        repair_design
+    }
+
+    if {[dict get $misses ports]} {
+        puts "eco: port buffers added on [join [buffer_input_ports sky130_fd_sc_hd__buf_8]]"
+    }
+    if {[dict get $misses setup]} {
+        dict for {name net} [late_capture 0.05] { dict set unrouted $name $net }
+        set trunks [clock_trunk_nets {core_clk pix_clk}]
+        if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
+            source [file join $repo_dir $::env(FLOW_TRUNK_HOOK)]
+        }
+    }
+
+    # Hold is repaired only where it misses, because each call also padded
+    # about 130 endpoints that met.
+    repair_timing -setup -setup_margin 0.05 -skip_last_gasp {*}$bounded_repair
+    if {[dict get $misses hold]} {
+        repair_timing -hold -hold_margin 0.05 -skip_last_gasp {*}$bounded_repair
+    }
 
     set locked {}
     foreach inst [$block getInsts] {
@@ -161,7 +287,7 @@ while {[miss_count $misses] > 0 && $round < 6} {
         error "eco: round $round left [llength $open] nets without wires: [lrange $open 0 4]"
     }
 
-    read_routed_parasitics $stage_dir
+    time_routed $stage_dir
     set misses [design_misses]
     puts $summary "round $round   $misses, [dict size $touched] nets routed again, $antennas antenna violations"
     puts $summary "          [write_state _round$round]"

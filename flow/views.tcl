@@ -34,9 +34,10 @@ read_sdc $view_sdc
 # ----------------------------------------------------------------------------
 # Parasitics and model
 # ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $rc_rules($role)
-write_spef [file join $stage_dir ${design_top}_$corner.spef]
-read_spef  [file join $stage_dir ${design_top}_$corner.spef]
+set view_spef [file join $stage_dir ${design_top}_$corner.spef]
+exec env EXTRACT_ROLE=$role EXTRACT_DEF=[file join $build_dir final final.def] EXTRACT_SPEF=$view_spef \
+    openroad -exit -no_splash [file join $flow_dir extract.tcl] > [file join $stage_dir extract_$role.log] 2>@1
+read_spef $view_spef
 
 write_timing_model -library_name ${design_top}_$corner [file join $stage_dir ${design_top}_$corner.lib]
 

@@ -32,16 +32,17 @@ ci-function:
 # ----------------------------------------------------------------------------
 # Flow through detailed routing
 # ----------------------------------------------------------------------------
-# Router violations, antennas and negative slack fail unless signoff/pending
-# lists them. Unrouted nets stop the routing stage itself.
-ci-flow: route
-	tclsh scripts/route_verdict.tcl $(BUILD)/route signoff/pending signoff/fgs_tracker.limits.toml
+# The flow runs to the final netlist and GDS, routed ECO included. Router
+# violations, antennas and negative slack of the repaired layout fail unless
+# signoff/pending lists them. Unrouted nets stop the routing stages themselves.
+ci-flow: final
+	tclsh scripts/route_verdict.tcl $(BUILD)/eco signoff/pending signoff/fgs_tracker.limits.toml
 
-# The routed netlist is the last one that CI builds. This step does not
-# route again where routing failed.
+# The final netlist is the last one that CI builds. This step does not run
+# the flow again where it failed.
 ci-equiv:
-	@test -f $(BUILD)/route/route.v || { echo "ci-equiv: no routed netlist at $(BUILD)/route/route.v"; exit 1; }
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/route/route.v EQUIV_DIR=$(CI_OUT)/equiv
+	@test -f $(BUILD)/final/final.v || { echo "ci-equiv: no final netlist at $(BUILD)/final/final.v"; exit 1; }
+	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/final.v EQUIV_DIR=$(CI_OUT)/equiv
 
 ci-early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place/place.def -j $(CI_CORES) --out $(CI_OUT)/early
