@@ -107,11 +107,12 @@ proc write_state {suffix} {
 # that meets setup at its input and leaves margin on the paths from it and
 # on hold at its inputs, the scan input included.
 # Trunk and leaf nets stay apart. Returns the leaf nets that lost a pin.
+# clkdlybuf4s50_2 is left out, because its clock pin read 194 ps of slew at
+# the typical corner, where 150 ps is allowed.
 set capture_delays {
     sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2
-    sky130_fd_sc_hd__clkdlybuf4s50_2
 }
 
 # Worst slack of max or min paths that the given options select
