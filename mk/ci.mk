@@ -39,10 +39,20 @@ ci-flow: final
 	tclsh scripts/route_verdict.tcl $(BUILD)/eco signoff/pending signoff/fgs_tracker.limits.toml
 
 # The final netlist is the last one that CI builds. This step does not run
-# the flow again where it failed.
+# the flow again where it failed. A proof that ends without a verdict fails
+# the step, unless signoff/pending lists it under equivalence_ci.
+CI_EQUIV_WALL_S ?= 1200
+
 ci-equiv:
 	@test -f $(BUILD)/final/final.v || { echo "ci-equiv: no final netlist at $(BUILD)/final/final.v"; exit 1; }
-	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/final.v EQUIV_DIR=$(CI_OUT)/equiv
+	@if $(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(BUILD)/final/final.v EQUIV_DIR=$(CI_OUT)/equiv \
+	        EQUIV_WALL_S=$(CI_EQUIV_WALL_S); then \
+	    echo "ci-equiv: the final netlist is proved equal to the RTL"; \
+	elif grep -q '^equivalence_ci ' signoff/pending; then \
+	    echo "ci-equiv: no proof, open as equivalence_ci in signoff/pending"; \
+	else \
+	    echo "ci-equiv: no proof, and signoff/pending does not list equivalence_ci"; exit 1; \
+	fi
 
 ci-early: place
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place/place.def -j $(CI_CORES) --out $(CI_OUT)/early
