@@ -79,10 +79,14 @@ proc clock_trunk_nets {ports} {
             if {[[$inst getMaster] isBlock]} {
                 incr sinks
             } elseif {[is_repeater $inst] || [[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-                if {[is_repeater $inst]} { incr repeaters } else { incr sinks }
+                # A buffer with an open output is a load that antenna repair
+                # added, not a level of the tree.
+                set outputs {}
                 foreach output [$inst getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend outputs [$output getNet] }
                 }
+                if {[is_repeater $inst] && [llength $outputs]} { incr repeaters } else { incr sinks }
+                lappend queue {*}$outputs
             } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 incr sinks
             }
