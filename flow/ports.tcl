@@ -49,9 +49,13 @@ proc buffer_input_ports {master_name} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} { lappend loads $iterm }
         }
-        set name [$bterm getName]_port_buffer
+        # Bus brackets stay out of the new names, because the parasitics
+        # writer leaves them unescaped and the timer then finds no
+        # parasitics for the buffer's nets.
+        set base [string map {[ _ ] ""} [$bterm getName]]_port_buffer
+        set name $base
         for {set copy 1} {[$::block findInst $name] ne "NULL"} {incr copy} {
-            set name [$bterm getName]_port_buffer_$copy
+            set name ${base}_$copy
         }
         set pin [$bterm getBBox]
         set inst [drive_pins $name $master \
