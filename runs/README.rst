@@ -76,7 +76,7 @@ produce the figure.
      - 1.292 mm2
    * - R6
      - Mutant survivors
-     - c818db4
+     - 3878177
      - RTL
      - -
      - -
@@ -84,6 +84,26 @@ produce the figure.
      - -
      - -
      - -
+   * - R7
+     - Routing and routed closure, runs B1 to B12
+     - 2483d47
+     - ECO
+     - +0.012
+     - 0
+     - 0.028
+     - 5
+     - 0
+     - 1.329 mm2
+   * - R8
+     - Second whole sign-off, layout of B11
+     - 2483d47
+     - final
+     - +0.012
+     - 0
+     - 0.028
+     - 5
+     - 0
+     - 1.329 mm2
 
 2 Records
 =========
@@ -97,3 +117,5 @@ Each record gives the cause, the fix and the figures before and after.
    r04_mutants
    r05_first_signoff
    r06_mutant_survivors
+   r07_routed_closure
+   r08_second_signoff
