@@ -45,7 +45,8 @@ The findings are listed in the order in which they were raised.
      - Lane column of about 730 um, 20 um keep-outs on sides with few pins, channel blockages, region
        budgets of at most 65%, die 3,240 x 2,120 um.
      - Region densities and the congestion map at the first placement and global route.
-     - met at placement (run R3: 54.8% to 61.9%); global route open
+     - met: regions at most 65.0% at placement and no overflow at global route (run R7, after the read-flop
+       strip grew to 26 um); die 3,233.5 x 2,120 um
    * - DR-4
      - ``dout1`` may drive 27.6 fF (about 120 um of met3), but the read flops lie 183 to 570 um from the
        pins of the turned maps and of the 256x32 macros.
@@ -53,13 +54,13 @@ The findings are listed in the order in which they were raised.
      - Window buffers in MX/R0 pairs with read edges facing a 110 um gap, a 20 um flop strip beside each
        map's read edge, read flops within 50 um of the pins.
      - The electrical check on the ``dout1`` nets and the floorplan check's read-flop distance.
-     - open: judged on the routed layout
+     - met: electrical passes at every corner (run R8); read flops at most 27.1 um from their pins (run R7)
    * - DR-5
      - The turned maps' met4 supply bars run parallel to the met5 straps, which then cross none of them.
      - major
      - A macro grid lays a met5 strap along each bar of the turned maps.
      - The grid and macros checks on the first power grid.
-     - open: judged on the routed layout
+     - met: grid and macros pass (runs R5 and R8)
    * - DR-6
      - The divider's phase after a core reset depends on the releasing edge. A master on the other core
        edge leaves 0.62 ns for AXI inputs and outputs.
@@ -67,7 +68,8 @@ The findings are listed in the order in which they were raised.
      - The divided clock leaves on ``axi_aclk``, a generated clock on that port, and the AXI budgets count
        from it.
      - Functional-mode sdc and slack checks; bench AXI traffic clocked from ``axi_aclk``.
-     - partly met: the early sdc check passes in both modes and the bench clocks AXI from ``axi_aclk``; slack open
+     - met: sdc and slack pass in both modes with the AXI budgets from ``axi_aclk`` (run R8), and the bench
+       clocks AXI from ``axi_aclk``
    * - DR-7
      - With a window origin at row H-8, rows H to H+7 never arrive, so no window of any frame is fitted.
      - major
@@ -108,7 +110,7 @@ The findings are listed in the order in which they were raised.
      - minor
      - The crossbar's west-to-east legs use met3 in channels A and C.
      - Congestion map at the first global route.
-     - open: judged at global route
+     - met: no overflow at the first global route from run B4 on (run R7)
    * - R2-1
      - Only ``pix_rst_n`` is asserted. The core side of the crossings is cleared asynchronously, so two of
        its state bits can capture different values on one ``core_clk`` edge.
@@ -116,7 +118,7 @@ The findings are listed in the order in which they were raised.
      - In the domain that keeps running, the other domain's reset is synchronized on assertion and release
        and clears its side synchronously. The delay is part of the minimum reset length.
      - Bench reset runs; crossings check.
-     - met in simulation: reset runs and ``pix_fifo_tb``; the crossings check is open
+     - met in simulation: reset runs and ``pix_fifo_tb``; the crossings check passes (run R8)
    * - R2-2
      - A shared exponent for all sums loses the flux pivot at F = 50,000 and the position pivots at F = 300.
      - major
