@@ -104,6 +104,16 @@ produce the figure.
      - 5
      - 0
      - 1.329 mm2
+   * - R9
+     - Whole sign-off of the final layout, run B13
+     - 2f20774
+     - final
+     - +0.061
+     - 0
+     - 0.106
+     - 0
+     - 0
+     - 1.311 mm2
 
 2 Records
 =========
@@ -119,3 +129,4 @@ Each record gives the cause, the fix and the figures before and after.
    r06_mutant_survivors
    r07_routed_closure
    r08_second_signoff
+   r09_third_signoff
