@@ -142,10 +142,11 @@ macro_mw.sky130_sram_1kbyte_1rw1r_32x256_8 = 5.0
 figure = "macro_area_um2"
 min    = 3608000
 
-# Outline ceiling
+# Outline at RTL freeze: 3,233.5 x 2,120 um, from 56% starting utilization
+# at LANES = 4, inside the 7 mm2 ceiling
 [[goal]]
 figure = "die_area_um2"
-max    = 7000000
+max    = 6860000
 
 # Last window pixel to last result beat, four windows, eight iterations
 [[goal]]
