@@ -138,20 +138,56 @@ layout-picture: $(BUILD)/final/final.gds
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# Each corner's Liberty model and parasitics come from a session of its own.
-VIEW_ROLES := slow typical fast
+# Each corner's timing model and parasitics come from a session of its own,
+# and the shift session writes that mode's constraints at the typical corner
+# from the typical parasitics. The check then holds the views to each other.
+VIEW_DIR      := $(BUILD)/views
+VIEW_SESSIONS := slow typical fast shift
+VIEW_CORNERS  := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_FINAL    := $(addprefix $(BUILD)/final/final.,odb def v gds)
+VIEW_CASE_DIR := $(BUILD)/views_case
 
-views: $(BUILD)/views/views.done
+.PHONY: views-case
 
-$(BUILD)/views/views.done: $(BUILD)/final/final.gds $(CONSTRAINTS) flow/views.tcl flow/extract.tcl
+views: $(VIEW_DIR)/views.done
+	tclsh scripts/check_views.tcl $(VIEW_DIR) $(VIEW_CORNERS)
+
+$(VIEW_DIR)/inputs.sha: $(BUILD)/final/final.gds FORCE
+	$(call stamp,$(VIEW_FINAL) $(SETUP) $(CONSTRAINTS) flow/views.tcl flow/extract.tcl flow/views_gds.py,PNR=$(PNR))
+
+$(VIEW_DIR)/work/%.done: $(VIEW_DIR)/inputs.sha
 	@mkdir -p $(@D)
-	@for role in $(VIEW_ROLES); do \
-	    VIEW_ROLE=$$role $(PNR) flow/views.tcl > $(@D)/views_$$role.log 2>&1 \
-	        || { tail -20 $(@D)/views_$$role.log; exit 1; }; \
-	done
-	cp $(BUILD)/final/final.gds $(BUILD)/final/final.v $(@D)/
-	@ls -1 $(@D) | grep -v log
+	VIEW_SESSION=$* $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	    || { tail -20 $(@D)/views_$*.log; exit 1; }
+	@grep -h "^views " $(@D)/views_$*.log
 	@touch $@
+
+$(VIEW_DIR)/work/shift.done: $(VIEW_DIR)/work/typical.done
+
+$(VIEW_DIR)/work/gds.done: $(VIEW_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	FLOW_BUILD=$(BUILD) klayout -zz -r flow/views_gds.py > $(@D)/views_gds.log 2>&1 \
+	    || { tail -20 $(@D)/views_gds.log; exit 1; }
+	@tail -1 $(@D)/views_gds.log
+	@touch $@
+
+$(VIEW_DIR)/views.done: $(VIEW_SESSIONS:%=$(VIEW_DIR)/work/%.done) $(VIEW_DIR)/work/gds.done
+	cp $(BUILD)/final/final.v $(VIEW_DIR)/fgs_tracker.v
+	@ls -l $(VIEW_DIR) | grep -v -e '^total' -e ' work$$' -e ' views.done$$' -e ' inputs.sha$$'
+	@touch $@
+
+# The check must fail on a copy of the views with pix_clk moved to the north
+# edge of the abstract and res_valid dropped from the slow model.
+views-case: $(VIEW_DIR)/views.done
+	rm -rf $(VIEW_CASE_DIR)
+	mkdir -p $(VIEW_CASE_DIR)/work
+	cp $(VIEW_DIR)/*.lef $(VIEW_DIR)/*.lib $(VIEW_DIR)/*.v $(VIEW_DIR)/*.sdc $(VIEW_CASE_DIR)/
+	cp $(VIEW_DIR)/work/gds_pins.txt $(VIEW_CASE_DIR)/work/
+	ln -s $(abspath $(VIEW_DIR))/*.gds $(abspath $(VIEW_DIR))/*.spef $(VIEW_CASE_DIR)/
+	tclsh tests/cases/views_moved_pin/edit.tcl $(VIEW_CASE_DIR)
+	tclsh scripts/check_views.tcl $(VIEW_CASE_DIR) $(VIEW_CORNERS) > $(VIEW_CASE_DIR)/check.txt; test $$? -eq 1
+	grep "^FAIL .*pix_clk north met3 (planned west met3)" $(VIEW_CASE_DIR)/check.txt
+	grep "^FAIL Liberty ss_100C_1v60: .* 1 missing (res_valid)" $(VIEW_CASE_DIR)/check.txt
 
 # ----------------------------------------------------------------------------
 # Sign-off
