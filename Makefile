@@ -236,4 +236,5 @@ include mk/model.mk
 include mk/tb.mk
 include mk/checks.mk
 include mk/ci.mk
+include mk/reports.mk
 include tools/equiv.mk
