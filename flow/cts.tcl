@@ -15,7 +15,7 @@ set_thread_count 8
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Test signal trees and port buffers

@@ -13,8 +13,7 @@ set_dont_use $dont_use_cells
 set_thread_count 8
 set block [ord::get_db_block]
 
-# conb_1 beside some cells breaks npc.2, so it keeps a site free on each side.
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Read flops

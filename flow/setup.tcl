@@ -33,6 +33,14 @@ set corner_name(fast)    ff_n40C_1v95
 set site_name     unithd
 set tap_master    sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_master    sky130_fd_sc_hd__conb_1
+
+# Cells whose nitride poly cut comes too near one side. Abutted to some
+# neighbours (o21ai_0 on the left of and2_0, for example) the cuts stand
+# 0.16 um apart against the 0.27 um of rule npc.2, so every placement keeps
+# a free site on both sides of them. Every pair of the library's cells that
+# breaks the rule when abutted holds one of these two.
+set npc_edge_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+
 set fill_masters  {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 
 # Routing layers: signals below met5, which carries power and clock trunks
@@ -246,6 +254,15 @@ proc routed_figures {folder antennas {suffix ""}} {
         set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
     format "overflow %d  drc %d  antenna %d  cell_area_um2 %.0f" {*}$counts $antennas $area
+}
+
+# Layer ranges of the trunk and signal nets, where the tools hold them by
+# their own command. Repair and antenna cures make new nets, so this runs
+# again before each detailed route.
+proc hold_routing_layers {} {
+    if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
+        uplevel #0 [list source [file join $::repo_dir $::env(FLOW_TRUNK_HOOK)]]
+    }
 }
 
 # Signal nets with two pins or more and no wire
