@@ -101,7 +101,7 @@ $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 route: $(BUILD)/route/route.odb
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/cts.odb FORCE
-	$(call stamp,$(BUILD)/cts/cts.odb $(FLOW_LIB) $(CONSTRAINTS) flow/route.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
+	$(call stamp,$(BUILD)/cts/cts.odb $(FLOW_LIB) $(CONSTRAINTS) flow/route.tcl flow/trunks.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
 
 $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	$(call run_stage,route)
@@ -112,7 +112,7 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 eco: $(BUILD)/eco/eco.odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
-	$(call stamp,$(BUILD)/route/route.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl flow/ports.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK) $(FLOW_ECO_HOOK),PNR=$(PNR))
+	$(call stamp,$(BUILD)/route/route.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl flow/trunks.tcl flow/ports.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK) $(FLOW_ECO_HOOK),PNR=$(PNR))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco)

@@ -15,12 +15,20 @@ set_dont_use $dont_use_cells
 set_thread_count 8
 set block [ord::get_db_block]
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 set_routing_layers -signal $signal_layers -clock met4-met5
 set trunks [clock_trunk_nets {core_clk pix_clk}]
-if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
-    source [file join $repo_dir $::env(FLOW_TRUNK_HOOK)]
+hold_routing_layers
+source [file join $flow_dir trunks.tcl]
+
+# The buffers of the trunks keep their size and place, so that the trunk
+# wires stay as the trunk pass drew them. A resized buffer cost a trunk its
+# wire, and the router laid 41 pieces of it on met3.
+set clock_cells {}
+foreach net $trunks {
+    foreach iterm [$net getITerms] { lappend clock_cells [[$iterm getInst] getName] }
 }
+set_dont_touch [lsort -unique $clock_cells]
 
 # Options of the tools that hold a repair to the cells of failing paths
 set bounded_repair {}
@@ -234,9 +242,6 @@ while {[miss_count $misses] > 0 && $round < 6} {
     if {[dict get $misses setup]} {
         dict for {name net} [late_capture 0.05] { dict set unrouted $name $net }
         set trunks [clock_trunk_nets {core_clk pix_clk}]
-        if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
-            source [file join $repo_dir $::env(FLOW_TRUNK_HOOK)]
-        }
     }
 
     # Hold is repaired only where it misses, because each call also padded
@@ -273,13 +278,30 @@ while {[miss_count $misses] > 0 && $round < 6} {
     puts "eco: round $round, [dict size $touched] nets to route again"
 
     global_route -end_incremental
+
+    # Trunks whose pins changed, such as those of a late capture clock, are
+    # drawn again among the others, and every other trunk is held as the
+    # trunk pass left it.
+    set held {}
+    set redrawn {}
+    foreach net $trunks {
+        if {[dict exists $touched [$net getName]]} { lappend redrawn $net } else { lappend held $net }
+    }
+    if {[llength $redrawn]} {
+        foreach net $redrawn { assign_ndr -ndr clock_trunk -net [$net getName] }
+        trunks::draw $block $redrawn [[lindex $redrawn 0] getNonDefaultRule] $held
+    }
+    trunks::hold $block $held
+    hold_routing_layers
     detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
     set antennas [check_antennas]
     for {set pass 1} {$antennas > 0 && $pass <= 3} {incr pass} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+        hold_routing_layers
         detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
         set antennas [check_antennas]
     }
+    trunks::release $held
     filler_placement $fill_masters
     global_connect
     check_placement

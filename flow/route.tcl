@@ -14,7 +14,7 @@ set_dont_use $dont_use_cells
 set_thread_count 8
 set block [ord::get_db_block]
 
-set_placement_padding -masters $tie_master -left 1 -right 1
+set_placement_padding -masters $npc_edge_masters -left 1 -right 1
 
 # ----------------------------------------------------------------------------
 # Clock trunks
@@ -29,11 +29,7 @@ foreach net $trunks {
 puts "route: [llength $trunks] clock trunk nets on met4 and met5 at double width and spacing"
 
 set_routing_layers -signal $signal_layers -clock met4-met5
-
-# The router's own settings for the trunks, where the tools give any
-if {[info exists ::env(FLOW_TRUNK_HOOK)]} {
-    source [file join $repo_dir $::env(FLOW_TRUNK_HOOK)]
-}
+hold_routing_layers
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -65,17 +61,48 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
 
 # ----------------------------------------------------------------------------
+# Trunk pass
+# ----------------------------------------------------------------------------
+# Placement is final from here, so the trunks are drawn on their corridors
+# and columns (flow/trunks.tcl), and the router joins them to their pins
+# with every other net set aside as special, which it does not route.
+source [file join $flow_dir trunks.tcl]
+trunks::draw $block $trunks [[lindex $trunks 0] getNonDefaultRule]
+foreach net $trunks { set is_trunk([$net getName]) 1 }
+set others {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [info exists is_trunk([$net getName])]} continue
+    $net setSpecial
+    lappend others $net
+}
+detailed_route -output_drc [file join $stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1
+set antennas [check_antennas]
+if {$antennas > 0} {
+    puts "route: $antennas antenna violations on the trunks"
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    detailed_route -output_drc [file join $stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1
+}
+foreach net $others { $net clearSpecial }
+write_def [file join $stage_dir trunks.def]
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The trunks stay as the trunk pass left them while the other nets are
+# routed.
+trunks::hold $block $trunks
+hold_routing_layers
 detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
 
 set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     puts "route: $antennas antenna violations, repair round $round"
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    hold_routing_layers
     detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
 }
+trunks::release $trunks
 
 # ----------------------------------------------------------------------------
 # Fill

@@ -9,11 +9,11 @@ read_layout $::env(CHECK_DEF)
 set tech  [[ord::get_db] getTech]
 
 set trunk_layers {met4 met5}
-# Pin access from a cell pin up to met4 needs short pieces of the lower
-# layers, and the router tapers the met4 and met5 pieces at a pin to the
-# default width. Each such piece must lie within this distance of a pin of
-# its net.
-set access_reach 5.0
+# A trunk pin is joined to its met4 column by a via stack on the pin and a
+# met3 step of at most 4.2 um, whose end and via pad reach 0.34 um further.
+# Pieces below met4, and met4 and met5 pieces below double width, must lie
+# within this distance of a pin of their net.
+set access_reach 4.6
 
 # ----------------------------------------------------------------------------
 # Trunk nets
@@ -114,9 +114,9 @@ foreach name $trunks {
 verdict [expr {![llength $no_rule]}] "[llength $no_rule] of [llength $trunks] trunk nets without a non-default rule[listed $no_rule]"
 verdict [expr {![llength $weak_rule]}] "[llength $weak_rule] trunk rules below double width and spacing on met4 and met5[listed $weak_rule]"
 verdict [expr {![llength $unrouted]}] "[llength $unrouted] trunk nets without routed wires[listed $unrouted]"
-verdict [expr {![llength $off_layer]}] [format "%d trunk segments below met4 beyond %.0f um of a pin%s" \
+verdict [expr {![llength $off_layer]}] [format "%d trunk segments below met4 beyond %.1f um of a pin%s" \
     [llength $off_layer] $access_reach [listed $off_layer]]
-verdict [expr {![llength $narrow]}] [format "%d trunk segments on met4 and met5 below double width beyond %.0f um of a pin%s" \
+verdict [expr {![llength $narrow]}] [format "%d trunk segments on met4 and met5 below double width beyond %.1f um of a pin%s" \
     [llength $narrow] $access_reach [listed $narrow]]
 list_faults "no rule" $no_rule
 list_faults "weak rule" $weak_rule

@@ -1,0 +1,885 @@
+# ----------------------------------------------------------------------------
+# trunks.tcl - clock trunk wires on met4 columns and met5 corridors
+# ----------------------------------------------------------------------------
+
+# Each trunk net gets its wire here, before the router sees it. Horizontal
+# runs lie on met5 corridors, vertical runs on met4 columns, at the trunk
+# rule's width, and each pin gets a via stack up to its column. Corridors
+# and columns keep twice the spacing from the supply straps, the macros and
+# the other trunk nets by construction. The router then joins the pieces
+# and mends what it must.
+
+# ----------------------------------------------------------------------------
+# Grid
+# ----------------------------------------------------------------------------
+# Columns are every other met4 track, 1.84 um apart, so that neighbouring
+# columns keep the doubled spacing even beside a via pad. Corridors are the
+# met5 tracks that keep the doubled spacing from every met5 supply shape.
+namespace eval trunks {
+    variable column_pitch 1840
+    variable column_start 460
+    variable row_pitch    3400
+    variable row_start    1700
+
+    # Half widths of the trunk rule, via pads and doubled spacings (dbu)
+    variable met4_half    300
+    variable met5_half    1600
+    variable pad4_half    590
+    variable met4_space   600
+    variable met5_space   3200
+    variable via_cost     10000
+    variable reach        40000
+
+    # Closures are {lo hi owner kind}: kind s for supplies and macros, r for
+    # a pin's reserved way up and w for a drawn wire
+    variable claim_kind   s
+}
+
+proc trunks::overlaps {intervals lo hi owner} {
+    foreach interval $intervals {
+        lassign $interval a b who
+        if {$who == $owner && $owner >= 0} continue
+        if {$a < $hi && $b > $lo} { return 1 }
+    }
+    return 0
+}
+
+proc trunks::column_x {c} { expr {$::trunks::column_start + $c * $::trunks::column_pitch} }
+proc trunks::row_y {r}    { expr {$::trunks::row_start + $r * $::trunks::row_pitch} }
+
+proc trunks::build_grid {block} {
+    variable column_pitch
+    variable row_pitch
+    variable columns
+    variable rows
+    variable column_block
+    variable row_block
+    variable met4_half
+    variable met5_half
+    variable pad4_half
+    variable met4_space
+    variable met5_space
+    array unset column_block
+    array unset row_block
+
+    # Columns and corridors reach into the die's margin, where the ports
+    # are.
+    set core [$block getCoreArea]
+    set die  [$block getDieArea]
+    set margin 2000
+    set columns {}
+    for {set c 0} {[column_x $c] < [$die xMax] - $margin} {incr c} {
+        if {[column_x $c] > [$die xMin] + $margin} { lappend columns $c; set column_block($c) {} }
+    }
+    set rows {}
+    for {set r 0} {[row_y $r] < [$die yMax] - $margin - $met5_half} {incr r} {
+        if {[row_y $r] > [$die yMin] + $margin + $met5_half} { lappend rows $r; set row_block($r) {} }
+    }
+
+    # Supply shapes. A column is closed beside a met4 shape so that a via pad
+    # on it keeps the doubled spacing, and a corridor beside a met5 shape so
+    # that a trunk of the rule's width does.
+    set reach4 [expr {$pad4_half + $met4_space}]
+    set reach5 [expr {$met5_half + $met5_space}]
+    foreach name {VPWR VGND} {
+        foreach swire [[$block findNet $name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    set boxes {}
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} { set via [$box getBlockVia] }
+                    foreach via_box [$via getBoxes] {
+                        lassign [$box getViaXY] vx vy
+                        lappend boxes [list [[$via_box getTechLayer] getName] [expr {$vx + [$via_box xMin]}] \
+                            [expr {$vy + [$via_box yMin]}] [expr {$vx + [$via_box xMax]}] [expr {$vy + [$via_box yMax]}]]
+                    }
+                } else {
+                    set boxes [list [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                }
+                foreach shape $boxes {
+                    lassign $shape layer x0 y0 x1 y1
+                    if {$layer eq "met4"} {
+                        close_columns [expr {$x0 - $reach4}] [expr {$x1 + $reach4}] [expr {$y0 - $reach4}] [expr {$y1 + $reach4}] -1
+                    } elseif {$layer eq "met5"} {
+                        close_rows [expr {$y0 - $reach5}] [expr {$y1 + $reach5}] [expr {$x0 - $reach5}] [expr {$x1 + $reach5}] -1
+                    }
+                }
+            }
+        }
+    }
+
+    # Corridors are every other met5 track, 6.8 um apart, so that two
+    # trunks can run side by side in each band between two straps. The
+    # parity with more free length is kept.
+    set core_width [expr {[$die xMax] - [$die xMin]}]
+    foreach parity {0 1} {
+        set free($parity) 0
+        foreach r $rows {
+            if {$r % 2 != $parity} continue
+            set closed 0
+            foreach interval $row_block($r) {
+                lassign $interval a b
+                set closed [expr {$closed + max(0, min($b, [$die xMax]) - max($a, [$die xMin]))}]
+            }
+            set free($parity) [expr {$free($parity) + max(0, $core_width - $closed)}]
+        }
+    }
+    set parity [expr {$free(0) >= $free(1) ? 0 : 1}]
+    if {[info exists ::env(TRUNKS_PARITY)]} { set parity $::env(TRUNKS_PARITY) }
+    puts "trunks: free corridor length [expr {$free(0) / 1000}] um at parity 0, [expr {$free(1) / 1000}] um at parity 1"
+    set kept {}
+    foreach r $rows {
+        if {$r % 2 == $parity} { lappend kept $r } else { unset row_block($r) }
+    }
+    set rows $kept
+
+    # Macros hold pins and obstructions on met1 to met4 up to their outline.
+    # Corridors over them carry nothing but trunks, so the search prefers
+    # them to those over the rows, which the pins need.
+    variable over_macro
+    array unset over_macro
+    foreach r $rows { set over_macro($r) {} }
+    set keep 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach r $rows {
+            if {[row_y $r] > [$box yMin] && [row_y $r] < [$box yMax]} {
+                lappend over_macro($r) [list [$box xMin] [$box xMax] -2]
+            }
+        }
+        close_columns [expr {[$box xMin] - $keep - $reach4}] [expr {[$box xMax] + $keep + $reach4}] \
+            [expr {[$box yMin] - $keep - $reach4}] [expr {[$box yMax] + $keep + $reach4}] -1
+    }
+    puts "trunks: [llength $columns] met4 columns, [llength $rows] met5 corridors of parity $parity"
+}
+
+# Close columns whose centre lies inside (x0, x1), over y0 to y1
+proc trunks::close_columns {x0 x1 y0 y1 owner} {
+    variable column_block
+    set first [expr {int(ceil(double($x0 - $::trunks::column_start) / $::trunks::column_pitch))}]
+    for {set c $first} {[column_x $c] < $x1} {incr c} {
+        if {[info exists column_block($c)]} { lappend column_block($c) [list $y0 $y1 $owner $::trunks::claim_kind] }
+    }
+}
+
+proc trunks::close_rows {y0 y1 x0 x1 owner} {
+    variable row_block
+    set first [expr {int(ceil(double($y0 - $::trunks::row_start) / $::trunks::row_pitch))}]
+    for {set r $first} {[row_y $r] < $y1} {incr r} {
+        if {[info exists row_block($r)]} { lappend row_block($r) [list $x0 $x1 $owner $::trunks::claim_kind] }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Search
+# ----------------------------------------------------------------------------
+# Nodes are {c r layer}. A pin enters the grid from its met4 end through a
+# column piece to a corridor above or below it.
+proc trunks::pin_point {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+
+# Ways up from a pin: {x y layer} points on the pin where a via stack can
+# stand, for a cell pin on li1, or for a port on its own layer. A stack on
+# li1 needs a shape that holds the 0.17 um contact, and a port's stack stays
+# off the die's edge.
+proc trunks::pin_stacks {object} {
+    set points {}
+    if {[string match *dbBTerm* $object]} {
+        set die [[ord::get_db_block] getDieArea]
+        foreach pin [$object getBPins] {
+            foreach box [$pin getBoxes] {
+                set layer [[$box getTechLayer] getName]
+                set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 250), [$die xMax] - 250)}]
+                set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 250), [$die yMax] - 250)}]
+                lappend points [list $x $y $layer [$box xMin] [$box xMax]]
+            }
+        }
+        return $points
+    }
+    set transform [[$object getInst] getTransform]
+    foreach pin [[$object getMTerm] getMPins] {
+        foreach box [$pin getGeometry] {
+            if {[[$box getTechLayer] getName] ne "li1"} continue
+            set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            $transform apply $rect
+            if {[$rect dx] < 170 || [$rect dy] < 170} continue
+            lappend points [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}] \
+                li1 [expr {[$rect xMin] + 85}] [expr {[$rect xMax] - 85}]]
+        }
+    }
+    return $points
+}
+
+proc trunks::entries {px py owner {foot ""}} {
+    variable column_block
+    variable row_block
+    variable reach
+    variable met4_half
+    variable pad4_half
+    set found {}
+    set near [expr {int(round(double($px - $::trunks::column_start) / $::trunks::column_pitch))}]
+    set choices [lmap offset {0 -1 1 -2 2 -3 3} { expr {$near + $offset} }]
+    if {$foot ne ""} { set choices [linsert [lsearch -all -inline -not $choices $foot] 0 $foot] }
+    foreach c $choices {
+        if {[llength $found] && $c != $foot} break
+        if {![info exists column_block($c)]} continue
+        set x [column_x $c]
+        set below [expr {int(floor(double($py - $::trunks::row_start) / $::trunks::row_pitch))}]
+        set candidates {}
+        for {set k 0} {$k < 12} {incr k} { lappend candidates [expr {$below - $k}] [expr {$below + 1 + $k}] }
+        foreach r $candidates {
+            if {![info exists row_block($r)]} continue
+            set y [row_y $r]
+            if {abs($y - $py) > $reach} continue
+            set lo [expr {min($y, $py) - $pad4_half}]
+            set hi [expr {max($y, $py) + $pad4_half}]
+            if {[overlaps $column_block($c) $lo $hi $owner]} continue
+            if {[overlaps $row_block($r) $x $x $owner]} continue
+            lappend found [list [list $c $r 4] [expr {abs($y - $py) + 2 * abs($x - $px)}]]
+        }
+    }
+    return $found
+}
+
+# Binary heap of {cost node}
+proc trunks::heap_push {heap_name item} {
+    upvar $heap_name heap
+    lappend heap $item
+    set i [expr {[llength $heap] - 1}]
+    while {$i > 0} {
+        set parent [expr {($i - 1) / 2}]
+        if {[lindex $heap $parent 0] <= [lindex $heap $i 0]} break
+        set swap [lindex $heap $parent]
+        lset heap $parent [lindex $heap $i]
+        lset heap $i $swap
+        set i $parent
+    }
+}
+
+proc trunks::heap_pop {heap_name} {
+    upvar $heap_name heap
+    set top [lindex $heap 0]
+    set last [lindex $heap end]
+    set heap [lreplace $heap end end]
+    set n [llength $heap]
+    if {$n == 0} { return $top }
+    lset heap 0 $last
+    set i 0
+    while 1 {
+        set left [expr {2 * $i + 1}]
+        set right [expr {$left + 1}]
+        set best $i
+        if {$left < $n && [lindex $heap $left 0] < [lindex $heap $best 0]} { set best $left }
+        if {$right < $n && [lindex $heap $right 0] < [lindex $heap $best 0]} { set best $right }
+        if {$best == $i} break
+        set swap [lindex $heap $best]
+        lset heap $best [lindex $heap $i]
+        lset heap $i $swap
+        set i $best
+    }
+    return $top
+}
+
+# Cheapest way from the tree's nodes (or first entries) to one of the
+# targets, inside the window {c0 c1 r0 r1}. Returns {node ...} from the
+# target back to a source, or an empty list.
+proc trunks::search {sources targets window owner} {
+    variable column_block
+    variable row_block
+    variable over_macro
+    set row_cost [expr {$::trunks::column_pitch * 3 / 2}]
+    variable column_pitch
+    variable via_cost
+    variable pad4_half
+    lassign $window c0 c1 r0 r1
+    set heap {}
+    foreach {node cost} $sources {
+        set best($node) $cost
+        set from($node) ""
+        heap_push heap [list $cost $node]
+    }
+    foreach {node cost} $targets { set goal($node) $cost }
+    set ::trunks::searched 0
+    while {[llength $heap]} {
+        incr ::trunks::searched
+        lassign [heap_pop heap] cost node
+        if {$cost > $best($node)} continue
+        if {[info exists goal($node)]} {
+            set path {}
+            while {$node ne ""} {
+                lappend path $node
+                set node $from($node)
+            }
+            return $path
+        }
+        lassign $node c r layer
+        set x [column_x $c]
+        set y [row_y $r]
+        set moves {}
+        if {$layer == 5} {
+            foreach dc {-1 1} {
+                set nc [expr {$c + $dc}]
+                if {$nc < $c0 || $nc > $c1} continue
+                set nx [column_x $nc]
+                if {[overlaps $row_block($r) [expr {min($x, $nx)}] [expr {max($x, $nx)}] $owner]} continue
+                set step [expr {[overlaps $over_macro($r) $x $nx -1] ? $column_pitch : $row_cost}]
+                lappend moves [list $nc $r 5] $step
+            }
+            if {[info exists column_block($c)]
+                    && ![overlaps $column_block($c) [expr {$y - $pad4_half}] [expr {$y + $pad4_half}] $owner]} {
+                lappend moves [list $c $r 4] $via_cost
+            }
+        } else {
+            foreach dr {-2 2} {
+                set nr [expr {$r + $dr}]
+                if {$nr < $r0 || $nr > $r1 || ![info exists row_block($nr)]} continue
+                set ny [row_y $nr]
+                if {[overlaps $column_block($c) [expr {min($y, $ny) - $pad4_half}] [expr {max($y, $ny) + $pad4_half}] $owner]} continue
+                lappend moves [list $c $nr 4] [expr {abs($ny - $y)}]
+            }
+            if {![overlaps $row_block($r) $x $x $owner]} {
+                lappend moves [list $c $r 5] $via_cost
+            }
+        }
+        foreach {next step} $moves {
+            set total [expr {$cost + $step}]
+            if {![info exists best($next)] || $total < $best($next)} {
+                set best($next) $total
+                set from($next) $node
+                heap_push heap [list $total $next]
+            }
+        }
+    }
+    return {}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# A pin's access is {c x y layer row}: the column of its met4 end, the place
+# of its via stack and the layer it starts on, and the corridor its met4
+# end first reaches, or {} where no corridor is free.
+proc trunks::access {object owner} {
+    variable column_block
+    variable pad4_half
+    variable met4_space
+    set end4 [expr {$pad4_half + $met4_space + $pad4_half}]
+    lassign [pin_point_of $object] px py
+    set stacks [pin_stacks $object]
+    if {![llength $stacks]} { error "trunks: no place for a via stack on [object_name $object]" }
+    set near [expr {int(round(double($px - $::trunks::column_start) / $::trunks::column_pitch))}]
+    set options {}
+    foreach offset {0 -1 1 -2 2 -3 3 -4 4} {
+        set c [expr {$near + $offset}]
+        if {![info exists column_block($c)]} continue
+        set xc [column_x $c]
+        foreach stack $stacks {
+            lassign $stack sx sy layer lo hi
+            set x [expr {min(max($xc, $lo), $hi)}]
+            set jog [expr {abs($xc - $x)}]
+            if {$jog > 4200} continue
+            if {[overlaps $column_block($c) [expr {$sy - $end4}] [expr {$sy + $end4}] $owner]} continue
+            lappend options [list [expr {$jog + abs($xc - $px) / 4}] $c $x $sy $layer]
+        }
+    }
+    foreach option [lsort -integer -index 0 $options] {
+        lassign $option - c x y layer
+        set entry [lindex [lsort -integer -index 1 [entries [column_x $c] $y $owner $c]] 0]
+        if {$entry eq "" || [lindex $entry 0 0] != $c} continue
+        return [list $c $x $y $layer [lindex $entry 0 1]]
+    }
+    if {[info exists ::env(TRUNKS_DEBUG)]} {
+        puts "trunks:   [llength $stacks] stacks, [llength $options] options near ([expr {$px / 1000.0}], [expr {$py / 1000.0}])"
+        foreach offset {0 -1 1 -2 2 -3 3 -4 4} {
+            set c [expr {$near + $offset}]
+            set y $py
+            if {![info exists column_block($c)]} { puts "trunks:     column $c outside"; continue }
+            foreach interval $column_block($c) {
+                lassign $interval a b who
+                if {$who != $owner && $a < $y + 40000 && $b > $y - 40000} { puts "trunks:     column [column_x $c] closed $a $b by $who" }
+            }
+        }
+    }
+    return {}
+}
+
+proc trunks::pin_point_of {object} {
+    if {[string match *dbBTerm* $object]} {
+        set box [$object getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    pin_point $object
+}
+
+proc trunks::object_name {object} {
+    if {[string match *dbBTerm* $object]} { return [$object getName] }
+    return "[[$object getInst] getName]/[[$object getMTerm] getName]"
+}
+
+# Pins of a net, the driver first
+proc trunks::net_pins {net} {
+    set pins {}
+    foreach bterm [$net getBTerms] { lappend pins $bterm }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set pins [linsert $pins 0 $iterm] } else { lappend pins $iterm }
+    }
+    return $pins
+}
+
+# The via stack from a pin up to its met4 end, with a met3 step to the
+# column where the stack stands beside it. Short pieces of met1 and met3
+# give the pads their least area.
+proc trunks::stack_pieces {access} {
+    lassign $access c x y layer
+    set xc [column_x $c]
+    set pieces {}
+    if {$layer eq "li1"} {
+        lappend pieces [list via L1M1_PR $x $y] [list met1 [expr {$x - 150}] $y [expr {$x + 150}] $y default]
+    }
+    if {$layer in {li1 met1}} { lappend pieces [list via M1M2_PR $x $y] }
+    if {$layer in {li1 met1 met2}} { lappend pieces [list via M2M3_PR $x $y] }
+    set x0 [expr {min($x, $xc)}]
+    set x1 [expr {max($x, $xc)}]
+    if {$x1 - $x0 < 600} {
+        set middle [expr {($x0 + $x1) / 2}]
+        set x0 [expr {$middle - 300}]
+        set x1 [expr {$middle + 300}]
+    }
+    lappend pieces [list met3 $x0 $y $x1 $y default] [list via M3M4_PR $xc $y]
+    return $pieces
+}
+
+# ----------------------------------------------------------------------------
+# Nets
+# ----------------------------------------------------------------------------
+# Pieces of a net are {layer x0 y0 x1 y1 rule} and {via NAME x y}.
+proc trunks::route_net {net owner} {
+    variable column_block
+    variable row_block
+    variable reach
+    variable pin_access
+    set pins [net_pins $net]
+    set xs {}
+    set ys {}
+    foreach pin $pins { lassign [pin_point_of $pin] x y; lappend xs $x; lappend ys $y }
+
+    set pieces {}
+    set tree {}
+    set sources {}
+    foreach pin $pins {
+        set access [expr {[info exists pin_access($pin)] ? $pin_access($pin) : [access $pin $owner]}]
+        if {![llength $access]} {
+            puts "trunks: [object_name $pin] of [$net getName] finds no free corridor, left to the router"
+            incr ::trunks::left
+            continue
+        }
+        lassign $access c x y layer r
+        set target [list [list $c $r 4] [expr {abs([row_y $r] - $y)}]]
+        foreach entry [entries [column_x $c] $y $owner $c] {
+            lassign $entry node cost
+            if {[lindex $node 0] == $c && $node ne [list $c $r 4]} { lappend target $node [expr {$cost + 20000}] }
+        }
+        if {![llength $sources]} {
+            set sources $target
+            set root_access $access
+            continue
+        }
+
+        set path {}
+        foreach widen {0 100000 400000} {
+            set x0 [expr {[tcl::mathfunc::min {*}$xs] - $reach - $widen}]
+            set x1 [expr {[tcl::mathfunc::max {*}$xs] + $reach + $widen}]
+            set y0 [expr {[tcl::mathfunc::min {*}$ys] - $reach - $widen}]
+            set y1 [expr {[tcl::mathfunc::max {*}$ys] + $reach + $widen}]
+            set window [list [expr {($x0 - $::trunks::column_start) / $::trunks::column_pitch}] \
+                             [expr {($x1 - $::trunks::column_start) / $::trunks::column_pitch}] \
+                             [expr {($y0 - $::trunks::row_start) / $::trunks::row_pitch}] \
+                             [expr {($y1 - $::trunks::row_start) / $::trunks::row_pitch}]]
+            set path [search $sources $target $window $owner]
+            if {[llength $path]} break
+        }
+        if {![llength $path]} {
+            if {[info exists ::env(TRUNKS_DEBUG)]} {
+                explain $c $r $owner
+                set far [search $target [list [list 999999 0 4] 0] $window $owner]
+                puts "trunks:   from the target: $::trunks::searched nodes reached; from the tree: [llength $sources] source entries"
+                set far [search $sources [list [list 999999 0 4] 0] $window $owner]
+                puts "trunks:   from the tree: $::trunks::searched nodes reached"
+            }
+            puts "trunks: no way for [$net getName] to [object_name $pin], left to the router"
+            incr ::trunks::left
+            continue
+        }
+        lassign [lindex $path 0] c reached
+        set foot [concat [stack_pieces $access] [list [list met4 [column_x $c] $y [column_x $c] [row_y $reached] ndr]]]
+        lappend pieces {*}$foot
+        if {![llength $tree]} {
+            lassign [lindex $path end] rc rr
+            lassign $root_access - - ry
+            lappend pieces {*}[stack_pieces $root_access] [list met4 [column_x $rc] $ry [column_x $rc] [row_y $rr] ndr]
+        }
+
+        set start ""
+        foreach node $path next [lrange $path 1 end] {
+            lappend tree $node 0
+            lassign $node c r layer
+            if {$start eq ""} { set start $node }
+            if {$next ne ""} {
+                lassign $next nc nr nlayer
+                lassign $start sc sr
+                set straight [expr {$layer == $nlayer && ($layer == 5 ? $nr == $sr : $nc == $sc)}]
+                if {$straight} continue
+            }
+            lassign $start sc sr
+            if {$node ne $start} {
+                lappend pieces [list met$layer [column_x $sc] [row_y $sr] [column_x $c] [row_y $r] ndr]
+            }
+            if {$next eq ""} break
+            if {$layer != $nlayer} {
+                lappend pieces [list via M4M5_PR [column_x $c] [row_y $r]]
+                set start $next
+            } else {
+                set start $node
+            }
+        }
+        set sources $tree
+    }
+    claim $pieces $owner
+    return $pieces
+}
+
+# What closes the ways out of a target node
+proc trunks::explain {c r owner} {
+    variable column_block
+    variable row_block
+    set x [column_x $c]
+    set y [row_y $r]
+    puts "trunks:   target column $x row $y, owner $owner"
+    foreach nr [list [expr {$r - 1}] [expr {$r + 1}] [expr {$r - 2}] [expr {$r + 2}]] {
+        if {![info exists row_block($nr)]} continue
+        set ny [row_y $nr]
+        foreach interval $column_block($c) {
+            lassign $interval a b who
+            if {$who != $owner && $a < max($y, $ny) + 590 && $b > min($y, $ny) - 590} { puts "trunks:   column to row $ny closed $a $b by $who" }
+        }
+    }
+    foreach interval $row_block($r) {
+        lassign $interval a b who
+        if {$who != $owner && $a < $x + 1840 && $b > $x - 1840} { puts "trunks:   row closed $a $b by $who" }
+    }
+}
+
+# The pieces close their places to the other nets
+proc trunks::claim {pieces owner} {
+    variable met5_half
+    variable pad4_half
+    variable met4_space
+    variable met5_space
+    set end4 [expr {$pad4_half + $met4_space + $pad4_half}]
+    set end5 [expr {2 * $met5_half + $met5_space}]
+    foreach piece $pieces {
+        if {[lindex $piece 0] eq "via"} {
+            lassign $piece - name x0 y0
+            if {$name ne "M4M5_PR"} continue
+            set x1 $x0
+            set y1 $y0
+            set layers {met4 met5}
+        } else {
+            lassign $piece layer x0 y0 x1 y1
+            set layers [list $layer]
+        }
+        if {"met4" in $layers} {
+            close_columns [expr {$x0 - 1}] [expr {$x0 + 1}] [expr {min($y0, $y1) - $end4}] [expr {max($y0, $y1) + $end4}] $owner
+        }
+        if {"met5" in $layers} {
+            close_rows [expr {$y0 - 2 * $met5_half - $met5_space + 1}] [expr {$y0 + 2 * $met5_half + $met5_space - 1}] \
+                [expr {min($x0, $x1) - $end5}] [expr {max($x0, $x1) + $end5}] $owner
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+# Each straight piece is a path of its own, at the rule's width on met4 and
+# met5, and each via stands alone on its lower layer.
+proc trunks::write_wire {net pieces rule} {
+    set tech [[ord::get_db] getTech]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set seen {}
+    foreach piece $pieces {
+        if {[dict exists $seen $piece]} continue
+        dict set seen $piece 1
+        if {[lindex $piece 0] eq "via"} {
+            lassign $piece - name x y
+            set via [$tech findVia $name]
+            $encoder newPath [$via getBottomLayer] ROUTED
+            $encoder addPoint $x $y
+            $encoder addTechVia $via
+            continue
+        }
+        lassign $piece layer x0 y0 x1 y1 kind
+        if {$x0 == $x1 && $y0 == $y1} continue
+        set tech_layer [$tech findLayer $layer]
+        if {$kind eq "ndr"} {
+            $encoder newPath $tech_layer ROUTED [$rule getLayerRule $tech_layer]
+        } else {
+            $encoder newPath $tech_layer ROUTED
+        }
+        $encoder addPoint $x0 $y0
+        $encoder addPoint $x1 $y1
+    }
+    $encoder end
+}
+
+# Nets that found no way in one attempt go first in the next one. The wires
+# of the nets in fixed stay as they are and close their places.
+proc trunks::draw {block nets rule {fixed {}}} {
+    set first {}
+    set best ""
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set failed [attempt $block $nets $rule $first $fixed]
+        puts "trunks: attempt $attempt leaves [llength $failed] nets with pins for the router"
+        if {$best eq "" || [llength $failed] < [lindex $best 0]} { set best [list [llength $failed] $first] }
+        if {![llength $failed]} break
+        foreach name $first { if {$name ni $failed} { lappend failed $name } }
+        set first $failed
+    }
+    if {[lindex $best 1] ne $first} { attempt $block $nets $rule [lindex $best 1] $fixed }
+}
+
+proc trunks::attempt {block nets rule first fixed} {
+    variable pin_access
+    set ::trunks::claim_kind s
+    array unset ::trunks::pieces_of
+    array unset ::trunks::left_of
+    build_grid $block
+    set reach4 [expr {$::trunks::pad4_half + $::trunks::met4_space}]
+    set reach5 [expr {$::trunks::met5_half + $::trunks::met5_space}]
+    foreach net $fixed {
+        foreach box [wire_boxes $net met4] {
+            lassign $box x0 y0 x1 y1
+            close_columns [expr {$x0 - $reach4}] [expr {$x1 + $reach4}] [expr {$y0 - $reach4}] [expr {$y1 + $reach4}] -1
+        }
+        foreach box [wire_boxes $net met5] {
+            lassign $box x0 y0 x1 y1
+            close_rows [expr {$y0 - $reach5}] [expr {$y1 + $reach5}] [expr {$x0 - $reach5}] [expr {$x1 + $reach5}] -1
+        }
+    }
+    array unset pin_access
+
+    set order {}
+    foreach net $nets {
+        set xs {}
+        set ys {}
+        foreach pin [net_pins $net] { lassign [pin_point_of $pin] x y; lappend xs $x; lappend ys $y }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        lappend order [list $span $net]
+    }
+    set order [lsort -integer -decreasing -index 0 $order]
+    set ahead {}
+    foreach item $order { if {[[lindex $item 1] getName] in $first} { lappend ahead $item } }
+    set order [concat $ahead [lmap item $order { expr {[[lindex $item 1] getName] in $first ? [continue] : $item} }]]
+
+    # Every pin takes its stack, met4 end and first corridor before any net
+    # is drawn, so that no other trunk closes them.
+    set ::trunks::claim_kind r
+    set owner 0
+    set kept 0
+    foreach item $order {
+        set net [lindex $item 1]
+        incr owner
+        foreach pin [net_pins $net] {
+            set access [access $pin $owner]
+            if {![llength $access]} {
+                puts "trunks: [object_name $pin] of [$net getName] keeps no corridor of its own"
+                continue
+            }
+            set pin_access($pin) $access
+            incr kept
+            lassign $access c x y layer r
+            claim [list [list met4 [column_x $c] $y [column_x $c] [row_y $r] ndr] [list via M4M5_PR [column_x $c] [row_y $r]]] $owner
+        }
+    }
+
+    # Nets in order, and then the nets that left pins to the router again,
+    # each after the wires near it are taken up
+    set ::trunks::claim_kind w
+    set ::trunks::left 0
+    set owner 0
+    foreach item $order {
+        set net [lindex $item 1]
+        incr owner
+        set net_of($owner) $net
+        route_owner $owner
+    }
+    for {set round 1} {$round <= 3 && $::trunks::left > 0} {incr round} {
+        foreach owner [lsort -integer [array names net_of]] {
+            if {$::trunks::left_of($owner) == 0} continue
+            reroute_near $owner
+        }
+        puts "trunks: round $round of taking up and drawing again leaves $::trunks::left pins to the router"
+    }
+
+    set length 0
+    set failed {}
+    foreach owner [lsort -integer [array names net_of]] {
+        set net $net_of($owner)
+        if {$::trunks::left_of($owner) > 0} { lappend failed [$net getName] }
+        write_wire $net $::trunks::pieces_of($owner) $rule
+        foreach piece $::trunks::pieces_of($owner) {
+            lassign $piece layer x0 y0 x1 y1 kind
+            if {$layer in {met4 met5}} { set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}] }
+        }
+    }
+    puts [format "trunks: %d nets drawn, %.0f um of met4 and met5, %d pins left to the router" \
+        [llength $nets] [expr {$length / 1000.0}] $::trunks::left]
+    return $failed
+}
+
+proc trunks::route_owner {owner} {
+    upvar 1 net_of net_of
+    set before $::trunks::left
+    set ::trunks::pieces_of($owner) [route_net $net_of($owner) $owner]
+    set ::trunks::left_of($owner) [expr {$::trunks::left - $before}]
+}
+
+# Takes up the wires of the nets near a net that left pins, draws that net
+# first and the others again, and keeps the result only if fewer pins are
+# left than before.
+proc trunks::reroute_near {owner} {
+    variable column_block
+    variable row_block
+    upvar 1 net_of net_of
+    set margin 60000
+    set xs {}
+    set ys {}
+    foreach pin [net_pins $net_of($owner)] { lassign [pin_point_of $pin] x y; lappend xs $x; lappend ys $y }
+    set x0 [expr {[tcl::mathfunc::min {*}$xs] - $margin}]
+    set x1 [expr {[tcl::mathfunc::max {*}$xs] + $margin}]
+    set y0 [expr {[tcl::mathfunc::min {*}$ys] - $margin}]
+    set y1 [expr {[tcl::mathfunc::max {*}$ys] + $margin}]
+    set victims {}
+    foreach r [lsort -integer [array names row_block]] {
+        if {[row_y $r] < $y0 || [row_y $r] > $y1} continue
+        foreach interval $row_block($r) {
+            lassign $interval a b who kind
+            if {$kind eq "w" && $who != $owner && $a < $x1 && $b > $x0} { dict set victims $who 1 }
+        }
+    }
+    set victims [lsort -integer [dict keys $victims]]
+
+    set saved [list [array get column_block] [array get row_block] [array get ::trunks::pieces_of] \
+        [array get ::trunks::left_of] $::trunks::left]
+    foreach who [concat [list $owner] $victims] { take_up $who }
+    foreach who [concat [list $owner] $victims] { route_owner $who }
+    if {$::trunks::left < [lindex $saved 4]} return
+    array unset column_block
+    array unset row_block
+    array unset ::trunks::pieces_of
+    array unset ::trunks::left_of
+    lassign $saved columns rows pieces left ::trunks::left
+    array set column_block $columns
+    array set row_block $rows
+    array set ::trunks::pieces_of $pieces
+    array set ::trunks::left_of $left
+}
+
+proc trunks::take_up {owner} {
+    variable column_block
+    variable row_block
+    foreach key [array names column_block] {
+        set column_block($key) [lmap interval $column_block($key) {
+            if {[lindex $interval 2] == $owner && [lindex $interval 3] eq "w"} continue
+            set interval
+        }]
+    }
+    foreach key [array names row_block] {
+        set row_block($key) [lmap interval $row_block($key) {
+            if {[lindex $interval 2] == $owner && [lindex $interval 3] eq "w"} continue
+            set interval
+        }]
+    }
+    set ::trunks::left [expr {$::trunks::left - $::trunks::left_of($owner)}]
+    set ::trunks::left_of($owner) 0
+    set ::trunks::pieces_of($owner) {}
+}
+
+# ----------------------------------------------------------------------------
+# Holding the trunks
+# ----------------------------------------------------------------------------
+# While other nets are routed, the trunk nets are special, so that the
+# router leaves their wires as they are, and each of their met4 shapes is
+# ringed by an obstruction one spacing wide, so that other wires keep the
+# doubled spacing from them. The router counts the held wires against the
+# obstructions as violations that it cannot mend, which do not stand once
+# the obstructions are gone.
+proc trunks::wire_boxes {net layer} {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return {} }
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $piece]} {
+            set shape [$piece cget -shape]
+            if {![$shape isVia]} {
+                if {[[$shape getTechLayer] getName] eq $layer} {
+                    lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                }
+                continue
+            }
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getBlockVia] }
+            foreach box [$via getBoxes] {
+                if {[[$box getTechLayer] getName] ne $layer} continue
+                lappend boxes [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                    [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+            }
+        }
+    }
+    return $boxes
+}
+
+proc trunks::hold {block nets} {
+    variable holds
+    set tech [[ord::get_db] getTech]
+    set met4 [$tech findLayer met4]
+    set ring [$met4 getSpacing]
+
+    # Signal nets keep to met1 to met4. The router's layer ranges gave way
+    # where met4 was crowded, and 143 signal nets crossed the window buffers
+    # on met5, so met5 is closed to them outright.
+    set die [$block getDieArea]
+    set holds [list [odb::dbObstruction_create $block [$tech findLayer met5] \
+        [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    foreach net $nets {
+        $net setSpecial
+        foreach box [wire_boxes $net met4] {
+            lassign $box x0 y0 x1 y1
+            lappend holds [odb::dbObstruction_create $block $met4 \
+                [expr {$x0 - $ring}] [expr {$y0 - $ring}] [expr {$x1 + $ring}] [expr {$y1 + $ring}]]
+        }
+    }
+    puts "trunks: [llength $nets] trunk nets held, [expr {[llength $holds] - 1}] met4 rings, met5 closed"
+}
+
+proc trunks::release {nets} {
+    variable holds
+    foreach blockage $holds { odb::dbObstruction_destroy $blockage }
+    set holds {}
+    foreach net $nets { $net clearSpecial }
+}
