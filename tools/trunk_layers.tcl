@@ -6,13 +6,20 @@
 # laypnr's layer ranges (set_routing_layers) held the global routes, but its
 # detailed router then laid 40% of some trunks on met3 and one signal net on
 # met5. set_net_routing holds both routers to the ranges.
-set trunk_names [lmap net $trunks { $net getName }]
-set_net_routing -layers met4-met5 $trunk_names
+# Special nets, which laypnr leaves as they are (LPN-0245), are left out:
+# the held trunks while the other nets are routed, and the others during
+# the trunk pass. The flow sources this again before each detailed route,
+# since repair and antenna cures make new nets.
+set trunk_names {}
+foreach net $trunks {
+    if {![$net isSpecial]} { lappend trunk_names [$net getName] }
+}
+if {[llength $trunk_names]} { set_net_routing -layers met4-met5 $trunk_names }
 
-foreach name $trunk_names { set is_trunk($name) 1 }
+foreach net $trunks { set is_trunk([$net getName]) 1 }
 set signal_names {}
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [info exists is_trunk([$net getName])]} continue
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [info exists is_trunk([$net getName])]} continue
     lappend signal_names [$net getName]
 }
-set_net_routing -layers met1-met4 $signal_names
+if {[llength $signal_names]} { set_net_routing -layers met1-met4 $signal_names }
