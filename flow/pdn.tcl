@@ -22,11 +22,15 @@ set_voltage_domain -name CORE -power VPWR -ground VGND
 # ----------------------------------------------------------------------------
 # met1 rails, met4 straps between the macros, met5 straps across the whole
 # die. The met5 straps run out to the west and east edges, where the supply
-# is fed.
+# is fed. On met5 a VGND and a VPWR strap of twice the usual width stand side
+# by side every 54.4 um. That leaves bands of 46.4 um for the clock trunks,
+# six corridors each at the trunks' doubled spacing from the straps, where
+# single straps every 13.6 um left room for one. The offset puts the first
+# corridor of each band on a met5 track.
 define_pdn_grid -name core -voltage_domains CORE -pins {met5}
 add_pdn_stripe  -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe  -grid core -layer met4 -width 1.60 -pitch 27.14 -offset 13.57
-add_pdn_stripe  -grid core -layer met5 -width 1.60 -pitch 27.20 -offset 13.60 -extend_to_boundary
+add_pdn_stripe  -grid core -layer met5 -width 3.20 -spacing 1.60 -pitch 54.40 -offset 2.70 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

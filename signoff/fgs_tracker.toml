@@ -157,80 +157,46 @@ load_ff = 20
 
 [power]
 sources.VPWR = [
-    ["met5", 1.00, 38.08], ["met5", 1.00, 54.73], ["met5", 1.00, 726.57],
-    ["met5", 1.00, 745.28], ["met5", 1.00, 772.48], ["met5", 1.00, 799.68],
-    ["met5", 1.00, 826.88], ["met5", 1.00, 854.08], ["met5", 1.00, 881.28],
-    ["met5", 1.00, 908.48], ["met5", 1.00, 935.68], ["met5", 1.00, 962.88],
-    ["met5", 1.00, 990.08], ["met5", 1.00, 1017.28], ["met5", 1.00, 1044.48],
-    ["met5", 1.00, 1071.68], ["met5", 1.00, 1098.88], ["met5", 1.00, 1126.08],
-    ["met5", 1.00, 1153.28], ["met5", 1.00, 1180.48], ["met5", 1.00, 1207.68],
-    ["met5", 1.00, 1234.88], ["met5", 1.00, 1262.08], ["met5", 1.00, 1289.28],
-    ["met5", 1.00, 1316.48], ["met5", 1.00, 1343.68], ["met5", 1.00, 1370.88],
-    ["met5", 1.00, 1393.33], ["met5", 1.00, 2065.17], ["met5", 1.00, 2078.08],
-    ["met5", 1.00, 2105.28], ["met5", 3232.52, 38.08], ["met5", 3232.52, 65.28],
-    ["met5", 3232.52, 92.48], ["met5", 3232.52, 119.68], ["met5", 3232.52, 146.88],
-    ["met5", 3232.52, 174.08], ["met5", 3232.52, 201.28], ["met5", 3232.52, 228.48],
-    ["met5", 3232.52, 255.68], ["met5", 3232.52, 282.88], ["met5", 3232.52, 310.08],
-    ["met5", 3232.52, 337.28], ["met5", 3232.52, 364.48], ["met5", 3232.52, 391.68],
-    ["met5", 3232.52, 418.88], ["met5", 3232.52, 446.08], ["met5", 3232.52, 473.28],
-    ["met5", 3232.52, 500.48], ["met5", 3232.52, 527.68], ["met5", 3232.52, 554.88],
-    ["met5", 3232.52, 582.08], ["met5", 3232.52, 609.28], ["met5", 3232.52, 636.48],
-    ["met5", 3232.52, 663.68], ["met5", 3232.52, 690.88], ["met5", 3232.52, 718.08],
-    ["met5", 3232.52, 745.28], ["met5", 3232.52, 772.48], ["met5", 3232.52, 799.68],
-    ["met5", 3232.52, 826.88], ["met5", 3232.52, 854.08], ["met5", 3232.52, 881.28],
-    ["met5", 3232.52, 908.48], ["met5", 3232.52, 935.68], ["met5", 3232.52, 962.88],
-    ["met5", 3232.52, 990.08], ["met5", 3232.52, 1017.28], ["met5", 3232.52, 1044.48],
-    ["met5", 3232.52, 1071.68], ["met5", 3232.52, 1098.88], ["met5", 3232.52, 1126.08],
-    ["met5", 3232.52, 1153.28], ["met5", 3232.52, 1180.48], ["met5", 3232.52, 1207.68],
-    ["met5", 3232.52, 1234.88], ["met5", 3232.52, 1262.08], ["met5", 3232.52, 1289.28],
-    ["met5", 3232.52, 1316.48], ["met5", 3232.52, 1343.68], ["met5", 3232.52, 1370.88],
-    ["met5", 3232.52, 1398.08], ["met5", 3232.52, 1425.28], ["met5", 3232.52, 1452.48],
-    ["met5", 3232.52, 1479.68], ["met5", 3232.52, 1506.88], ["met5", 3232.52, 1534.08],
-    ["met5", 3232.52, 1561.28], ["met5", 3232.52, 1588.48], ["met5", 3232.52, 1615.68],
-    ["met5", 3232.52, 1642.88], ["met5", 3232.52, 1670.08], ["met5", 3232.52, 1697.28],
-    ["met5", 3232.52, 1724.48], ["met5", 3232.52, 1751.68], ["met5", 3232.52, 1778.88],
-    ["met5", 3232.52, 1806.08], ["met5", 3232.52, 1833.28], ["met5", 3232.52, 1860.48],
-    ["met5", 3232.52, 1887.68], ["met5", 3232.52, 1914.88], ["met5", 3232.52, 1942.08],
-    ["met5", 3232.52, 1969.28], ["met5", 3232.52, 1996.48], ["met5", 3232.52, 2023.68],
-    ["met5", 3232.52, 2050.88], ["met5", 3232.52, 2078.08], ["met5", 3232.52, 2105.28],
+    ["met5", 1.00, 18.38], ["met5", 1.00, 54.73], ["met5", 1.00, 726.57],
+    ["met5", 1.00, 779.98], ["met5", 1.00, 834.38], ["met5", 1.00, 888.78],
+    ["met5", 1.00, 943.18], ["met5", 1.00, 997.58], ["met5", 1.00, 1051.98],
+    ["met5", 1.00, 1106.38], ["met5", 1.00, 1160.78], ["met5", 1.00, 1215.18],
+    ["met5", 1.00, 1269.58], ["met5", 1.00, 1323.98], ["met5", 1.00, 1378.38],
+    ["met5", 1.00, 1393.33], ["met5", 1.00, 2065.17], ["met5", 1.00, 2085.58],
+    ["met5", 3232.52, 18.38], ["met5", 3232.52, 72.78], ["met5", 3232.52, 127.18],
+    ["met5", 3232.52, 181.58], ["met5", 3232.52, 235.98], ["met5", 3232.52, 290.38],
+    ["met5", 3232.52, 344.78], ["met5", 3232.52, 399.18], ["met5", 3232.52, 453.58],
+    ["met5", 3232.52, 507.98], ["met5", 3232.52, 562.38], ["met5", 3232.52, 616.78],
+    ["met5", 3232.52, 671.18], ["met5", 3232.52, 725.58], ["met5", 3232.52, 779.98],
+    ["met5", 3232.52, 834.38], ["met5", 3232.52, 888.78], ["met5", 3232.52, 943.18],
+    ["met5", 3232.52, 997.58], ["met5", 3232.52, 1051.98], ["met5", 3232.52, 1106.38],
+    ["met5", 3232.52, 1160.78], ["met5", 3232.52, 1215.18], ["met5", 3232.52, 1269.58],
+    ["met5", 3232.52, 1323.98], ["met5", 3232.52, 1378.38], ["met5", 3232.52, 1432.78],
+    ["met5", 3232.52, 1487.18], ["met5", 3232.52, 1541.58], ["met5", 3232.52, 1595.98],
+    ["met5", 3232.52, 1650.38], ["met5", 3232.52, 1704.78], ["met5", 3232.52, 1759.18],
+    ["met5", 3232.52, 1813.58], ["met5", 3232.52, 1867.98], ["met5", 3232.52, 1922.38],
+    ["met5", 3232.52, 1976.78], ["met5", 3232.52, 2031.18], ["met5", 3232.52, 2085.58],
 ]
 sources.VGND = [
-    ["met5", 1.00, 24.48], ["met5", 1.00, 51.33], ["met5", 1.00, 729.97],
-    ["met5", 1.00, 758.88], ["met5", 1.00, 786.08], ["met5", 1.00, 813.28],
-    ["met5", 1.00, 840.48], ["met5", 1.00, 867.68], ["met5", 1.00, 894.88],
-    ["met5", 1.00, 922.08], ["met5", 1.00, 949.28], ["met5", 1.00, 976.48],
-    ["met5", 1.00, 1003.68], ["met5", 1.00, 1030.88], ["met5", 1.00, 1058.08],
-    ["met5", 1.00, 1085.28], ["met5", 1.00, 1112.48], ["met5", 1.00, 1139.68],
-    ["met5", 1.00, 1166.88], ["met5", 1.00, 1194.08], ["met5", 1.00, 1221.28],
-    ["met5", 1.00, 1248.48], ["met5", 1.00, 1275.68], ["met5", 1.00, 1302.88],
-    ["met5", 1.00, 1330.08], ["met5", 1.00, 1357.28], ["met5", 1.00, 1389.93],
-    ["met5", 1.00, 2068.57], ["met5", 1.00, 2091.68], ["met5", 3232.52, 24.48],
-    ["met5", 3232.52, 51.68], ["met5", 3232.52, 78.88], ["met5", 3232.52, 106.08],
-    ["met5", 3232.52, 133.28], ["met5", 3232.52, 160.48], ["met5", 3232.52, 187.68],
-    ["met5", 3232.52, 214.88], ["met5", 3232.52, 242.08], ["met5", 3232.52, 269.28],
-    ["met5", 3232.52, 296.48], ["met5", 3232.52, 323.68], ["met5", 3232.52, 350.88],
-    ["met5", 3232.52, 378.08], ["met5", 3232.52, 405.28], ["met5", 3232.52, 432.48],
-    ["met5", 3232.52, 459.68], ["met5", 3232.52, 486.88], ["met5", 3232.52, 514.08],
-    ["met5", 3232.52, 541.28], ["met5", 3232.52, 568.48], ["met5", 3232.52, 595.68],
-    ["met5", 3232.52, 622.88], ["met5", 3232.52, 650.08], ["met5", 3232.52, 677.28],
-    ["met5", 3232.52, 704.48], ["met5", 3232.52, 731.68], ["met5", 3232.52, 758.88],
-    ["met5", 3232.52, 786.08], ["met5", 3232.52, 813.28], ["met5", 3232.52, 840.48],
-    ["met5", 3232.52, 867.68], ["met5", 3232.52, 894.88], ["met5", 3232.52, 922.08],
-    ["met5", 3232.52, 949.28], ["met5", 3232.52, 976.48], ["met5", 3232.52, 1003.68],
-    ["met5", 3232.52, 1030.88], ["met5", 3232.52, 1058.08], ["met5", 3232.52, 1085.28],
-    ["met5", 3232.52, 1112.48], ["met5", 3232.52, 1139.68], ["met5", 3232.52, 1166.88],
-    ["met5", 3232.52, 1194.08], ["met5", 3232.52, 1221.28], ["met5", 3232.52, 1248.48],
-    ["met5", 3232.52, 1275.68], ["met5", 3232.52, 1302.88], ["met5", 3232.52, 1330.08],
-    ["met5", 3232.52, 1357.28], ["met5", 3232.52, 1384.48], ["met5", 3232.52, 1411.68],
-    ["met5", 3232.52, 1438.88], ["met5", 3232.52, 1466.08], ["met5", 3232.52, 1493.28],
-    ["met5", 3232.52, 1520.48], ["met5", 3232.52, 1547.68], ["met5", 3232.52, 1574.88],
-    ["met5", 3232.52, 1602.08], ["met5", 3232.52, 1629.28], ["met5", 3232.52, 1656.48],
-    ["met5", 3232.52, 1683.68], ["met5", 3232.52, 1710.88], ["met5", 3232.52, 1738.08],
-    ["met5", 3232.52, 1765.28], ["met5", 3232.52, 1792.48], ["met5", 3232.52, 1819.68],
-    ["met5", 3232.52, 1846.88], ["met5", 3232.52, 1874.08], ["met5", 3232.52, 1901.28],
-    ["met5", 3232.52, 1928.48], ["met5", 3232.52, 1955.68], ["met5", 3232.52, 1982.88],
-    ["met5", 3232.52, 2010.08], ["met5", 3232.52, 2037.28], ["met5", 3232.52, 2064.48],
-    ["met5", 3232.52, 2091.68],
+    ["met5", 1.00, 13.58], ["met5", 1.00, 51.33], ["met5", 1.00, 729.97],
+    ["met5", 1.00, 775.18], ["met5", 1.00, 829.58], ["met5", 1.00, 883.98],
+    ["met5", 1.00, 938.38], ["met5", 1.00, 992.78], ["met5", 1.00, 1047.18],
+    ["met5", 1.00, 1101.58], ["met5", 1.00, 1155.98], ["met5", 1.00, 1210.38],
+    ["met5", 1.00, 1264.78], ["met5", 1.00, 1319.18], ["met5", 1.00, 1373.58],
+    ["met5", 1.00, 1389.93], ["met5", 1.00, 2068.57], ["met5", 1.00, 2080.78],
+    ["met5", 3232.52, 13.58], ["met5", 3232.52, 67.98], ["met5", 3232.52, 122.38],
+    ["met5", 3232.52, 176.78], ["met5", 3232.52, 231.18], ["met5", 3232.52, 285.58],
+    ["met5", 3232.52, 339.98], ["met5", 3232.52, 394.38], ["met5", 3232.52, 448.78],
+    ["met5", 3232.52, 503.18], ["met5", 3232.52, 557.58], ["met5", 3232.52, 611.98],
+    ["met5", 3232.52, 666.38], ["met5", 3232.52, 720.78], ["met5", 3232.52, 775.18],
+    ["met5", 3232.52, 829.58], ["met5", 3232.52, 883.98], ["met5", 3232.52, 938.38],
+    ["met5", 3232.52, 992.78], ["met5", 3232.52, 1047.18], ["met5", 3232.52, 1101.58],
+    ["met5", 3232.52, 1155.98], ["met5", 3232.52, 1210.38], ["met5", 3232.52, 1264.78],
+    ["met5", 3232.52, 1319.18], ["met5", 3232.52, 1373.58], ["met5", 3232.52, 1427.98],
+    ["met5", 3232.52, 1482.38], ["met5", 3232.52, 1536.78], ["met5", 3232.52, 1591.18],
+    ["met5", 3232.52, 1645.58], ["met5", 3232.52, 1699.98], ["met5", 3232.52, 1754.38],
+    ["met5", 3232.52, 1808.78], ["met5", 3232.52, 1863.18], ["met5", 3232.52, 1917.58],
+    ["met5", 3232.52, 1971.98], ["met5", 3232.52, 2026.38], ["met5", 3232.52, 2080.78],
 ]
 
 # ---------------------------------------------------------------------
