@@ -42,16 +42,16 @@ The findings are listed in the order in which they were raised.
    * - DR-3
      - About 66,000 cells in a 480 um lane column give 78% local density at L = 4 while the block is at 56%.
      - critical
-     - Lane column of about 730 um, 20 um keep-outs on sides with few pins, channel blockages, region
-       budgets of at most 65%, die 3,240 x 2,120 um.
+     - Lane column sized for a starting utilization of 56% (635 um at the first synthesis), 20 um keep-outs
+       on sides with few pins, channel blockages, region budgets of at most 65%, die 3,233.52 x 2,120 um.
      - Region densities and the congestion map at the first placement and global route.
      - met: regions at most 65.0% at placement and no overflow at global route (run R7, after the read-flop
-       strip grew to 26 um); die 3,233.5 x 2,120 um
+       strip grew to 26 um); die 3,233.52 x 2,120 um
    * - DR-4
      - ``dout1`` may drive 27.6 fF (about 120 um of met3), but the read flops lie 183 to 570 um from the
        pins of the turned maps and of the 256x32 macros.
      - major
-     - Window buffers in MX/R0 pairs with read edges facing a 110 um gap, a 20 um flop strip beside each
+     - Window buffers in MX/R0 pairs with read edges facing a 110 um gap, a 26 um flop strip beside each
        map's read edge, read flops within 50 um of the pins.
      - The electrical check on the ``dout1`` nets and the floorplan check's read-flop distance.
      - met: electrical passes at every corner (run R8); read flops at most 27.1 um from their pins (run R7)
@@ -60,7 +60,8 @@ The findings are listed in the order in which they were raised.
      - major
      - A macro grid lays a met5 strap along each bar of the turned maps.
      - The grid and macros checks on the first power grid.
-     - met: grid and macros pass (runs R5 and R8)
+     - met on the former met5 grid: grid and macros pass (runs R5 and R8); the paired met5 straps
+       (specification, section 9.4) are not yet signed off
    * - DR-6
      - The divider's phase after a core reset depends on the releasing edge. A master on the other core
        edge leaves 0.62 ns for AXI inputs and outputs.

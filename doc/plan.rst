@@ -1371,18 +1371,32 @@ shift. Every flop is a scan flop, in 16 chains (14 on ``core_clk`` and 2 on ``pi
 placement, with a lockup latch wherever a chain passes from one clock net to another. In ``scan_mode``
 the reset synchronizers pass the raw resets.
 
+The trunks of the ``core_clk`` and ``pix_clk`` trees, from the root to the last buffer level, run on met4 and
+met5 at double width and spacing. Section 9.7 derives their wiring.
+
 8 Size
 ======
 
-The first synthesis at the slow corner gave 92,912 cells at ``LANES`` = 4 and 105,228 at ``LANES`` = 5,
-with registers kept and clock gates in (runs R1 and R2). ``LANES`` is set to 4, the value nearer the
-planned 85,000 cells, and the planned size is corrected to the measured count. The standard-cell area
-with scan flops is 1.106 mm2, and the starting utilization is 56% (section 9.1). The lanes came out
-12% over the planned 9,000 cells each, the two solvers 19% under their 22,000, and the front end about
-21,000 cells against 17,000.
+The kickoff estimated 85,000 cells. Synthesis of the frozen RTL gives 96,077 cells at ``LANES`` = 4 (the
+sign-off figure ``synth_cells`` of run R9), and the planned size is corrected to that count. The following
+table gives the measured sizes and cycle counts at the two values of ``LANES`` that meet the cycle budget of
+section 5.8. A dash marks a figure that no run records.
 
-Section 5 derives the cycle budget from the pipeline latencies. The measured ``track_cycles`` is 2,188 at
-``LANES`` = 4 and 1,804 at ``LANES`` = 5, against 2,300.
+=================================== =========== ===========
+Figure                              LANES = 4   LANES = 5
+=================================== =========== ===========
+cells, first synthesis (R1, R2)     92,912      105,228
+cells, frozen RTL (R9)              96,077      \-
+``track_cycles``, at most 2,300     2,188       1,804
+=================================== =========== ===========
+
+``LANES`` stays at 4. It is the planned value and the smallest that meets the budget, because at
+``LANES`` = 3 the core part of section 5.8 alone takes 32 x 86 + 118 = 2,870 cycles. Of the two values
+that meet it, 4 is also the one nearer the kickoff's estimate.
+
+The first synthesis ran at the slow corner with registers kept and clock gates in. Its lanes came out 12%
+over the planned 9,000 cells each, the two solvers 19% under their 22,000, and the front end about 21,000
+cells against 17,000. Section 9.1 gives the cell area and the utilization.
 
 The RTL is frozen at commit ``c818db4``, after the first whole sign-off (run R5). That run called for two
 changes of form and none of function. One-bit flags became packed vectors, so that the RTL comparison names
@@ -1390,36 +1404,69 @@ their bits as synthesis does, and the register block's per-window start values b
 register write uses a variable part-select base. Every later RTL change cites the sign-off report, review
 row or failing test that needs it.
 
-9 Floorplan, Constraints and Placement
-======================================
+9 Floorplan, Constraints and Layout
+===================================
 
 9.1 Outline
 -----------
 
-The die is 3,167.5 x 2,120 um (6.72 mm2, 1.49:1), with the core 10 um inside
-it. The height follows from the PSF block, four macro rows with their channels
-and keep-outs (2,056 um), centred in a core of 2,100 um. The width is the sum
-of four columns, of which only the lane column is free. It was set at the
-first synthesis at ``LANES`` = 4 so that the standard cells, with scan flops in
-place of plain ones, fill 56% of the placeable core.
+The die is 3,233.52 x 2,120 um (6.855 mm2, 1.525:1), with the core 10 um
+inside it. The height follows from the PSF block, four macro rows with their
+channels and keep-outs (2,056.16 um), centred in a core of 2,100 um. The width
+is the sum of four columns, of which only the lane column is free. The lane
+column was set to 635 um at the first synthesis at ``LANES`` = 4, so that the
+standard cells, with scan flops in place of plain ones, filled 56% of the
+placeable core.
 
-The columns are listed below from west to east.
+Two later changes widened the front end by 66 um and left the lane column as
+it was. A soft-blocked channel of 60 um now lies between the maps' read-flop
+strips and the window buffers. The maps' read ports, the front end's links to
+its strips and the ``core_clk`` trunks share it, and at 40 um global routing
+asked for up to 186% of its tracks. The read-flop strips beside the maps grew
+from 20 to 26 um, so that the front-end region meets its density budget at
+placement.
+
+The columns are listed below from west to east. Their widths add up to the
+core width, and the two margins give the die width.
 
 ============== ========== =====================================================
-Column         Width (um) Make-up
+Column         Width (um) Make-up (um)
 ============== ========== =====================================================
-front end      496.5      60 west channel (40 keep-out, 20 read-flop strip),
-                          416.5 turned map, 20 flop strip
-window buffers 519.8      20 keep-out, 479.8 macro, 20 keep-out
-lane column    635.0      free; the north pins sit over its centre
-PSF block      1,496.2    20 keep-out, 683.1 macro, 60 channel, 683.1 macro,
+front end      562.54     60 west channel (40 keep-out, 20 read-flop strip),
+                          416.54 turned map, 26 read-flop strip, 60 map channel
+window buffers 519.78     20 keep-out, 479.78 macro, 20 keep-out
+lane column    635.00     free, with the north and south pins over its centre
+PSF block      1,496.20   20 keep-out, 683.1 macro, 60 channel, 683.1 macro,
                           20 keep-out, 30 east strip for pass-through stage 2
+core           3,213.52   the four columns
+die            3,233.52   the core and two 10 um margins
 ============== ========== =====================================================
+
+Macro positions are rounded to the 0.46 um site, so a column measured in the
+layout can differ from the table by a fraction of a site. The lane column, for
+example, is 634.82 um between the keep-outs of its neighbours.
 
 Utilization is standard-cell area over the placeable core, which is the row
 area outside keep-outs less the soft placement blockages over the channels.
-At the first synthesis (1,106,446 um2 of cells with scan flops) the
-placeable core is 1,977,512 um2, so the starting utilization is 56.0%.
+At the first synthesis 1,106,446 um2 of cells with scan flops filled 56.0% of
+the 1,977,512 um2 that the outline of that time offered. The present outline
+offers 1,990,372 um2, and the frozen RTL's 1,104,830 um2 of cells fill 55.5%
+of it at the floorplan.
+
+Each region must stay at or below 65% at placement. The placed layout of the
+current flow gives the densities below. They count the buffers that placement
+repair adds, and the last column gives the repeaters that it puts into the
+soft-blocked channels, which the densities leave out.
+
+============== =========== =============== ======= ===============
+Region         Cells (um2) Placeable (um2) Density Repeaters (um2)
+============== =========== =============== ======= ===============
+front end      228,336     360,862         63.3%   5,863
+window buffers 64,062      112,572         56.9%   6,826
+lane column    828,975     1,330,431       62.3%   58
+PSF block      58,742      123,778         47.5%   20,407
+east strip     29,232      62,730          46.6%   3
+============== =========== =============== ======= ===============
 
 9.2 Macros
 ----------
@@ -1435,7 +1482,7 @@ The orientations below put each read edge towards its flop strip.
 ============================ =========== ================= ======================
 Macros                       Orientation Read edge faces   Write edge faces
 ============================ =========== ================= ======================
-``dark_map``, ``flat_map``   R270        east, 20 um strip west channel
+``dark_map``, ``flat_map``   R270        east, 26 um strip west channel
 ``win_buf0``, ``win_buf2``   MX          south, 110 um gap north (corridor for 2)
 ``win_buf1``, ``win_buf3``   R0          north, 110 um gap south (corridor for 1)
 ``psf_bank0``, ``psf_bank1`` MX          channel A (90 um) north core edge
@@ -1447,7 +1494,8 @@ Macros                       Orientation Read edge faces   Write edge faces
 The window corridor (150 um) is level with PSF channel B, so that the
 pass-through bus runs straight from the west pins to the east pins. Channels
 A and C keep a 25 um flop strip at each read edge, and their middles, channel
-B, the corridor and the channel between the PSF columns are soft-blocked.
+B, the corridor, the channel between the PSF columns and the map channel are
+soft-blocked.
 
 Read flops, with any enable multiplexer in front of them, are put beside
 their pins and held there through global placement: in the flop strip on a
@@ -1466,13 +1514,32 @@ over the lane column on met2 at a 1.38 um pitch.
 9.4 Power Grid
 --------------
 
-The grid has met1 rails, met4 straps (1.6 um, 27.14 um pitch) between the
-macros and met5 straps (1.6 um, 27.2 um pitch) across the die, which run out
-to the west and east die edges for the feed points. The upright macros join
-the met5 straps at their met4 bars. The turned maps' met4 bars run parallel
-to met5, so the core straps are kept 3 um clear of each map and a 1.74 um
-met5 strap is drawn over each of its four bars, from the west die edge to
-the map's east side, with vias to the bar and to the core's met4 straps.
+The grid has met1 rails, met4 straps between the macros and met5 straps
+across the die. On met4, VGND and VPWR straps of 1.6 um alternate, with a
+27.14 um pitch for each net. On met5 the straps stand in pairs every 54.4 um,
+a VGND strap with a VPWR strap above it, each 3.2 um wide and 1.6 um apart.
+The straps are paired to leave wide bands for the clock trunks, which must
+keep 3.2 um from every met5 shape. Each band of 46.4 um has room for six trunk
+corridors (section 9.7.1), where the former single 1.6 um straps every
+13.6 um, with the same metal, left bands of 12.0 um with room for one.
+
+The first pair's lower edge lies 11.98 um above the die's lower edge, because
+the grid's offset of 2.7 um is taken from the lowest row, at 10.88 um, to the
+centre of the first VGND strap. All 39 pairs run out to the east die edge.
+The 14 pairs that pass below, between and above the maps also run out to the
+west edge, and the other 25 begin just east of the maps.
+
+The upright macros join the met5 straps at their met4 bars. The turned maps'
+met4 bars run parallel to met5, so the core straps are kept 3 um clear of
+each map and a 1.74 um met5 strap is drawn over each of its four bars, from
+the west die edge to the map's east side, with vias to the bar and to the
+core's met4 straps.
+
+The supply is fed at every met5 strap end on the west and east die edges,
+1 um inside the edge. ``scripts/power_sources.tcl`` writes these points into
+the ``[power]`` table of ``signoff/fgs_tracker.toml`` from the power grid's
+DEF, so they follow the grid. Each net is fed at 18 points on the west edge
+(14 core straps and 4 bar straps) and at 39 on the east edge.
 
 9.5 Constraints
 ---------------
@@ -1512,6 +1579,122 @@ order (14 on ``core_clk``, 2 on ``pix_clk``), each chain runs back and forth
 over 40 um bands, and a ``dlxtn`` lockup latch on the launching clock stands
 wherever a chain passes to another clock net of the tree. No chain ends on a
 first synchronizer stage.
+
+9.7 Clock Trunks
+----------------
+
+The clock trunks are the nets of ``core_clk`` and ``pix_clk`` from the root to
+the last buffer level. They carry a rule of double width and spacing on met4
+and met5 and run on those two layers only, but for the access at their pins
+(section 9.7.3), while the leaf nets and every signal net stay on met1 to
+met4. The flow's trunk router (``flow/trunks.tcl``) draws their wires on a
+grid of met5 corridors and met4 columns that keeps the doubled spacing from
+the supply, the macros and the other trunks by construction. The rule and the
+grid are given in the following table.
+
+====== ========== ============ ============== ================================
+Layer  Width (um) Spacing (um) Tracks (um)    Trunk grid
+====== ========== ============ ============== ================================
+met4   0.6        0.6          0.92, from     columns on every other track,
+                               0.46           1.84 um apart
+met5   3.2        3.2          3.4, from 1.7  corridors on every other track,
+                                              6.8 um apart
+====== ========== ============ ============== ================================
+
+9.7.1 Corridors
+~~~~~~~~~~~~~~~
+
+West-east runs lie on met5 corridors. A trunk must keep 3.2 um from the
+straps, so its centre lies at least 1.6 + 3.2 = 4.8 um from a strap edge. Two
+trunks side by side need their centres 6.4 um apart, so the corridors take
+every other met5 track. A strap pair takes 3.2 + 1.6 + 3.2 = 8.0 um, so the
+band between two pairs is 54.4 - 8.0 = 46.4 um wide, and corridor centres fit
+from 4.8 um above one pair to 4.8 um below the next, in 36.8 um. Six corridors
+span 5 x 6.8 = 34.0 um and fit in each band, which gives 3 corridors per
+27.2 um.
+
+The former grid of single 1.6 um straps every 13.6 um, VPWR and VGND in turn,
+left bands of 12.0 um with 2.4 um of room for corridor centres, enough for one
+corridor, or 2 per 27.2 um. The pairs carry half again as many corridors for
+the same metal, two 3.2 um straps per 54.4 um against two 1.6 um straps per
+27.2 um.
+
+The grid's offset is chosen so that six corridors fit on one track parity. In
+the first band the odd tracks hold six corridors (25.5 to 59.5 um above the
+die's lower edge) and the even tracks five, and every band repeats this, since
+54.4 um is 16 tracks. The trunk router adds up the free corridor length at
+both parities and keeps the parity with more. It prefers corridors over the
+macros, which no pin needs, to corridors over the rows.
+
+9.7.2 Columns
+~~~~~~~~~~~~~
+
+North-south runs lie on met4 columns, on every other met4 track. A column is
+closed within 0.59 + 0.6 = 1.19 um of every met4 supply shape and every macro
+outline, so that an ``M4M5_PR`` via pad (0.59 um half width) on it keeps the
+doubled spacing. A 1.6 um met4 strap thus closes the columns within
+0.8 + 1.19 = 1.99 um of its centre, and no column runs over a macro.
+Neighbouring columns keep the doubled spacing beside a via pad
+(1.84 - 0.3 - 0.59 = 0.95 um) and between two pads (1.84 - 1.18 = 0.66 um).
+
+A drawn met4 piece closes its column to the other trunks over its length and
+0.59 + 0.6 + 0.59 = 1.78 um beyond each end. A drawn met5 piece closes its
+corridor to them over its length and 6.4 um beyond each end.
+
+9.7.3 Pin Access
+~~~~~~~~~~~~~~~~
+
+Each trunk pin gets a via stack (``L1M1_PR``, ``M1M2_PR`` and ``M2M3_PR``) on
+its li1 shape, a met3 step of at most 4.2 um to its column and an ``M3M4_PR``
+via there. A port starts the stack on its own layer. The pin's met4 end then
+runs along the column to the pin's corridor, at most 40 um away. Before any
+net is drawn, every pin reserves its stack, its met4 end and the via to its
+corridor, so that no other trunk closes them.
+
+The limit of 4.2 um is sized for a pin under a met4 strap. The strap closes
+the columns within 1.99 um of its centre, and the next open column lies at
+most 1.84 um further, 3.83 um from the centre. Because the stack stands on the
+pin's li1 shape, the step can be longer by up to the width of that shape,
+0.315 um at the input of ``clkbuf_16``. That gives
+1.99 + 1.84 + 0.315 = 4.145 um.
+
+The farthest lower-layer shape of an access is the met3 pad of the ``M3M4_PR``
+via, which reaches 0.19 um past the column centre, further than the end of the
+met3 step (0.15 um). It lies at most 4.2 + 0.19 = 4.39 um from the stack,
+which stands on the pin. The project's trunk check
+(``scripts/clock_trunks.tcl``) therefore excuses pieces below met4, and met4
+and met5 pieces below double width, that lie within 4.6 um of a pin of their
+net. Any other such piece is a fault, and so is any shape of another net on
+met4 or met5, supply straps included, that comes closer to a trunk than the
+rule's spacing.
+
+9.7.4 Routing Order
+~~~~~~~~~~~~~~~~~~~
+
+The trunks are drawn once placement is final, after global routing, repair and
+antenna repair. The trunk router takes the nets in order of their span,
+longest first, and joins each pin to the net's tree by the cheapest way over
+free columns and corridors, with an ``M4M5_PR`` via at each turn. A pin that
+finds no way is left to the router, and the nets that left pins go first in
+the next of at most four attempts.
+
+The router then routes the trunk nets alone, which joins the drawn wires to
+their pins and takes any pin that the trunk router left, while every other net
+is set aside as a special net. Antenna faults on the trunks are repaired in
+the same pass. The other nets are routed next with the trunks held. The trunks are then special
+nets, which the router leaves as they are, and each met4 shape of a trunk, via
+pads included, is ringed by an obstruction one minimum spacing (0.3 um) wide,
+so that other wires keep the doubled 0.6 um. No ring is drawn on met5, where
+no signal net runs.
+
+The ECO holds the trunks in the same way, except a trunk on which it adds,
+resizes or moves a cell, such as one that gains the delay cell of a late
+capture clock. That trunk loses its wire and is routed again by the router
+with the other changed nets, under the same rule and layers.
+
+Signal nets keep to met1 to met4 in every routing step, the ECO's and the
+antenna repairs' included. Their layer range is set again before each detailed
+route, because repair adds nets.
 
 10 Reference Model and Verification
 ===================================
