@@ -197,8 +197,10 @@ views-case: $(VIEW_DIR)/views.done
 # follow on the same layout. Every step runs, a failing one adds its name to
 # the list, and the last line fails on a list that is not empty. No step
 # shares a line with $(MAKE), so that make -n prints the sign-off command
-# rather than running it.
+# rather than running it. A release run records its figures in
+# runs/signoff.csv (SIGNOFF_ARGS=--record).
 SIGNOFF_JOBS   ?= 8
+SIGNOFF_ARGS   ?=
 SIGNOFF_FAILED := build/flow/signoff_failed.txt
 
 .PHONY: signoff
@@ -206,7 +208,7 @@ SIGNOFF_FAILED := build/flow/signoff_failed.txt
 signoff:
 	$(MAKE) final BUILD=build/flow
 	@rm -f $(SIGNOFF_FAILED)
-	signoff run signoff/fgs_tracker.toml -j $(SIGNOFF_JOBS) || echo signoff >> $(SIGNOFF_FAILED)
+	signoff run signoff/fgs_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || echo signoff >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory checks BUILD=build/flow || echo checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory checks-cases BUILD=build/flow || echo checks-cases >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff failed in:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi

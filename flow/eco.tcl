@@ -21,15 +21,6 @@ set trunks [clock_trunk_nets {core_clk pix_clk}]
 hold_routing_layers
 source [file join $flow_dir trunks.tcl]
 
-# The buffers of the trunks keep their size and place, so that the trunk
-# wires stay as the trunk pass drew them. A resized buffer cost a trunk its
-# wire, and the router laid 41 pieces of it on met3.
-set clock_cells {}
-foreach net $trunks {
-    foreach iterm [$net getITerms] { lappend clock_cells [[$iterm getInst] getName] }
-}
-set_dont_touch [lsort -unique $clock_cells]
-
 # Options of the tools that hold a repair to the cells of failing paths
 set bounded_repair {}
 if {[info exists ::env(FLOW_ECO_HOOK)]} {
@@ -280,16 +271,11 @@ while {[miss_count $misses] > 0 && $round < 6} {
     global_route -end_incremental
 
     # Trunks whose pins changed, such as those of a late capture clock, are
-    # drawn again among the others, and every other trunk is held as the
-    # trunk pass left it.
+    # routed again by the router with the other changed nets, and every
+    # other trunk is held as the trunk pass left it.
     set held {}
-    set redrawn {}
     foreach net $trunks {
-        if {[dict exists $touched [$net getName]]} { lappend redrawn $net } else { lappend held $net }
-    }
-    if {[llength $redrawn]} {
-        foreach net $redrawn { assign_ndr -ndr clock_trunk -net [$net getName] }
-        trunks::draw $block $redrawn [[lindex $redrawn 0] getNonDefaultRule] $held
+        if {![dict exists $touched [$net getName]]} { lappend held $net }
     }
     trunks::hold $block $held
     hold_routing_layers

@@ -72,6 +72,9 @@ for layer_number in (67, 68, 69, 70, 71, 72):
     copied += shapes.size()
     top.shapes(drawing_layer).insert(shapes)
 
-layout.write(final_gds)
+# Without time stamps, two builds of one layout give the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(final_gds, save_options)
 print("gds: %s, top cell %s, %d cells, %d pin shapes copied to datatype 20"
       % (final_gds, top.name, layout.cells(), copied))

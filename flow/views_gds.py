@@ -88,7 +88,10 @@ for metal in metals:
         area = box.to_dtype(layout.dbu)
         pins.append("%s %s %.3f %.3f %.3f %.3f" % (name, metal, area.left, area.bottom, area.right, area.top))
 
-layout.write(view_gds)
+# Without time stamps, two builds of one layout give the same file.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(view_gds, save_options)
 
 with open(pin_list, "w") as output:
     output.write("\n".join(sorted(pins)) + "\n")
