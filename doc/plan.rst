@@ -1681,16 +1681,19 @@ the next of at most four attempts.
 The router then routes the trunk nets alone, which joins the drawn wires to
 their pins and takes any pin that the trunk router left, while every other net
 is set aside as a special net. Antenna faults on the trunks are repaired in
-the same pass. The other nets are routed next with the trunks held. The trunks are then special
-nets, which the router leaves as they are, and each met4 shape of a trunk, via
+the same pass. The other nets are routed next with the trunks held. The trunks
+are then special nets, which the router leaves as they are, and each met4 shape of a trunk, via
 pads included, is ringed by an obstruction one minimum spacing (0.3 um) wide,
-so that other wires keep the doubled 0.6 um. No ring is drawn on met5, where
-no signal net runs.
+so that other wires keep the doubled 0.6 um. met5 is closed to the other nets
+by an obstruction over the whole die, because the router's layer ranges alone
+let 143 signal nets cross the window buffers on met5 (run R11).
 
-The ECO holds the trunks in the same way, except a trunk on which it adds,
-resizes or moves a cell, such as one that gains the delay cell of a late
-capture clock. That trunk loses its wire and is routed again by the router
-with the other changed nets, under the same rule and layers.
+The ECO holds the trunks in the same way, except a trunk whose pins change:
+one that gains the delay cell of a late capture clock (a copy of a register's
+leaf driver that clocks a register missing setup a little later), or whose
+buffer is resized. Such a trunk loses its wire and is routed again by the
+router with the other changed nets, under the same rule and layers, and the
+router may leave pieces of it off the rule (run R11).
 
 Signal nets keep to met1 to met4 in every routing step, the ECO's and the
 antenna repairs' included. Their layer range is set again before each detailed
