@@ -115,6 +115,37 @@ produce the figure.
      - 0
      - 1.311 mm2
 
+   * - R10
+     - npc.2 cause, layouts B14 and B16
+     - 3cc7009
+     - final
+     - -
+     - -
+     - -
+     - 0
+     - 0
+     - 1.319 mm2
+   * - R11
+     - Clock trunks drawn on corridors, layouts B14 to B16
+     - 837c20f
+     - final
+     - -0.001
+     - -0.001
+     - 0.050
+     - 0
+     - 0
+     - 1.319 mm2
+   * - R12
+     - Two clean builds compared, layouts B16 and B16b
+     - 537cd2d
+     - final
+     - -0.001
+     - -0.001
+     - 0.050
+     - 0
+     - 0
+     - 1.319 mm2
+
 2 Records
 =========
 
@@ -130,3 +161,6 @@ Each record gives the cause, the fix and the figures before and after.
    r07_routed_closure
    r08_second_signoff
    r09_third_signoff
+   r10_npc_abutment
+   r11_trunk_routing
+   r12_repeatability
