@@ -116,13 +116,14 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR, VGND   below 3%                    run R9, IR check passed, no figure recorded
-VPWR         1.00%                       run R5, earlier layout (3,227.5 um wide)
-VGND         1.02% (18.4 mV at           run R5, earlier layout (3,227.5 um wide)
+VPWR         1.08% (19.4 mV at           run R13, release layout (estimate)
+             ``win_buf0``)
+VGND         1.10% (19.8 mV at           run R13, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
-.. figure pending: static IR drop of VPWR and VGND, in % and mV with the worst instance, from the IR report of the sign-off run of the final layout
+The block thus uses about 1.1% of its 3%, which leaves about 1.9% of the supply to the top's grid up
+to the strap ends.
 
 4 Clocks
 ========
@@ -222,29 +223,25 @@ input and output delay. The gate of ``axi_clk`` is open during shift, so the AXI
 
 Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``pix_clk``. A chain enters at ``scan_in[k]``
 and leaves at ``scan_out[k]``, and a lockup latch stands wherever it passes from one clock net to another
-(9 in the block). The lengths are given below.
+(7 in the block). The lengths are given below.
 
 ========== ============ =========
 Chains     Clock        Flops
 ========== ============ =========
 0          ``core_clk`` 850
 1, 2       ``core_clk`` 851
-3          ``core_clk`` 857
-4, 5       ``core_clk`` 851
-6          ``core_clk`` 852
-7          ``core_clk`` 854
-8          ``core_clk`` 850
-9, 10      ``core_clk`` 851
+3          ``core_clk`` 856
+4 to 6     ``core_clk`` 851
+7          ``core_clk`` 855
+8 to 10    ``core_clk`` 851
 11         ``core_clk`` 850
 12, 13     ``core_clk`` 851
 14         ``pix_clk``  2,328
 15         ``pix_clk``  2,324
 ========== ============ =========
 
-The chains hold 16,573 flops in all, as in run R9, whose scan shift simulation passed every chain at its
-length.
-
-.. figure pending: name of the run whose chain report gives the lengths of this table
+The chains hold 16,573 flops in all, with 7 lockup latches, on the release layout of run R13, whose scan
+shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
 ======================================
@@ -333,18 +330,17 @@ The kit ships only a typical Liberty view of ``sky130_sram_2kbyte_1rw1r_32x512_8
 are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
-The items that stand open in ``signoff/pending`` are listed below.
+The items that stand open in ``signoff/pending`` are listed below. Sign-off itself passed on the
+release layout, and all three items come from the late capture clocks that the routed ECO adds to close
+setup.
 
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-DRC                 18 spots of rule npc.2 (n-implant spacing)                        R9, layout B13
-Clock trunks        132 met4 and met5 trunk segments below double width and 23 below  R9, layout B13
-                    met4, beyond 5 um of a pin, and 48 shapes of other nets inside
-                    the doubled spacing
-Signals on met5     one signal net (``net34063``) reaches met5                        R9, layout B13
-Equivalence in CI   no verdict on the final netlist within the budget, while          CI
-                    sign-off's equivalence and RTL checks pass
+Clock trunks        394 trunk pieces below met4 and 59 below double width, beyond     R13
+                    4.6 um of a pin, and 17 shapes of other nets inside the doubled
+                    spacing, on the trunks that the ECO routes again
+Insertion delay     ``core_clk`` 4.936 ns at a register behind a late capture clock   R13
+                    (4.5 ns allowed)
+Clock skew          ``core_clk`` 0.953 ns (0.6 ns allowed)                            R13
 =================== ================================================================= ==============
-
-.. figure pending: open items of the sign-off run of the final layout

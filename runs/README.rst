@@ -126,12 +126,12 @@ produce the figure.
      - 0
      - 1.319 mm2
    * - R11
-     - Clock trunks drawn on corridors, layouts B14 to B16
+     - Clock trunks drawn on corridors, layouts B14 to B18
      - 837c20f
      - final
-     - -0.001
-     - -0.001
-     - 0.050
+     - +0.030
+     - 0
+     - 0.053
      - 0
      - 0
      - 1.319 mm2
@@ -142,6 +142,17 @@ produce the figure.
      - -0.001
      - -0.001
      - 0.050
+     - 0
+     - 0
+     - 1.319 mm2
+
+   * - R13
+     - Release 1.0, clean build and whole sign-off, layout B18
+     - 837c20f
+     - final
+     - +0.031
+     - 0
+     - 0.053
      - 0
      - 0
      - 1.319 mm2
@@ -164,3 +175,4 @@ Each record gives the cause, the fix and the figures before and after.
    r10_npc_abutment
    r11_trunk_routing
    r12_repeatability
+   r13_release

@@ -91,4 +91,19 @@ layout B15, which kept timing and left the fewest pieces off the rule.
 4 Result
 ========
 
-.. figure pending: final layout figures of the trunk check, the met5 check and timing
+The table compares the routed trunks of the first layout and of the release layout (record R13).
+
+==================================================== ============ =================== ============
+Figure                                               B14 routed   B18, trunk pass     B18 final
+==================================================== ============ =================== ============
+Trunk pieces below met4 beyond the pin reach         62           0                   394
+Trunk pieces on met4 and met5 below double width     137          2                   59
+Shapes of other nets inside the doubled spacing      45           0                   17
+Signal nets on met5                                  1            0                   0
+Setup slack, flow's extraction, ``ss_100C_1v60``     +0.058 ns    -0.403 ns (routed)  +0.030 ns
+==================================================== ============ =================== ============
+
+The pin reach was 5 um on B14 and is 4.6 um, derived from the via stack, on B18. The trunk pass of B18
+is clean but for one net, and the ECO's late capture clocks spoil the trunks that they join. Three
+different ways to keep the trunks through the ECO missed (section 3), so the miss stands in
+``signoff/pending`` with these figures.
