@@ -58,10 +58,11 @@ The findings are listed in the order in which they were raised.
    * - DR-5
      - The turned maps' met4 supply bars run parallel to the met5 straps, which then cross none of them.
      - major
-     - A macro grid lays a met5 strap along each bar of the turned maps.
-     - The grid and macros checks on the first power grid.
-     - met on the former met5 grid: grid and macros pass (runs R5 and R8); the paired met5 straps
-       (specification, section 9.4) are not yet signed off
+     - A met5 strap is drawn along each bar of the turned maps, from the west die edge to the map's east
+       side, with vias to the bar and to the core's met4 straps.
+     - The grid, macros and IR checks on the power grid.
+     - met: grid, macros and IR pass on the former met5 grid (runs R5 and R8) and on the paired met5
+       straps of the release layout (run R13, 1.10% drop)
    * - DR-6
      - The divider's phase after a core reset depends on the releasing edge. A master on the other core
        edge leaves 0.62 ns for AXI inputs and outputs.

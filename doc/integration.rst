@@ -158,7 +158,17 @@ block's pin, so the master's budget starts at that pin and the delay inside the 
 it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthened
 (*fgs_tracker Interface*, section 5).
 
-.. figure pending: rising edge of axi_aclk at its port after the core_clk edge at the core_clk port, early and late, at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, from make reports on the sign-off parasitics of the final layout
+The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R13), derates
+included.
+
+============== ============= ============
+Corner         Early (ns)    Late (ns)
+============== ============= ============
+ss_100C_1v60   3.412         4.045
+tt_025C_1v80   1.865         2.062
+ff_n40C_1v95   1.198         1.371
+============== ============= ============
 
 4.3 Clock tree and port budgets
 -------------------------------
@@ -319,7 +329,23 @@ transition, capacitance and fanout. ``build/flow/reports/summary.txt`` collects 
 with every slack on a path through an SRAM marked as an estimate. The rule fails when the parasitics are
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
-.. figure pending: port budget slacks by interface at every corner and mode, from make reports on the sign-off parasitics of the final layout
+The worst slack of each interface in functional mode, over the three corners, is given below from
+``make reports`` on the release layout (run R13). No port path touches an SRAM.
+
+============== ====== ===================== =====================
+Interface      Ports  Setup (ns), corner    Hold (ns), corner
+============== ====== ===================== =====================
+pixel in       136    6.657, ss             0.192, ff
+pixel out      136    4.042, ss             0.728, ff
+AXI in         79     6.979, ss             0.164, ff
+AXI out        41     6.284, ss             0.288, ff
+result in      1      0.842, ss             0.209, ff
+result out     65     2.803, ss             0.276, ff
+scan out       16     1.211, ss             0.787, ff
+============== ====== ===================== =====================
+
+In shift mode the scan inputs keep 25.207 ns of setup at ss and 0.160 ns of hold at ff, and the scan
+outputs 22.306 ns and 0.787 ns.
 
 9 Known Limits
 ==============

@@ -70,7 +70,37 @@ and the constraints of each mode, and its check passed::
 
     VIEWS CHECK PASSED
 
-.. figure pending: make reports summary of run R13
+``make views-case`` then saw the check fail on its bad case (``pix_clk`` moved to the north edge of the
+abstract and ``res_valid`` dropped from the slow model)::
+
+    FAIL 497 signal pins on their planned edge and layer, 1 off (pix_clk north met3 (planned west met3))
+    FAIL Liberty ss_100C_1v60: 496 port bits, 1 missing (res_valid), 0 extra, 0 of another direction
+
+``make reports`` timed the release layout on sign-off's parasitics with OpenROAD, one session for each
+mode and corner. An excerpt of its summary follows, in ns. A slack marked * rests on an SRAM's typical-only
+view and is an estimate::
+
+    Mode   Corner        Group              Setup       Hold
+    func   ss_100C_1v60  core_clk           0.031      0.361
+    func   ss_100C_1v60  SRAM paths         0.412*     0.433*
+    func   ff_n40C_1v95  core_clk           3.482*     0.053
+
+    Mode   Corner        Interface    Ports     Setup       Hold
+    func   ss_100C_1v60  pixel_in       136     6.657      0.521
+    func   ss_100C_1v60  result_in        1     0.842      0.607
+    func   ss_100C_1v60  result_out      65     2.803      1.120
+    func   ff_n40C_1v95  axi_in          79     9.283      0.164
+
+                         core_clk latency    core_clk skew       axi_aclk at port
+    Mode   Corner            early      late     setup      hold     early      late
+    func   ss_100C_1v60      3.366     4.936     2.263    -1.750     3.412     4.045
+
+    Mode   Corner        Check           Value    Limit    Slack Fails  Pin
+    func   ss_100C_1v60  slew            0.996    1.000    0.004     0  antbuf112050/A
+
+The skew columns are OpenSTA's, between two registers joined by a path with uncertainty and
+reconvergence credit, and not the target's skew, which ``make checks`` measures (0.953 ns). No path from
+or to a port touches an SRAM, so the timing models rest on no typical-only view at the ports.
 
 4 Repeatability
 ===============
