@@ -60,7 +60,8 @@ Scan netlist and shift         16 chains, 16,573 flops, 7 lockup latches        
 
 The insertion delay and skew miss at registers behind late capture clocks, such as
 ``lane[1].u_jac_lane.yr_4[21]``, and the trunk pieces lie on the trunks that those clocks join (record
-R11). ``make checks-cases`` ran every check on its bad input.
+R11). ``make checks-cases`` ran every check on its bad input (``CHECK CASES PASSED``), and ``make
+signoff`` ended with ``make signoff failed in: checks``.
 
 3 Views and reports
 ===================
