@@ -19,8 +19,8 @@ The whole ``signoff run`` in both modes gave::
 
     SIGNOFF PASS fgs_tracker: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-``lock`` had nothing to compare in the clean checkout, which has no lock folder beside it, and ``record``
-wrote ``runs/signoff.csv`` instead of comparing with it. The main figures are listed below.
+``lock`` had nothing to compare in the clean checkout, and ``record`` wrote ``runs/signoff.csv`` instead
+of comparing with it. In the project's own folder ``signoff run --only lock`` passed. The main figures are listed below.
 
 ================================== ============================================
 Figure                             Run R13
