@@ -5,7 +5,7 @@ R13: Release 1.0 Run
 Release 1.0 was built once from a clean checkout of commit ``837c20f`` (empty build folder), with ``make
 signoff SIGNOFF_ARGS=--record`` and then ``make views`` and ``make reports``. The flow rebuilt the layout
 from synthesis to GDS (layout B18): the trunks were drawn and held as record R11 describes, and the ECO
-took three rounds, with late capture clocks on 206, 14 and then no further registers::
+took three rounds, with late capture clocks on 206, 14 and 3 registers::
 
     routed    setup 209 hold 0 slew 9 capacitance 0 ports 2
     round 1   setup 33 hold 0 slew 0 capacitance 0 ports 0, 452 nets routed again, 0 antenna violations
