@@ -143,12 +143,18 @@ proc late_capture {margin} {
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![is_repeater $driver] || [string match *_late [$driver getName]]} continue
+        if {$driver eq "" || ![is_repeater $driver]} continue
 
+        # A register that misses again behind a copy gets a new copy beside
+        # the old one, which keeps its place with no load: a copy that was
+        # taken out would leave its stack on the trunk without its pin.
         set endpoint [sta::find_pin $pin_name]
         set register [sta::find_instance [$inst getName]]
-        set name [$inst getName]_late
+        set name [$inst getName]
         regsub -all {[^A-Za-z0-9_]} $name _ name
+        set suffix _late
+        for {set k 2} {[$::block findInst $name$suffix] ne "NULL"} {incr k} { set suffix _${k}_late }
+        set name $name$suffix
         set copy [odb::dbInst_create $::block [[ord::get_db] findMaster [lindex $::capture_delays 0]] $name]
         set net [odb::dbNet_create $::block ${name}_net]
         $net setSigType CLOCK
