@@ -1646,21 +1646,9 @@ corridor to them over its length and 6.4 um beyond each end.
 
 Each trunk pin gets a via stack (``L1M1_PR``, ``M1M2_PR`` and ``M2M3_PR``) on
 its li1 shape, a met3 step of at most 4.2 um to its column and an ``M3M4_PR``
-via there. The stack stands on an access point of the router's pin access
-(``pin_access``), the pin's preferred point first and its other points next,
-those within 0.6 um of the cell's sides left out, because a neighbour's shapes
-stand there. Anywhere else on the li1 shape is the last choice: stacks placed
-so broke the contact and met1 spacing at 64 places of layout B18, and the router
-then routed those trunks again off their rule (record R14). A met3 step keeps
-0.3 um from the supplies' via pads under the met4 straps and from the steps
-of other trunks, and stacks of two trunks stand at least 1.1 um apart.
-
-A port's stack stands 1.2 um inside the die, joined to the pin by a lead on the
-port's layer, and its step is at most 3.4 um, so that its shapes stay as near
-the pin as a cell pin's do (below). No column within 1.5 um of the die's edge
-is used, because a via pad there would cross it. The pin's met4 end then runs
-along the column to the pin's corridor, at most 40 um away. Before any net is
-drawn, every pin reserves its stack, its step, its met4 end and the via to its
+via there. A port starts the stack on its own layer. The pin's met4 end then
+runs along the column to the pin's corridor, at most 40 um away. Before any
+net is drawn, every pin reserves its stack, its met4 end and the via to its
 corridor, so that no other trunk closes them.
 
 The limit of 4.2 um is sized for a pin under a met4 strap. The strap closes
@@ -1687,35 +1675,25 @@ The trunks are drawn once placement is final, after global routing, repair and
 antenna repair. The trunk router takes the nets in order of their span,
 longest first, and joins each pin to the net's tree by the cheapest way over
 free columns and corridors, with an ``M4M5_PR`` via at each turn. A pin that
-finds no way, and a way more than twice as long as the distance it spans plus
-100 um, count against the net, and such nets go first in the next of at most
-four attempts: one way of 1.3 mm for 77 um slowed its branch by 0.5 ns (record
-R14). A pin that still finds no way is joined by a stack of its own to a met4
-column of its net within a step of it, where one stands within 20 um along
-the column; only a pin that finds neither is left to the router.
+finds no way is left to the router, and the nets that left pins go first in
+the next of at most four attempts.
 
 The router then routes the trunk nets alone, which joins the drawn wires to
-their pins and takes any pin left to it, while every other net is set aside as
-a special net. The router's own antenna cure is left out of this pass, because
-the diodes that it added were joined by its own wires, off the rule. Antenna
-faults on the trunks are repaired instead by diodes, each moved to a free place
-beside the pin that it guards, under that pin's column, and joined by a stack
-of its own as above. The other nets are routed next with the trunks held. The trunks
+their pins and takes any pin that the trunk router left, while every other net
+is set aside as a special net. Antenna faults on the trunks are repaired in
+the same pass. The other nets are routed next with the trunks held. The trunks
 are then special nets, which the router leaves as they are, and each met4 shape of a trunk, via
 pads included, is ringed by an obstruction one minimum spacing (0.3 um) wide,
 so that other wires keep the doubled 0.6 um. met5 is closed to the other nets
 by an obstruction over the whole die, because the router's layer ranges alone
 let 143 signal nets cross the window buffers on met5 (run R11).
 
-The ECO holds every trunk in the same way. A late capture clock (the delay
-cell of a copy of a register's leaf driver, which clocks a register missing
-setup a little later) stands in a free place of a row near its leaf driver,
-with its input under a met4 column of the driver's trunk within 60 um, and a
-stack of its own joins it to the held trunk, or a column of its own down to
-one of the trunk's corridors. A trunk with a copy that finds no room for either,
-and a trunk whose old pins changed, such as a resized buffer's, lose their
-wires and are routed again by the router, which may leave pieces of them off
-the rule (records R11 and R14).
+The ECO holds the trunks in the same way, except a trunk whose pins change:
+one that gains the delay cell of a late capture clock (a copy of a register's
+leaf driver that clocks a register missing setup a little later), or whose
+buffer is resized. Such a trunk loses its wire and is routed again by the
+router with the other changed nets, under the same rule and layers, and the
+router may leave pieces of it off the rule (run R11).
 
 Signal nets keep to met1 to met4 in every routing step, the ECO's and the
 antenna repairs' included. Their layer range is set again before each detailed
