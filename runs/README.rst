@@ -156,6 +156,16 @@ produce the figure.
      - 0
      - 0
      - 1.319 mm2
+   * - R14
+     - Trunk stacks, joins and the ECO, layouts B19 to B25; whole flow of B25
+     - 47f6e91
+     - eco
+     - -0.088
+     - -0.088
+     - 0.070
+     - 0
+     - 0
+     - 1.325 mm2
 
 2 Records
 =========
@@ -176,3 +186,4 @@ Each record gives the cause, the fix and the figures before and after.
    r11_trunk_routing
    r12_repeatability
    r13_release
+   r14_trunk_joins
