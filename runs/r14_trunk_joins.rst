@@ -185,6 +185,15 @@ the leaf driver, and drive the register from there: the worst, ``lane[3].u_jac_l
     SIGNOFF FAIL fgs_tracker (not signed off): 26 passed; failed: slack, clocks; not applicable: lock,
     frozen, rebuilt, levels, faults, record
 
+The trunk check on B25's final layout, in the same ``make signoff``, found the pieces of the trunks that
+the router had routed again, and the two near shapes of the trunk pass among the crowded ones::
+
+    FAIL 46 trunk segments below met4 beyond 4.6 um of a pin: {clknet_10_3__f_core_clk met3 0.4 um ...
+    FAIL 10 trunk segments on met4 and met5 below double width beyond 4.6 um of a pin: {clknet_10_30__f_core_clk ...
+    FAIL 16 shapes of other nets inside the trunk spacing, of 119681 on met4 and met5, 3 pairs of nets
+
+against 394, 59 and 17 on the release layout B18.
+
 Since B25 misses setup where release 1.0 met it, the flow of release 1.0 stays on ``main``, and the
 changes of this record stay in its history (commits ``f8d0807``, ``4e71372`` and ``47f6e91``). What they
 leave to do is a place for every late capture copy under its trunk and near its register: 12 to 18
