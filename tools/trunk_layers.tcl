@@ -23,3 +23,9 @@ foreach net [[ord::get_db_block] getNets] {
     lappend signal_names [$net getName]
 }
 if {[llength $signal_names]} { set_net_routing -layers met1-met4 $signal_names }
+
+# laypnr's detailed router cures antenna violations itself at the end of a
+# route. The trunk pass leaves that out (-skip_antennas): the diodes that it
+# added were joined by its own wires, off the trunk rule, and the flow joins
+# its diodes with stacks of their own instead.
+set ::trunk_route_options {-skip_antennas}
