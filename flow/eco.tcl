@@ -102,9 +102,9 @@ proc write_state {suffix} {
 # clock, most of it the long-life derates on a clock path of over 3 ns,
 # while the paths that start at those registers keep 0.5 ns and more. A
 # register that misses setup in this way gets its clock from a copy of its
-# leaf driver, hung on the same trunk net, made of the fastest delay cell
-# that meets setup at its input and leaves margin on the paths from it and
-# on hold at its inputs, the scan input included.
+# leaf driver, hung on the same trunk net beside that driver, made of the
+# fastest delay cell that meets setup at its input and leaves margin on the
+# paths from it and on hold at its inputs, the scan input included.
 # Trunk and leaf nets stay apart. Returns the leaf nets that lost a pin.
 # clkdlybuf4s50_2 is left out, because its clock pin read 194 ps of slew at
 # the typical corner, where 150 ps is allowed.
@@ -127,6 +127,8 @@ proc worst_slack_of {side args} {
 proc late_capture {margin} {
     set changed {}
     set count 0
+    set beside 0
+    trunks::index_rows $::block
     set failing {}
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
         lappend failing [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
@@ -141,12 +143,18 @@ proc late_capture {margin} {
         foreach iterm [$leaf getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "" || ![is_repeater $driver] || [string match *_late [$driver getName]]} continue
+        if {$driver eq "" || ![is_repeater $driver]} continue
 
+        # A register that misses again behind a copy gets a new copy beside
+        # the old one, which keeps its place with no load: a copy that was
+        # taken out would leave its stack on the trunk without its pin.
         set endpoint [sta::find_pin $pin_name]
         set register [sta::find_instance [$inst getName]]
-        set name [$inst getName]_late
+        set name [$inst getName]
         regsub -all {[^A-Za-z0-9_]} $name _ name
+        set suffix _late
+        for {set k 2} {[$::block findInst $name$suffix] ne "NULL"} {incr k} { set suffix _${k}_late }
+        set name $name$suffix
         set copy [odb::dbInst_create $::block [[ord::get_db] findMaster [lindex $::capture_delays 0]] $name]
         set net [odb::dbNet_create $::block ${name}_net]
         $net setSigType CLOCK
@@ -154,8 +162,10 @@ proc late_capture {margin} {
         [$copy findITerm X] connect $net
         $clock_pin disconnect
         $clock_pin connect $net
-        $copy setLocation {*}[$inst getLocation]
-        $copy setPlacementStatus PLACED
+        # The copy stands in a free place in a row beside its leaf driver,
+        # with its input under the met4 column of the driver's via stack, so
+        # that a stack of its own joins it to the held trunk.
+        set placed [trunks::place_beside $copy A [$driver findITerm A]]
 
         set kept ""
         foreach master $::capture_delays {
@@ -176,9 +186,11 @@ proc late_capture {margin} {
             continue
         }
         dict set changed [$leaf getName] $leaf
+        lappend ::late_copies [list $copy $driver $clock_pin $leaf $net $placed]
         incr count
+        incr beside $placed
     }
-    puts "eco: $count registers take a late capture clock"
+    puts "eco: $count registers take a late capture clock, $beside of them in a free place under their trunk's column"
     return $changed
 }
 
@@ -230,6 +242,7 @@ while {[miss_count $misses] > 0 && $round < 6} {
     if {[dict get $misses ports]} {
         puts "eco: port buffers added on [join [buffer_input_ports sky130_fd_sc_hd__buf_8]]"
     }
+    set ::late_copies {}
     if {[dict get $misses setup]} {
         dict for {name net} [late_capture 0.05] { dict set unrouted $name $net }
         set trunks [clock_trunk_nets {core_clk pix_clk}]
@@ -251,8 +264,40 @@ while {[miss_count $misses] > 0 && $round < 6} {
             lappend locked $inst
         }
     }
+    # Copies that found a free place under their column keep it.
+    foreach item $::late_copies {
+        lassign $item copy - - - - placed
+        if {$placed && [$copy getPlacementStatus] eq "PLACED"} {
+            $copy setPlacementStatus LOCKED
+            lappend locked $copy
+        }
+    }
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    # Each late capture copy is joined to its trunk by a via stack on a met4
+    # column of it, or on a column of its own down to one of its corridors,
+    # and the trunk stays held. A trunk with a copy that finds no room for
+    # its stack is routed again by the router, as a trunk whose old pins
+    # changed: taking such copies out again left 32 registers short of setup
+    # through every round (record R14).
+    set unjoined {}
+    if {[llength $::late_copies]} {
+        pin_access
+        trunks::join_grid $block $trunks
+        set joined 0
+        foreach item $::late_copies {
+            lassign $item copy driver clock_pin leaf net placed
+            set trunk [[$copy findITerm A] getNet]
+            if {[trunks::join_pin $trunk [$copy findITerm A] [$driver findITerm A] [$trunk getNonDefaultRule]]} {
+                incr joined
+            } else {
+                lappend unjoined [$trunk getName]
+            }
+        }
+        set unjoined [lsort -unique $unjoined]
+        puts "eco: $joined late capture copies joined to their trunks, [expr {[llength $::late_copies] - $joined}] left to the router on [llength $unjoined] trunks[trunks::join_summary]"
+    }
 
     set touched $unrouted
     foreach inst [$block getInsts] {
@@ -263,16 +308,34 @@ while {[miss_count $misses] > 0 && $round < 6} {
             if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
         }
     }
+    # A trunk whose old pins all keep their cells and places keeps its wire
+    # and stays held, the joined copies included; any other changed net
+    # loses its wire and is routed again.
+    set trunk_names [lmap net $trunks { $net getName }]
     foreach net [dict values $touched] {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {[$net getWire] eq "NULL"} continue
+        if {[$net getName] in $trunk_names && [$net getName] ni $unjoined} {
+            set kept 1
+            foreach iterm [$net getITerms] {
+                set cell [$iterm getInst]
+                set name [$cell getName]
+                if {![info exists before($name)] && [string match *_late $name]} continue
+                if {![info exists before($name)] || $before($name) ne [list [[$cell getMaster] getName] {*}[$cell getLocation]]} { set kept 0 }
+            }
+            if {$kept} {
+                dict unset touched [$net getName]
+                continue
+            }
+        }
+        odb::dbWire_destroy [$net getWire]
     }
     puts "eco: round $round, [dict size $touched] nets to route again"
 
     global_route -end_incremental
 
-    # Trunks whose pins changed, such as those of a late capture clock, are
-    # routed again by the router with the other changed nets, and every
-    # other trunk is held as the trunk pass left it.
+    # Every trunk is held as the trunk pass left it, with the stacks of its
+    # joined copies, but one whose old pins changed, which the router routes
+    # again with the other changed nets.
     set held {}
     foreach net $trunks {
         if {![dict exists $touched [$net getName]]} { lappend held $net }

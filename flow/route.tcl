@@ -30,6 +30,8 @@ puts "route: [llength $trunks] clock trunk nets on met4 and met5 at double width
 
 set_routing_layers -signal $signal_layers -clock met4-met5
 hold_routing_layers
+# Options of the router for the trunk pass, which a tool's hook may set
+if {![info exists ::trunk_route_options]} { set ::trunk_route_options {} }
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -39,14 +41,18 @@ global_route -congestion_report_file [file join $stage_dir congestion.rpt] -verb
 
 # Repair on the global routes, which read about 0.8 ns worse than the
 # extracted wires at the slow corner, so that detailed routing starts with
-# margin. Slew and load keep a margin too, and long wires are cut, since a
-# 2.8 mm net that met its limit here reached 1.3 ns of slew once routed. The repaired nets are routed again incrementally. The clock tree
-# is left as it is, because its trunks already carry their rule and layers.
+# margin. Setup aims 0.3 ns past zero: repair to zero left 209 endpoints
+# short once routed, and 0.3 ns left 83 to 92 at 0.6% more cell area (record
+# R14), fewer for the ECO's late capture clocks. Slew and load keep a margin
+# too, and long wires are cut, since a 2.8 mm net that met its limit here
+# reached 1.3 ns of slew once routed. The repaired nets are routed again
+# incrementally. The clock tree is left as it is, because its trunks already
+# carry their rule and layers.
 estimate_parasitics -global_routing
 write_timing_figures [file join $stage_dir global_timing.txt]
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 10 -max_wire_length 1000
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin 0.3 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -skip_last_gasp
 detailed_placement
 global_route -end_incremental
@@ -64,10 +70,14 @@ check_placement
 # Trunk pass
 # ----------------------------------------------------------------------------
 # Placement is final from here, so the trunks are drawn on their corridors
-# and columns (flow/trunks.tcl), and the router joins them to their pins
-# with every other net set aside as special, which it does not route.
+# and columns (flow/trunks.tcl), their via stacks on the access points of
+# the router's pin access, and the router joins them to their pins with
+# every other net set aside as special, which it does not route.
 source [file join $flow_dir trunks.tcl]
-trunks::draw $block $trunks [[lindex $trunks 0] getNonDefaultRule]
+pin_access
+set trunk_rule [[lindex $trunks 0] getNonDefaultRule]
+trunks::draw $block $trunks $trunk_rule
+trunks::join_pins $block $trunks $::trunks::left_pins $trunk_rule
 foreach net $trunks { set is_trunk([$net getName]) 1 }
 set others {}
 foreach net [$block getNets] {
@@ -75,12 +85,64 @@ foreach net [$block getNets] {
     $net setSpecial
     lappend others $net
 }
-detailed_route -output_drc [file join $stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1
-set antennas [check_antennas]
-if {$antennas > 0} {
-    puts "route: $antennas antenna violations on the trunks"
+# The router's own antenna cure, where it has one, is left out here: the
+# diodes that it added were joined by its own wires, off the rule (run R14).
+detailed_route -output_drc [file join $stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1 {*}$::trunk_route_options
+# Antenna faults on the trunks are repaired by diodes, each moved beside the
+# pin that it guards, under that pin's column, and joined to its trunk by a
+# stack of its own, as the router's own joins ran off the rule (run R14).
+proc trunk_antennas {} {
+    for {set round 1} {$round <= 3} {incr round} {
+        set antennas [check_antennas]
+        if {$antennas == 0} return
+        puts "route: $antennas antenna violations on the trunks, round $round"
+        trunk_diodes
+    }
+    # What the diodes left is cured by the router's own means.
+    set antennas [check_antennas]
+    if {$antennas > 0} {
+        puts "route: $antennas antenna violations on the trunks left to the router's own cure"
+        detailed_route -output_drc [file join $::stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1
+    }
+}
+
+proc trunk_diodes {} {
+    foreach inst [$::block getInsts] { set existed([$inst getName]) 1 }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-    detailed_route -output_drc [file join $stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1
+    set diodes {}
+    foreach inst [$::block getInsts] {
+        if {[info exists existed([$inst getName])]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [info exists ::is_trunk([[$iterm getNet] getName])]} { lappend diodes [list [$iterm getNet] $iterm] }
+        }
+    }
+    trunks::index_rows $::block
+    foreach item $diodes {
+        lassign $item net iterm
+        set beside [trunks::nearest_pin $net $iterm]
+        if {$beside ne "" && ![string match *dbBTerm* $beside]} {
+            trunks::place_beside [$iterm getInst] [[$iterm getMTerm] getName] $beside 0
+        }
+    }
+    pin_access
+    trunks::join_pins $::block $::trunks $diodes $::trunk_rule
+    detailed_route -output_drc [file join $::stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1 {*}$::trunk_route_options
+}
+trunk_antennas
+
+# Trunks that the router still left off the rule are drawn again among the
+# others, held as they are, and joined once more: up to two times.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    set off [trunks::off_rule_nets $trunks 4000]
+    puts "route: [llength $off] trunk nets off the rule after trunk pass $pass[expr {[llength $off] ? ": [lmap net $off { $net getName }]" : ""}]"
+    if {![llength $off]} break
+    set held {}
+    foreach net $trunks { if {$net ni $off} { lappend held $net; $net setSpecial } }
+    trunks::draw $block $off $trunk_rule $held
+    trunks::join_pins $block $trunks $::trunks::left_pins $trunk_rule
+    detailed_route -output_drc [file join $stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1 {*}$::trunk_route_options
+    trunk_antennas
+    foreach net $held { $net clearSpecial }
 }
 foreach net $others { $net clearSpecial }
 write_def [file join $stage_dir trunks.def]

@@ -29,6 +29,16 @@ namespace eval trunks {
     variable met5_space   3200
     variable via_cost     10000
     variable reach        40000
+    variable off_point_cost 20000
+    variable other_point_cost 2000
+    variable port_inset   1200
+    variable port_step    3400
+    variable edge_margin  1500
+    variable met3_space   300
+    variable stack_half   250
+    variable cell_edge    600
+    variable detour_allowance 100000
+    variable join_reach   20000
 
     # Closures are {lo hi owner kind}: kind s for supplies and macros, r for
     # a pin's reserved way up and w for a drawn wire
@@ -61,6 +71,7 @@ proc trunks::build_grid {block} {
     variable met5_space
     array unset column_block
     array unset row_block
+    array unset ::trunks::met3_block
 
     # Columns and corridors reach into the die's margin, where the ports
     # are.
@@ -98,7 +109,9 @@ proc trunks::build_grid {block} {
                 }
                 foreach shape $boxes {
                     lassign $shape layer x0 y0 x1 y1
-                    if {$layer eq "met4"} {
+                    if {$layer eq "met3"} {
+                        met3_close $x0 $y0 $x1 $y1 -1
+                    } elseif {$layer eq "met4"} {
                         close_columns [expr {$x0 - $reach4}] [expr {$x1 + $reach4}] [expr {$y0 - $reach4}] [expr {$y1 + $reach4}] -1
                     } elseif {$layer eq "met5"} {
                         close_rows [expr {$y0 - $reach5}] [expr {$y1 + $reach5}] [expr {$x0 - $reach5}] [expr {$x1 + $reach5}] -1
@@ -154,6 +167,46 @@ proc trunks::build_grid {block} {
     puts "trunks: [llength $columns] met4 columns, [llength $rows] met5 corridors of parity $parity"
 }
 
+# met3 shapes that pin steps keep their spacing from, in bands of 5 um:
+# the supplies' via pads under the met4 straps and the steps of other nets
+proc trunks::met3_close {x0 y0 x1 y1 owner} {
+    for {set b [expr {$y0 / 5000}]} {$b <= $y1 / 5000} {incr b} {
+        lappend ::trunks::met3_block($b) [list $x0 $y0 $x1 $y1 $owner]
+    }
+}
+
+proc trunks::met3_free {x0 y0 x1 y1 owner} {
+    set space $::trunks::met3_space
+    for {set b [expr {($y0 - $space) / 5000}]} {$b <= ($y1 + $space) / 5000} {incr b} {
+        if {![info exists ::trunks::met3_block($b)]} continue
+        foreach box $::trunks::met3_block($b) {
+            lassign $box a0 b0 a1 b1 who
+            if {$who == $owner && $owner >= 0} continue
+            if {$a0 < $x1 + $space && $a1 > $x0 - $space && $b0 < $y1 + $space && $b1 > $y0 - $space} { return 0 }
+        }
+    }
+    return 1
+}
+
+# The ends of a pin's met3 step from x to its column at xc, which is at
+# least 0.6 um long, so that the pads have their least area
+proc trunks::step_span {x xc} {
+    set x0 [expr {min($x, $xc)}]
+    set x1 [expr {max($x, $xc)}]
+    if {$x1 - $x0 < 600} {
+        set middle [expr {($x0 + $x1) / 2}]
+        set x0 [expr {$middle - 300}]
+        set x1 [expr {$middle + 300}]
+    }
+    list $x0 $x1
+}
+
+# The met3 extent of a pin's step to its column, via pads included
+proc trunks::step_box {x xc y} {
+    lassign [step_span $x $xc] x0 x1
+    list [expr {$x0 - 200}] [expr {$y - 200}] [expr {$x1 + 200}] [expr {$y + 200}]
+}
+
 # Close columns whose centre lies inside (x0, x1), over y0 to y1
 proc trunks::close_columns {x0 x1 y0 y1 owner} {
     variable column_block
@@ -186,23 +239,61 @@ proc trunks::pin_point {iterm} {
     list $x $y
 }
 
-# Ways up from a pin: {x y layer} points on the pin where a via stack can
-# stand, for a cell pin on li1, or for a port on its own layer. A stack on
-# li1 needs a shape that holds the 0.17 um contact, and a port's stack stays
-# off the die's edge.
+# Ways up from a pin: {x y layer lo hi cost} for a via stack at y and at x
+# from lo to hi, for a cell pin on li1, or for a port on its own layer. A
+# stack on li1 needs a shape that holds the 0.17 um contact, and a port's
+# stack stays off the die's edge. The cost counts against the choice.
 proc trunks::pin_stacks {object} {
     set points {}
     if {[string match *dbBTerm* $object]} {
+        # A port's stack stands inside the die, a little in from its edge,
+        # and a lead on the port's layer joins it to the pin.
         set die [[ord::get_db_block] getDieArea]
+        set inset $::trunks::port_inset
         foreach pin [$object getBPins] {
             foreach box [$pin getBoxes] {
                 set layer [[$box getTechLayer] getName]
-                set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + 250), [$die xMax] - 250)}]
-                set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + 250), [$die yMax] - 250)}]
-                lappend points [list $x $y $layer [$box xMin] [$box xMax]]
+                set cx [expr {([$box xMin] + [$box xMax]) / 2}]
+                set cy [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {[$box yMax] >= [$die yMax]} {
+                    set x $cx; set y [expr {[$die yMax] - $inset}]
+                } elseif {[$box yMin] <= [$die yMin]} {
+                    set x $cx; set y [expr {[$die yMin] + $inset}]
+                } elseif {[$box xMin] <= [$die xMin]} {
+                    set x [expr {[$die xMin] + $inset}]; set y $cy
+                } else {
+                    set x [expr {[$die xMax] - $inset}]; set y $cy
+                }
+                set ::trunks::lead($object) [list $layer $cx $cy $x $y default]
+                lappend points [list $x $y $layer $x $x 0]
             }
         }
         return $points
+    }
+    # A cell pin's stack stands on an access point of the router's pin
+    # access, which keeps the contact clear of the cell's own shapes: the
+    # preferred point first, then the pin's other points away from the
+    # cell's sides, where a neighbour's shapes may stand. Their points count
+    # from the cell's origin, with its orientation applied. Stacks placed
+    # anywhere on the pin's li1 shapes broke the contact and met1 spacing
+    # at 64 places of one layout, and the router then routed those trunks
+    # again off their rule. Those places remain as the last choice.
+    set box [$object getBBox]
+    lassign [[$object getInst] getLocation] ox oy
+    set mpins [[$object getMTerm] getMPins]
+    set seen {}
+    foreach {penalty list} [list 0 [$object getPrefAccessPoints] $::trunks::other_point_cost [$object getAccessPoints]] {
+        foreach point $list {
+            if {[[$point getLayer] getName] ne "li1" || [$point getMPin] ni $mpins} continue
+            lassign [$point getPoint] px py
+            set x [expr {$ox + $px}]
+            set y [expr {$oy + $py}]
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            if {$penalty > 0 && ($x - $ox < $::trunks::cell_edge || $ox + [[[$object getInst] getMaster] getWidth] - $x < $::trunks::cell_edge)} continue
+            if {[dict exists $seen "$x $y"]} continue
+            dict set seen "$x $y" 1
+            lappend points [list $x $y li1 $x $x $penalty]
+        }
     }
     set transform [[$object getInst] getTransform]
     foreach pin [[$object getMTerm] getMPins] {
@@ -212,7 +303,7 @@ proc trunks::pin_stacks {object} {
             $transform apply $rect
             if {[$rect dx] < 170 || [$rect dy] < 170} continue
             lappend points [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}] \
-                li1 [expr {[$rect xMin] + 85}] [expr {[$rect xMax] - 85}]]
+                li1 [expr {[$rect xMin] + 85}] [expr {[$rect xMax] - 85}] $::trunks::off_point_cost]
         }
     }
     return $points
@@ -381,19 +472,28 @@ proc trunks::access {object owner} {
         set c [expr {$near + $offset}]
         if {![info exists column_block($c)]} continue
         set xc [column_x $c]
+        set die [[ord::get_db_block] getDieArea]
+        if {$xc - [$die xMin] < $::trunks::edge_margin || [$die xMax] - $xc < $::trunks::edge_margin} continue
         foreach stack $stacks {
-            lassign $stack sx sy layer lo hi
+            lassign $stack sx sy layer lo hi penalty
+            if {$penalty eq ""} { set penalty 0 }
             set x [expr {min(max($xc, $lo), $hi)}]
             set jog [expr {abs($xc - $x)}]
-            if {$jog > 4200} continue
+            if {$jog > ([string match *dbBTerm* $object] ? $::trunks::port_step : 4200)} continue
             if {[overlaps $column_block($c) [expr {$sy - $end4}] [expr {$sy + $end4}] $owner]} continue
-            lappend options [list [expr {$jog + abs($xc - $px) / 4}] $c $x $sy $layer]
+            if {![met3_free {*}[step_box $x $xc $sy] $owner]} continue
+            if {![met3_free [expr {$x - $::trunks::stack_half}] [expr {$sy - $::trunks::stack_half}] \
+                    [expr {$x + $::trunks::stack_half}] [expr {$sy + $::trunks::stack_half}] $owner]} continue
+            lappend options [list [expr {$jog + abs($xc - $px) / 4 + $penalty}] $c $x $sy $layer $penalty]
         }
     }
     foreach option [lsort -integer -index 0 $options] {
-        lassign $option - c x y layer
+        lassign $option - c x y layer penalty
         set entry [lindex [lsort -integer -index 1 [entries [column_x $c] $y $owner $c]] 0]
         if {$entry eq "" || [lindex $entry 0 0] != $c} continue
+        met3_close {*}[step_box $x [column_x $c] $y] $owner
+        met3_close [expr {$x - $::trunks::stack_half}] [expr {$y - $::trunks::stack_half}] \
+            [expr {$x + $::trunks::stack_half}] [expr {$y + $::trunks::stack_half}] $owner
         return [list $c $x $y $layer [lindex $entry 0 1]]
     }
     if {[info exists ::env(TRUNKS_DEBUG)]} {
@@ -434,6 +534,12 @@ proc trunks::net_pins {net} {
     return $pins
 }
 
+# A port's lead from its pin to its stack, or none
+proc trunks::lead_pieces {object} {
+    if {[info exists ::trunks::lead($object)]} { return [list $::trunks::lead($object)] }
+    return {}
+}
+
 # The via stack from a pin up to its met4 end, with a met3 step to the
 # column where the stack stands beside it. Short pieces of met1 and met3
 # give the pads their least area.
@@ -446,13 +552,7 @@ proc trunks::stack_pieces {access} {
     }
     if {$layer in {li1 met1}} { lappend pieces [list via M1M2_PR $x $y] }
     if {$layer in {li1 met1 met2}} { lappend pieces [list via M2M3_PR $x $y] }
-    set x0 [expr {min($x, $xc)}]
-    set x1 [expr {max($x, $xc)}]
-    if {$x1 - $x0 < 600} {
-        set middle [expr {($x0 + $x1) / 2}]
-        set x0 [expr {$middle - 300}]
-        set x1 [expr {$middle + 300}]
-    }
+    lassign [step_span $x $xc] x0 x1
     lappend pieces [list met3 $x0 $y $x1 $y default] [list via M3M4_PR $xc $y]
     return $pieces
 }
@@ -470,6 +570,7 @@ proc trunks::route_net {net owner} {
     set xs {}
     set ys {}
     foreach pin $pins { lassign [pin_point_of $pin] x y; lappend xs $x; lappend ys $y }
+    set ::trunks::left_pins_of($owner) {}
 
     set pieces {}
     set tree {}
@@ -479,6 +580,7 @@ proc trunks::route_net {net owner} {
         if {![llength $access]} {
             puts "trunks: [object_name $pin] of [$net getName] finds no free corridor, left to the router"
             incr ::trunks::left
+            lappend ::trunks::left_pins_of($owner) [list $net $pin]
             continue
         }
         lassign $access c x y layer r
@@ -490,6 +592,7 @@ proc trunks::route_net {net owner} {
         if {![llength $sources]} {
             set sources $target
             set root_access $access
+            set root_pin $pin
             continue
         }
 
@@ -516,15 +619,34 @@ proc trunks::route_net {net owner} {
             }
             puts "trunks: no way for [$net getName] to [object_name $pin], left to the router"
             incr ::trunks::left
+            lappend ::trunks::left_pins_of($owner) [list $net $pin]
             continue
         }
         lassign [lindex $path 0] c reached
-        set foot [concat [stack_pieces $access] [list [list met4 [column_x $c] $y [column_x $c] [row_y $reached] ndr]]]
+
+        # A way much longer than the distance it spans slows its branch of
+        # the tree: one of 1.3 mm for 0.2 mm cost 0.5 ns. The net goes first
+        # in the next attempt.
+        set length 0
+        foreach node $path next [lrange $path 1 end] {
+            if {$next eq ""} break
+            lassign $node nc nr
+            lassign $next mc mr
+            set length [expr {$length + abs([column_x $mc] - [column_x $nc]) + abs([row_y $mr] - [row_y $nr])}]
+        }
+        lassign [lindex $path end] ec er
+        set span [expr {abs([column_x $c] - [column_x $ec]) + abs([row_y $reached] - [row_y $er])}]
+        if {$length > 2 * $span + $::trunks::detour_allowance} {
+            puts [format "trunks: %s takes %.0f um to %s, which lies %.0f um away" \
+                [$net getName] [expr {$length / 1000.0}] [object_name $pin] [expr {$span / 1000.0}]]
+            incr ::trunks::detours
+        }
+        set foot [concat [lead_pieces $pin] [stack_pieces $access] [list [list met4 [column_x $c] $y [column_x $c] [row_y $reached] ndr]]]
         lappend pieces {*}$foot
         if {![llength $tree]} {
             lassign [lindex $path end] rc rr
             lassign $root_access - - ry
-            lappend pieces {*}[stack_pieces $root_access] [list met4 [column_x $rc] $ry [column_x $rc] [row_y $rr] ndr]
+            lappend pieces {*}[lead_pieces $root_pin] {*}[stack_pieces $root_access] [list met4 [column_x $rc] $ry [column_x $rc] [row_y $rr] ndr]
         }
 
         set start ""
@@ -612,10 +734,21 @@ proc trunks::claim {pieces owner} {
 # Each straight piece is a path of its own, at the rule's width on met4 and
 # met5, and each via stands alone on its lower layer.
 proc trunks::write_wire {net pieces rule} {
-    set tech [[ord::get_db] getTech]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     set encoder [odb::dbWireEncoder]
     $encoder begin [odb::dbWire_create $net]
+    encode_pieces $encoder $pieces $rule
+}
+
+# The pieces added to a net's wire
+proc trunks::append_wire {net pieces rule} {
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    encode_pieces $encoder $pieces $rule
+}
+
+proc trunks::encode_pieces {encoder pieces rule} {
+    set tech [[ord::get_db] getTech]
     set seen {}
     foreach piece $pieces {
         if {[dict exists $seen $piece]} continue
@@ -667,6 +800,7 @@ proc trunks::attempt {block nets rule first fixed} {
     set reach4 [expr {$::trunks::pad4_half + $::trunks::met4_space}]
     set reach5 [expr {$::trunks::met5_half + $::trunks::met5_space}]
     foreach net $fixed {
+        foreach box [wire_boxes $net met3] { met3_close {*}$box -1 }
         foreach box [wire_boxes $net met4] {
             lassign $box x0 y0 x1 y1
             close_columns [expr {$x0 - $reach4}] [expr {$x1 + $reach4}] [expr {$y0 - $reach4}] [expr {$y1 + $reach4}] -1
@@ -716,6 +850,9 @@ proc trunks::attempt {block nets rule first fixed} {
     # each after the wires near it are taken up
     set ::trunks::claim_kind w
     set ::trunks::left 0
+    array unset ::trunks::left_pins_of
+    set ::trunks::detours 0
+    array unset ::trunks::detour_of
     set owner 0
     foreach item $order {
         set net [lindex $item 1]
@@ -733,9 +870,11 @@ proc trunks::attempt {block nets rule first fixed} {
 
     set length 0
     set failed {}
+    set ::trunks::left_pins {}
     foreach owner [lsort -integer [array names net_of]] {
+        lappend ::trunks::left_pins {*}$::trunks::left_pins_of($owner)
         set net $net_of($owner)
-        if {$::trunks::left_of($owner) > 0} { lappend failed [$net getName] }
+        if {$::trunks::left_of($owner) > 0 || $::trunks::detour_of($owner) > 0} { lappend failed [$net getName] }
         write_wire $net $::trunks::pieces_of($owner) $rule
         foreach piece $::trunks::pieces_of($owner) {
             lassign $piece layer x0 y0 x1 y1 kind
@@ -750,8 +889,10 @@ proc trunks::attempt {block nets rule first fixed} {
 proc trunks::route_owner {owner} {
     upvar 1 net_of net_of
     set before $::trunks::left
+    set detours $::trunks::detours
     set ::trunks::pieces_of($owner) [route_net $net_of($owner) $owner]
     set ::trunks::left_of($owner) [expr {$::trunks::left - $before}]
+    set ::trunks::detour_of($owner) [expr {$::trunks::detours - $detours}]
 }
 
 # Takes up the wires of the nets near a net that left pins, draws that net
@@ -780,7 +921,7 @@ proc trunks::reroute_near {owner} {
     set victims [lsort -integer [dict keys $victims]]
 
     set saved [list [array get column_block] [array get row_block] [array get ::trunks::pieces_of] \
-        [array get ::trunks::left_of] $::trunks::left]
+        [array get ::trunks::left_of] $::trunks::left [array get ::trunks::left_pins_of] [array get ::trunks::detour_of]]
     foreach who [concat [list $owner] $victims] { take_up $who }
     foreach who [concat [list $owner] $victims] { route_owner $who }
     if {$::trunks::left < [lindex $saved 4]} return
@@ -788,11 +929,15 @@ proc trunks::reroute_near {owner} {
     array unset row_block
     array unset ::trunks::pieces_of
     array unset ::trunks::left_of
-    lassign $saved columns rows pieces left ::trunks::left
+    array unset ::trunks::left_pins_of
+    array unset ::trunks::detour_of
+    lassign $saved columns rows pieces left ::trunks::left left_pins detours
     array set column_block $columns
     array set row_block $rows
     array set ::trunks::pieces_of $pieces
     array set ::trunks::left_of $left
+    array set ::trunks::left_pins_of $left_pins
+    array set ::trunks::detour_of $detours
 }
 
 proc trunks::take_up {owner} {
@@ -812,6 +957,7 @@ proc trunks::take_up {owner} {
     }
     set ::trunks::left [expr {$::trunks::left - $::trunks::left_of($owner)}]
     set ::trunks::left_of($owner) 0
+    set ::trunks::left_pins_of($owner) {}
     set ::trunks::pieces_of($owner) {}
 }
 
@@ -852,6 +998,322 @@ proc trunks::wire_boxes {net layer} {
         }
     }
     return $boxes
+}
+
+# ----------------------------------------------------------------------------
+# Joins
+# ----------------------------------------------------------------------------
+# A pin added to a drawn trunk, such as an antenna diode or the copy of a
+# leaf driver that gives a register a late capture clock in the ECO, or a
+# pin that the drawing left, is joined by a via stack of its own on a met4
+# column of its net nearby, so that the trunk stays on its rule and the
+# router never routes it. The grid holds the supplies and every trunk's
+# met3 and met4 shapes, each trunk as its own owner.
+proc trunks::join_grid {block nets} {
+    variable pad4_half
+    variable met4_space
+    set ::trunks::claim_kind s
+    build_grid $block
+    set reach4 [expr {$pad4_half + $met4_space}]
+    set owner 0
+    array unset ::trunks::join_owner
+    foreach net $nets {
+        incr owner
+        set ::trunks::join_owner([$net getName]) $owner
+        foreach box [wire_boxes $net met4] {
+            lassign $box x0 y0 x1 y1
+            close_columns [expr {$x0 - $reach4}] [expr {$x1 + $reach4}] [expr {$y0 - $reach4}] [expr {$y1 + $reach4}] $owner
+        }
+        foreach box [wire_boxes $net met3] {
+            met3_close {*}$box $owner
+        }
+    }
+}
+
+# Joins pin, a new pin of the held trunk net, to a met4 column of that net
+# within a step of it, the column of its neighbour beside first. A short
+# met4 piece extends the column to the stack where it ends before it.
+# Returns 1 once the pieces are written, 0 where no stack fits.
+proc trunks::join_pin {net pin beside rule} {
+    variable column_block
+    variable pad4_half
+    variable met4_space
+    set owner $::trunks::join_owner([$net getName])
+    set end4 [expr {$pad4_half + $met4_space + $pad4_half}]
+    lassign [pin_point_of $beside] bx by
+
+    # The net's met4 spans on the grid's columns: c -> {lo hi} pieces
+    array unset spans
+    foreach box [wire_boxes $net met4] {
+        lassign $box x0 y0 x1 y1
+        set xc [expr {($x0 + $x1) / 2}]
+        if {($xc - $::trunks::column_start) % $::trunks::column_pitch != 0} continue
+        set c [expr {($xc - $::trunks::column_start) / $::trunks::column_pitch}]
+        if {![info exists column_block($c)]} continue
+        lappend spans($c) [list $y0 $y1]
+    }
+
+    set options {}
+    array unset why
+    foreach stack [pin_stacks $pin] {
+        lassign $stack sx y layer xlo xhi penalty
+        foreach c [array names spans] {
+            set xc [column_x $c]
+            set x [expr {min(max($xc, $xlo), $xhi)}]
+            set jog [expr {abs($xc - $x)}]
+            if {$jog > 4200} { set why(step) 1; continue }
+            # The nearest end of the column's pieces
+            set best ""
+            foreach span $spans($c) {
+                lassign $span lo hi
+                set gap [expr {$y < $lo ? $lo - $y : ($y > $hi ? $y - $hi : 0)}]
+                if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $lo $hi] }
+            }
+            lassign $best gap lo hi
+            if {$gap > $::trunks::join_reach} { set why(column_end) 1; continue }
+            # The net's own met3 shapes keep their spacing too, since a step
+            # beside them broke the cut and metal spacing of its net.
+            if {![met3_free {*}[step_box $x $xc $y] -2]} { set why(met3) 1; continue }
+            if {![met3_free [expr {$x - $::trunks::stack_half}] [expr {$y - $::trunks::stack_half}] \
+                    [expr {$x + $::trunks::stack_half}] [expr {$y + $::trunks::stack_half}] -2]} { set why(stack) 1; continue }
+            if {[overlaps $column_block($c) [expr {min($y, $lo) - $end4}] [expr {max($y, $hi) + $end4}] $owner]} { set why(column) 1; continue }
+            set near [expr {abs($xc - $bx) + abs($y - $by) < 6000 ? 0 : 1000}]
+            lappend options [list [expr {$jog + $penalty + 2 * $gap + $near}] $c $x $y $layer $lo $hi]
+        }
+    }
+    # Else a column of its own from the stack to a met5 corridor of the net,
+    # with an M4M5_PR via on the corridor
+    if {![llength $options]} {
+        foreach box [wire_boxes $net met5] {
+            lassign $box x0 y0 x1 y1
+            if {$x1 - $x0 < $y1 - $y0} continue
+            set yr [expr {($y0 + $y1) / 2}]
+            foreach stack [pin_stacks $pin] {
+                lassign $stack sx y layer xlo xhi penalty
+                if {abs($yr - $y) > $::trunks::reach} continue
+                set near [expr {int(round(double($sx - $::trunks::column_start) / $::trunks::column_pitch))}]
+                foreach offset {0 -1 1 -2 2} {
+                    set c [expr {$near + $offset}]
+                    if {![info exists column_block($c)]} continue
+                    set xc [column_x $c]
+                    if {$xc < $x0 + $::trunks::met5_half || $xc > $x1 - $::trunks::met5_half} continue
+                    set x [expr {min(max($xc, $xlo), $xhi)}]
+                    set jog [expr {abs($xc - $x)}]
+                    if {$jog > 4200} { set why(step) 1; continue }
+                    if {![met3_free {*}[step_box $x $xc $y] -2]} { set why(met3) 1; continue }
+                    if {![met3_free [expr {$x - $::trunks::stack_half}] [expr {$y - $::trunks::stack_half}] \
+                            [expr {$x + $::trunks::stack_half}] [expr {$y + $::trunks::stack_half}] -2]} { set why(stack) 1; continue }
+                    if {[overlaps $column_block($c) [expr {min($y, $yr) - $end4}] [expr {max($y, $yr) + $end4}] $owner]} { set why(column) 1; continue }
+                    lappend options [list [expr {$jog + $penalty + 2 * abs($yr - $y) + 5000}] $c $x $y $layer $yr $yr corridor]
+                }
+            }
+        }
+    }
+    if {![llength $options]} {
+        # The cause met furthest along the checks, for the summary
+        set cause no_column
+        foreach reason {step column_end met3 stack column} { if {[info exists why($reason)]} { set cause $reason } }
+        incr ::trunks::join_failures($cause)
+        return 0
+    }
+    lassign [lindex [lsort -integer -index 0 $options] 0] - c x y layer lo hi kind
+    set xc [column_x $c]
+    set pieces [stack_pieces [list $c $x $y $layer]]
+    if {$y < $lo} { lappend pieces [list met4 $xc $y $xc $lo ndr] }
+    if {$y > $hi} { lappend pieces [list met4 $xc $hi $xc $y ndr] }
+    if {$kind eq "corridor"} { lappend pieces [list via M4M5_PR $xc $lo] }
+    met3_close {*}[step_box $x $xc $y] $owner
+    met3_close [expr {$x - $::trunks::stack_half}] [expr {$y - $::trunks::stack_half}] \
+        [expr {$x + $::trunks::stack_half}] [expr {$y + $::trunks::stack_half}] $owner
+    claim $pieces $owner
+    append_wire $net $pieces $rule
+    return 1
+}
+
+# Rows and the cells that stand in them, for places beside a pin: row_spans
+# maps a row's y to its segments {x0 x1 site orient}, row_used a row's y to
+# the x spans taken, sorted.
+proc trunks::index_rows {block} {
+    array unset ::trunks::row_spans
+    array unset ::trunks::row_used
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend ::trunks::row_spans([$box yMin]) [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient]]
+    }
+    set box [[lindex [$block getRows] 0] getBBox]
+    set ::trunks::row_height [expr {[$box yMax] - [$box yMin]}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set y [expr {[$box yMin] - ([$box yMin] % $::trunks::row_height)}]} {$y < [$box yMax]} {incr y $::trunks::row_height} {
+            lappend ::trunks::row_used($y) [list [$box xMin] [$box xMax]]
+        }
+    }
+    foreach y [array names ::trunks::row_used] { set ::trunks::row_used($y) [lsort -integer -index 0 $::trunks::row_used($y)] }
+}
+
+# Whether x0 to x1 is free in the row at y, with a site of room on each
+# side, as the padded tie cells need
+proc trunks::place_free {y x0 x1} {
+    if {![info exists ::trunks::row_spans($y)]} { return 0 }
+    set inside 0
+    foreach segment $::trunks::row_spans($y) {
+        lassign $segment r0 r1 site
+        if {$x0 >= $r0 && $x1 <= $r1} { set inside 1 }
+    }
+    if {!$inside} { return 0 }
+    if {![info exists ::trunks::row_used($y)]} { return 1 }
+    foreach span $::trunks::row_used($y) {
+        lassign $span a b
+        if {$a >= $x1 + $site} break
+        if {$b > $x0 - $site} { return 0 }
+    }
+    return 1
+}
+
+# Places a cell in a free place of a row near a trunk pin, with its pin (an
+# mterm name) under a met4 column of the trunk: that of the pin's own stack
+# first, then the trunk's other columns within 60 um, anywhere along them
+# or up to 15 um past their ends, then under its corridors, so that a stack
+# of its own joins it to the trunk. Returns 1, or 0 where no place is free, and then with fallback the
+# cell stands in the row above the pin's cell for the legalizer to place,
+# else where it stood.
+proc trunks::place_beside {cell pin beside {fallback 1}} {
+    set master [$cell getMaster]
+    set width [$master getWidth]
+    set height $::trunks::row_height
+    lassign [[$beside getInst] getLocation] dx dy
+    lassign [pin_point_of $beside] px py
+    set box [[$master findMTerm $pin] getBBox]
+    set offset [expr {([$box xMin] + [$box xMax]) / 2}]
+
+    # The trunk's met4 spans on the grid, nearest first
+    set spans {}
+    foreach box [wire_boxes [$beside getNet] met4] {
+        lassign $box x0 y0 x1 y1
+        set xc [expr {($x0 + $x1) / 2}]
+        if {($xc - $::trunks::column_start) % $::trunks::column_pitch != 0} continue
+        set gap [expr {abs($xc - $px) + ($py < $y0 ? $y0 - $py : ($py > $y1 ? $py - $y1 : 0))}]
+        if {$gap > 60000} continue
+        lappend spans [list $gap $xc $y0 $y1]
+    }
+    # Then places under the trunk's corridors within 40 um, for a column of
+    # the cell's own down to one of them
+    set corridors {}
+    foreach box [wire_boxes [$beside getNet] met5] {
+        lassign $box x0 y0 x1 y1
+        if {$x1 - $x0 < 4 * $::trunks::met5_half} continue
+        set yr [expr {($y0 + $y1) / 2}]
+        set xc [expr {min(max($px, $x0 + 2 * $::trunks::met5_half), $x1 - 2 * $::trunks::met5_half)}]
+        set gap [expr {abs($xc - $px) + abs($yr - $py)}]
+        if {$gap > 60000} continue
+        lappend corridors [list [expr {$gap + 100000}] $xc $yr $yr]
+    }
+    foreach span [concat [lsort -integer -index 0 $spans] [lsort -integer -index 0 $corridors]] {
+        lassign $span - xc y0 y1
+        set target [expr {$xc - $offset}]
+        set rows {}
+        for {set y [expr {$y0 - 15000 - (($y0 - 15000) % $height)}]} {$y <= $y1 + 15000} {incr y $height} {
+            lappend rows [list [expr {abs($y - $dy)}] $y]
+        }
+        foreach row [lsort -integer -index 0 $rows] {
+            set y [lindex $row 1]
+            if {![info exists ::trunks::row_spans($y)]} continue
+            lassign [lindex $::trunks::row_spans($y) 0] r0 r1 site orient
+            foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+                set x [expr {$r0 + (($target - $r0) / $site + $shift) * $site}]
+                if {![place_free $y $x [expr {$x + $width}]]} continue
+                $cell setOrient $orient
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                lappend ::trunks::row_used($y) [list $x [expr {$x + $width}]]
+                set ::trunks::row_used($y) [lsort -integer -index 0 $::trunks::row_used($y)]
+                return 1
+            }
+        }
+    }
+    if {$fallback} {
+        $cell setLocation $dx [expr {$dy + $height}]
+        $cell setPlacementStatus PLACED
+    }
+    return 0
+}
+
+# Trunk nets that the router left off the rule: a segment below met4, or one
+# on met4 or met5 below twice the layer's width, that reaches further than
+# reach from every pin of its net
+proc trunks::off_rule_nets {nets reach} {
+    set tech [[ord::get_db] getTech]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set found {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        set pins {}
+        foreach iterm [$net getITerms] { set box [$iterm getBBox]; lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        foreach bterm [$net getBTerms] { set box [$bterm getBBox]; lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+        set off 0
+        $paths begin $wire
+        while {!$off && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {[$shape isVia]} continue
+                set layer [$shape getTechLayer]
+                set name [$layer getName]
+                set width [expr {min([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+                if {$name in {met4 met5} && $width >= 2 * [$layer getWidth]} continue
+                set near 0
+                foreach box $pins {
+                    lassign $box x0 y0 x1 y1
+                    if {[$shape xMin] >= $x0 - $reach && [$shape xMax] <= $x1 + $reach
+                            && [$shape yMin] >= $y0 - $reach && [$shape yMax] <= $y1 + $reach} { set near 1; break }
+                }
+                if {!$near} { set off 1; break }
+            }
+        }
+        if {$off} { lappend found $net }
+    }
+    return $found
+}
+
+# Causes of the joins that failed since the last summary
+proc trunks::join_summary {} {
+    set text ""
+    foreach cause [lsort [array names ::trunks::join_failures]] { append text ", $::trunks::join_failures($cause) $cause" }
+    array unset ::trunks::join_failures
+    expr {$text eq "" ? "" : "; failed on$text"}
+}
+
+# The pin of a net nearest to one of its pins, other than that pin
+proc trunks::nearest_pin {net pin} {
+    lassign [pin_point_of $pin] px py
+    set best ""
+    foreach other [net_pins $net] {
+        if {$other eq $pin} continue
+        lassign [pin_point_of $other] x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $other] }
+    }
+    lindex $best 1
+}
+
+# Pins that the drawing left, or cells that were added to a drawn trunk,
+# joined by a stack of their own on the column of the nearest pin of their
+# net. Items are {net pin}; returns the items that found no room, for the
+# router.
+proc trunks::join_pins {block nets items rule} {
+    if {![llength $items]} { return {} }
+    join_grid $block $nets
+    set left {}
+    foreach item $items {
+        lassign $item net pin
+        set beside [nearest_pin $net $pin]
+        if {$beside ne "" && [join_pin $net $pin $beside $rule]} continue
+        lappend left $item
+    }
+    puts "trunks: [expr {[llength $items] - [llength $left]}] of [llength $items] pins joined to the column of a pin beside them[join_summary]"
+    return $left
 }
 
 proc trunks::hold {block nets} {
