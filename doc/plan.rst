@@ -816,6 +816,15 @@ Stage   Work
 4       the nine products and the linear terms
 ======= ==============================================================
 
+A register of stage 0 or stage 3 that feeds more than one multiplier has
+one copy for each of them, so that no register bit drives two multiplier
+arrays: ``Fl`` and the two slopes in stage 0, and J0, J1, J2 and r in stage
+3, one copy of each for every product that reads it. The copies hold equal
+values, and the terms are as above. With one register for all products, a
+bit of J2 drove four multipliers through 2.2 ns of buffers at the slow
+corner, and the routed layout missed setup at 82 endpoints of the lanes and
+elsewhere (record R14), against 8 with the copies (record R15).
+
 The port ``terms`` (504 bits) holds the 14 terms in sum order, each
 sign-extended to 36 bits, term k in bits ``[36k+35:36k]``.
 

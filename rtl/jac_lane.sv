@@ -33,13 +33,18 @@ module jac_lane (
   // --------------------------------------------------------------------------
   // Stage 0: input registers
   // --------------------------------------------------------------------------
+  // Registers that feed two multipliers have one copy for each, so that no
+  // register bit drives more than one multiplier array.
   logic [15:0]        pixel_0;
   logic [11:0]        psf_value_0;
   logic signed [9:0]  slope_x_0;
   logic signed [9:0]  slope_y_0;
+  logic signed [9:0]  slope_x_0_c;
+  logic signed [9:0]  slope_y_0_c;
   logic [7:0]         frac_x_0;
   logic [7:0]         frac_y_0;
   logic signed [17:0] flux_0;
+  logic signed [17:0] flux_0_y;
   logic signed [17:0] background_0;
 
   always_ff @(posedge clk) begin
@@ -47,9 +52,12 @@ module jac_lane (
     psf_value_0  <= psf_word[31:20];
     slope_x_0    <= psf_word[19:10];
     slope_y_0    <= psf_word[9:0];
+    slope_x_0_c  <= psf_word[19:10];
+    slope_y_0_c  <= psf_word[9:0];
     frac_x_0     <= frac_x;
     frac_y_0     <= frac_y;
     flux_0       <= flux[23:6];
+    flux_0_y     <= flux[23:6];
     background_0 <= background[23:6];
   end
 
@@ -62,9 +70,9 @@ module jac_lane (
   logic signed [19:0] column_x_1;
   logic signed [19:0] column_y_1;
 
-  assign correction_1   = $signed({1'b0, frac_x_0}) * slope_x_0 + $signed({1'b0, frac_y_0}) * slope_y_0;
+  assign correction_1   = $signed({1'b0, frac_x_0}) * slope_x_0_c + $signed({1'b0, frac_y_0}) * slope_y_0_c;
   assign flux_slope_x_1 = flux_0 * slope_x_0;
-  assign flux_slope_y_1 = flux_0 * slope_y_0;
+  assign flux_slope_y_1 = flux_0_y * slope_y_0;
   assign column_x_1     = flux_slope_x_1[27:8];
   assign column_y_1     = flux_slope_y_1[27:8];
 
@@ -110,16 +118,45 @@ module jac_lane (
 
   assign residual_3 = 21'(pixel_less_bg_2) - 21'(model_flux_2);
 
+  // Each operand of stage 4 has one copy for each product that reads it
+  // (suffix: the other operand), so that no register bit drives more than
+  // one multiplier array. The first copy also feeds the square and the
+  // pass-through term.
   logic signed [13:0] jac_p_3;
+  logic signed [13:0] jac_p_3_x;
+  logic signed [13:0] jac_p_3_y;
+  logic signed [13:0] jac_p_3_r;
   logic signed [17:0] jac_x_3;
+  logic signed [17:0] jac_x_3_p;
+  logic signed [17:0] jac_x_3_y;
+  logic signed [17:0] jac_x_3_r;
   logic signed [17:0] jac_y_3;
+  logic signed [17:0] jac_y_3_p;
+  logic signed [17:0] jac_y_3_x;
+  logic signed [17:0] jac_y_3_r;
   logic signed [17:0] resid_3;
+  logic signed [17:0] resid_3_x;
+  logic signed [17:0] resid_3_y;
+  logic signed [17:0] resid_sat_3;
+
+  assign resid_sat_3 = saturate_18(residual_3);
 
   always_ff @(posedge clk) begin
-    jac_p_3 <= valid[2] ? jac_p_2 : 14'sd0;
-    jac_x_3 <= valid[2] ? jac_x_2 : 18'sd0;
-    jac_y_3 <= valid[2] ? jac_y_2 : 18'sd0;
-    resid_3 <= valid[2] ? saturate_18(residual_3) : 18'sd0;
+    jac_p_3   <= valid[2] ? jac_p_2 : 14'sd0;
+    jac_p_3_x <= valid[2] ? jac_p_2 : 14'sd0;
+    jac_p_3_y <= valid[2] ? jac_p_2 : 14'sd0;
+    jac_p_3_r <= valid[2] ? jac_p_2 : 14'sd0;
+    jac_x_3   <= valid[2] ? jac_x_2 : 18'sd0;
+    jac_x_3_p <= valid[2] ? jac_x_2 : 18'sd0;
+    jac_x_3_y <= valid[2] ? jac_x_2 : 18'sd0;
+    jac_x_3_r <= valid[2] ? jac_x_2 : 18'sd0;
+    jac_y_3   <= valid[2] ? jac_y_2 : 18'sd0;
+    jac_y_3_p <= valid[2] ? jac_y_2 : 18'sd0;
+    jac_y_3_x <= valid[2] ? jac_y_2 : 18'sd0;
+    jac_y_3_r <= valid[2] ? jac_y_2 : 18'sd0;
+    resid_3   <= valid[2] ? resid_sat_3 : 18'sd0;
+    resid_3_x <= valid[2] ? resid_sat_3 : 18'sd0;
+    resid_3_y <= valid[2] ? resid_sat_3 : 18'sd0;
   end
 
   // --------------------------------------------------------------------------
@@ -141,17 +178,17 @@ module jac_lane (
 
   always_ff @(posedge clk) begin
     pp_4 <= jac_p_3 * jac_p_3;
-    px_4 <= jac_p_3 * jac_x_3;
-    py_4 <= jac_p_3 * jac_y_3;
+    px_4 <= jac_p_3_x * jac_x_3_p;
+    py_4 <= jac_p_3_y * jac_y_3_p;
     p_4  <= jac_p_3;
     xx_4 <= jac_x_3 * jac_x_3;
-    xy_4 <= jac_x_3 * jac_y_3;
+    xy_4 <= jac_x_3_y * jac_y_3_x;
     x_4  <= jac_x_3;
     yy_4 <= jac_y_3 * jac_y_3;
     y_4  <= jac_y_3;
-    pr_4 <= jac_p_3 * resid_3;
-    xr_4 <= jac_x_3 * resid_3;
-    yr_4 <= jac_y_3 * resid_3;
+    pr_4 <= jac_p_3_r * resid_3;
+    xr_4 <= jac_x_3_r * resid_3_x;
+    yr_4 <= jac_y_3_r * resid_3_y;
     r_4  <= resid_3;
   end
 
