@@ -222,6 +222,76 @@ split_mixed_clock_nets
 build_signal_tree scan_en   {{24 120} {6 400} {4 1000} {4 2000} {2 4000}} sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
 build_signal_tree scan_mode {{1 0} {4 4000}} sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
 puts "cts: port buffers added on [join [buffer_input_ports sky130_fd_sc_hd__buf_8]]"
+
+# Tree buffers on the trunks keep out of a band along each macro's edge,
+# where the grid's met4 stripes and met5 straps to the macro leave a trunk
+# pin few free columns. On layout B26 six upper-level buffers stood 4 to
+# 10 um above the top edge of win_buf1, one trunk there found no column
+# for a pin, and the router, which joined that pin, left its met4 0.415 um
+# from a supply stripe and a signal net beside it short of met3 spacing.
+# A buffer in the band moves straight away from the edge to the first free
+# place beyond it, since the legalizer put such buffers back where they stood
+# when they were only moved.
+set macro_band 12000
+source [file join $flow_dir trunks.tcl]
+proc free_place {inst x y step {xsign 0}} {
+    set width [[$inst getMaster] getWidth]
+    set height $::trunks::row_height
+    set base [expr {$y - ($y % $height)}]
+    if {$step > 0 && $base < $y} { incr base $height }
+    for {set k 0} {$k < 12} {incr k} {
+        set row [expr {$base + $k * $step * $height}]
+        if {![info exists ::trunks::row_spans($row)]} continue
+        lassign [lindex $::trunks::row_spans($row) 0] r0 r1 site orient
+        foreach shift {0 2 -2 4 -4 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48} {
+            if {$shift * $xsign < 0} continue
+            set px [expr {$r0 + (($x - $r0) / $site + $shift) * $site}]
+            if {![trunks::place_free $row $px [expr {$px + $width}]]} continue
+            lappend ::trunks::row_used($row) [list $px [expr {$px + $width}]]
+            set ::trunks::row_used($row) [lsort -integer -index 0 $::trunks::row_used($row)]
+            $inst setOrient $orient
+            return [list $px $row]
+        }
+    }
+    return {}
+}
+proc clear_macro_bands {band} {
+    trunks::index_rows $::block
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
+    }
+    set buffers {}
+    foreach net [clock_trunk_nets {core_clk pix_clk}] {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] && [is_repeater $inst]} { dict set buffers [$inst getName] $inst }
+        }
+    }
+    set moved 0
+    dict for {name inst} $buffers {
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        foreach macro $macros {
+            lassign [list [$macro xMin] [$macro yMin] [$macro xMax] [$macro yMax]] m0 n0 m1 n1
+            set place {}
+            if {$x1 > $m0 && $x0 < $m1} {
+                if {$y0 >= $n1 && $y0 - $n1 < $band} { set place [free_place $inst $x0 [expr {$n1 + $band}] 1] }
+                if {$y1 <= $n0 && $n0 - $y1 < $band} { set place [free_place $inst $x0 [expr {$n0 - $band - ($y1 - $y0)}] -1] }
+            } elseif {$y1 > $n0 && $y0 < $n1} {
+                if {$x0 >= $m1 && $x0 - $m1 < $band} { set place [free_place $inst [expr {$m1 + $band}] $y0 1 1] }
+                if {$x1 <= $m0 && $m0 - $x1 < $band} { set place [free_place $inst [expr {$m0 - $band - ($x1 - $x0)}] $y0 1 -1] }
+            }
+            if {[llength $place]} {
+                $inst setLocation {*}$place
+                incr moved
+                break
+            }
+        }
+    }
+    puts "cts: $moved of [dict size $buffers] trunk buffers moved out of the [expr {$band / 1000}] um band along the macros"
+}
+clear_macro_bands $macro_band
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -102,12 +102,14 @@ proc write_state {suffix} {
 # clock, most of it the long-life derates on a clock path of over 3 ns,
 # while the paths that start at those registers keep 0.5 ns and more. A
 # register that misses setup in this way gets its clock from a copy of its
-# leaf driver, hung on the same trunk net beside that driver, made of the
+# leaf driver, hung on the same trunk net near the register, made of the
 # fastest delay cell that meets setup at its input and leaves margin on the
 # paths from it and on hold at its inputs, the scan input included.
 # Trunk and leaf nets stay apart. Returns the leaf nets that lost a pin.
 # clkdlybuf4s50_2 is left out, because its clock pin read 194 ps of slew at
 # the typical corner, where 150 ps is allowed.
+set copy_reach 60000
+set late_unplaced 0
 set capture_delays {
     sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
@@ -127,7 +129,7 @@ proc worst_slack_of {side args} {
 proc late_capture {margin} {
     set changed {}
     set count 0
-    set beside 0
+    set ::late_unplaced 0
     trunks::index_rows $::block
     set failing {}
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -162,10 +164,22 @@ proc late_capture {margin} {
         [$copy findITerm X] connect $net
         $clock_pin disconnect
         $clock_pin connect $net
-        # The copy stands in a free place in a row beside its leaf driver,
-        # with its input under the met4 column of the driver's via stack, so
-        # that a stack of its own joins it to the held trunk.
-        set placed [trunks::place_beside $copy A [$driver findITerm A]]
+        # The copy stands in a free place in a row near its register, with
+        # its input under a met4 column of the trunk, so that a stack of its
+        # own joins it to the held trunk. A copy with no such place within
+        # copy_reach of its register is taken out again: one 188 um away
+        # gave 216 ps of slew at the register's clock pin at the typical
+        # corner, and a copy left to the router had it route its whole trunk
+        # again off the rule (record R14).
+        set placed [trunks::place_beside $copy A [$driver findITerm A] 0 [$inst getLocation] $::copy_reach]
+        if {!$placed} {
+            $clock_pin disconnect
+            $clock_pin connect $leaf
+            odb::dbInst_destroy $copy
+            odb::dbNet_destroy $net
+            incr ::late_unplaced
+            continue
+        }
 
         set kept ""
         foreach master $::capture_delays {
@@ -188,19 +202,78 @@ proc late_capture {margin} {
         dict set changed [$leaf getName] $leaf
         lappend ::late_copies [list $copy $driver $clock_pin $leaf $net $placed]
         incr count
-        incr beside $placed
     }
-    puts "eco: $count registers take a late capture clock, $beside of them in a free place under their trunk's column"
+    puts "eco: $count registers take a late capture clock in a free place under their trunk's column, $::late_unplaced found none within [expr {$::copy_reach / 1000}] um"
+    return $changed
+}
+
+# ----------------------------------------------------------------------------
+# Antennas at SRAM pins
+# ----------------------------------------------------------------------------
+# An SRAM input takes a long net down a channel that has no rows, so the
+# repair finds no place for a diode near the pin, and on layout B26 seven
+# such nets kept their faults through every round. A diode in a free place
+# of a row beside the net's driver, joined to the net there, guards the
+# whole net, whose lower metals join it to the pin before met3 and met4 are
+# etched. Returns the nets that took one.
+proc driver_diodes {} {
+    set report [file join $::stage_dir antenna_nets.rpt]
+    check_antennas -report_file $report
+    set channel [open $report r]
+    set names {}
+    foreach {- name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] { lappend names $name }
+    close $channel
+    trunks::index_rows $::block
+    set changed {}
+    foreach name [lsort -unique $names] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        set macro 0
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set macro 1 }
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {!$macro || $driver eq ""} continue
+        set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+        lassign [[$driver getInst] getLocation] dx dy
+        set height $::trunks::row_height
+        set placed 0
+        foreach row {0 1 -1 2 -2 3 -3} {
+            set y [expr {$dy - ($dy % $height) + $row * $height}]
+            if {![info exists ::trunks::row_spans($y)]} continue
+            lassign [lindex $::trunks::row_spans($y) 0] r0 r1 site orient
+            foreach shift {0 4 -4 8 -8 12 -12 16 -16 20 -20 24 -24} {
+                set x [expr {$r0 + (($dx - $r0) / $site + $shift) * $site}]
+                if {![trunks::place_free $y $x [expr {$x + [$master getWidth]}]]} continue
+                regsub -all {[^A-Za-z0-9_]} ${name}_driver_diode _ cell_name
+                set diode [odb::dbInst_create $::block $master $cell_name]
+                $diode setOrient $orient
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm DIODE] connect $net
+                lappend ::trunks::row_used($y) [list $x [expr {$x + [$master getWidth]}]]
+                set ::trunks::row_used($y) [lsort -integer -index 0 $::trunks::row_used($y)]
+                set placed 1
+                break
+            }
+            if {$placed} break
+        }
+        if {$placed} { dict set changed $name $net }
+    }
+    puts "eco: [dict size $changed] nets into SRAM pins take a diode beside their driver"
     return $changed
 }
 
 set summary [open [file join $stage_dir summary.txt] w]
 time_routed $stage_dir
 set misses [design_misses]
+set antennas [check_antennas]
 puts $summary "routed    $misses"
 flush $summary
 set best_round 0
 set best_misses $misses
+set best_antennas $antennas
 
 # ----------------------------------------------------------------------------
 # Rounds
@@ -214,7 +287,7 @@ set best_misses $misses
 # routed again. The clock tree is left as it is, but for the late capture
 # clocks above. The state with the fewest misses is kept.
 set round 0
-while {[miss_count $misses] > 0 && $round < 6} {
+while {([miss_count $misses] > 0 || $antennas > 0) && $round < 6} {
     if {$round == 0} { puts $summary "          [write_state _round0]" }
     incr round
     foreach inst [$block getInsts] {
@@ -241,6 +314,9 @@ while {[miss_count $misses] > 0 && $round < 6} {
 
     if {[dict get $misses ports]} {
         puts "eco: port buffers added on [join [buffer_input_ports sky130_fd_sc_hd__buf_8]]"
+    }
+    if {$antennas > 0} {
+        dict for {name net} [driver_diodes] { dict set unrouted $name $net }
     }
     set ::late_copies {}
     if {[dict get $misses setup]} {
@@ -277,10 +353,10 @@ while {[miss_count $misses] > 0 && $round < 6} {
 
     # Each late capture copy is joined to its trunk by a via stack on a met4
     # column of it, or on a column of its own down to one of its corridors,
-    # and the trunk stays held. A trunk with a copy that finds no room for
-    # its stack is routed again by the router, as a trunk whose old pins
-    # changed: taking such copies out again left 32 registers short of setup
-    # through every round (record R14).
+    # and the trunk stays held. A copy that finds no room for its stack is
+    # taken out again, and its register goes back to its leaf: left to the
+    # router, such copies had it route their whole trunks again off the
+    # rule (record R14), so no trunk is routed again here.
     set unjoined {}
     if {[llength $::late_copies]} {
         pin_access
@@ -292,11 +368,14 @@ while {[miss_count $misses] > 0 && $round < 6} {
             if {[trunks::join_pin $trunk [$copy findITerm A] [$driver findITerm A] [$trunk getNonDefaultRule]]} {
                 incr joined
             } else {
-                lappend unjoined [$trunk getName]
+                $clock_pin disconnect
+                $clock_pin connect $leaf
+                odb::dbInst_destroy $copy
+                odb::dbNet_destroy $net
+                dict set unrouted [$leaf getName] $leaf
             }
         }
-        set unjoined [lsort -unique $unjoined]
-        puts "eco: $joined late capture copies joined to their trunks, [expr {[llength $::late_copies] - $joined}] left to the router on [llength $unjoined] trunks[trunks::join_summary]"
+        puts "eco: $joined late capture copies joined to their trunks, [expr {[llength $::late_copies] - $joined}] taken out again[trunks::join_summary]"
     }
 
     set touched $unrouted
@@ -364,9 +443,18 @@ while {[miss_count $misses] > 0 && $round < 6} {
     puts $summary "round $round   $misses, [dict size $touched] nets routed again, $antennas antenna violations"
     puts $summary "          [write_state _round$round]"
     flush $summary
-    if {[miss_count $misses] < [miss_count $best_misses]} {
+    if {[miss_count $misses] + $antennas < [miss_count $best_misses] + $best_antennas} {
         set best_round $round
         set best_misses $misses
+        set best_antennas $antennas
+    }
+    # A round that changed nothing gives its late capture copies a wider
+    # reach once, 100 um, where the clock-pin slew stays under its limit
+    # (188 um gave 216 ps at the typical corner, record R14), and ends the
+    # rounds after that: on layout B26 four rounds changed nothing at all.
+    if {![dict size $touched]} {
+        if {$::copy_reach >= 100000} break
+        set ::copy_reach 100000
     }
 }
 

@@ -73,6 +73,7 @@ check_placement
 # and columns (flow/trunks.tcl), their via stacks on the access points of
 # the router's pin access, and the router joins them to their pins with
 # every other net set aside as special, which it does not route.
+write_db [file join $stage_dir trunk_start.odb]
 source [file join $flow_dir trunks.tcl]
 pin_access
 set trunk_rule [[lindex $trunks 0] getNonDefaultRule]
@@ -131,10 +132,12 @@ proc trunk_diodes {} {
 trunk_antennas
 
 # Trunks that the router still left off the rule are drawn again among the
-# others, held as they are, and joined once more: up to two times.
-for {set pass 1} {$pass <= 2} {incr pass} {
+# others, held as they are, and joined once more: up to three times.
+for {set pass 1} {$pass <= 3} {incr pass} {
     set off [trunks::off_rule_nets $trunks 4000]
-    puts "route: [llength $off] trunk nets off the rule after trunk pass $pass[expr {[llength $off] ? ": [lmap net $off { $net getName }]" : ""}]"
+    set crowded [trunks::crowded_nets $trunks]
+    puts "route: [llength $off] trunk nets off the rule and [llength $crowded] too near another after trunk pass $pass[expr {[llength $off] + [llength $crowded] ? ": [lmap net [concat $off $crowded] { $net getName }]" : ""}]"
+    foreach net $crowded { if {$net ni $off} { lappend off $net } }
     if {![llength $off]} break
     set held {}
     foreach net $trunks { if {$net ni $off} { lappend held $net; $net setSpecial } }
@@ -156,10 +159,13 @@ trunks::hold $block $trunks
 hold_routing_layers
 detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
 
+# The last round keeps a margin of 15% below the rule in place of 30%: on
+# layout B26 seven nets into SRAM pins kept their faults through three
+# rounds at 30%, with no row near their wires for a diode.
 set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]
 for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     puts "route: $antennas antenna violations, repair round $round"
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin [expr {$round < 3 ? 30 : 15}]
     hold_routing_layers
     detailed_route -output_drc [file join $stage_dir drc.rpt] -droute_end_iter 64 -verbose 1
     set antennas [check_antennas -report_file [file join $stage_dir antenna.rpt]]

@@ -1176,13 +1176,20 @@ proc trunks::place_free {y x0 x1} {
 # or up to 15 um past their ends, then under its corridors, so that a stack
 # of its own joins it to the trunk. Returns 1, or 0 where no place is free, and then with fallback the
 # cell stands in the row above the pin's cell for the legalizer to place,
-# else where it stood.
-proc trunks::place_beside {cell pin beside {fallback 1}} {
+# else where it stood. With near {x y} the columns and rows nearest to that
+# point come first, and with limit no place further from it counts.
+proc trunks::place_beside {cell pin beside {fallback 1} {near {}} {limit 0}} {
     set master [$cell getMaster]
     set width [$master getWidth]
     set height $::trunks::row_height
     lassign [[$beside getInst] getLocation] dx dy
     lassign [pin_point_of $beside] px py
+    set span_reach 60000
+    if {[llength $near]} {
+        lassign $near px py
+        set dy $py
+        if {$limit > 0} { set span_reach $limit }
+    }
     set box [[$master findMTerm $pin] getBBox]
     set offset [expr {([$box xMin] + [$box xMax]) / 2}]
 
@@ -1193,7 +1200,7 @@ proc trunks::place_beside {cell pin beside {fallback 1}} {
         set xc [expr {($x0 + $x1) / 2}]
         if {($xc - $::trunks::column_start) % $::trunks::column_pitch != 0} continue
         set gap [expr {abs($xc - $px) + ($py < $y0 ? $y0 - $py : ($py > $y1 ? $py - $y1 : 0))}]
-        if {$gap > 60000} continue
+        if {$gap > $span_reach} continue
         lappend spans [list $gap $xc $y0 $y1]
     }
     # Then places under the trunk's corridors within 40 um, for a column of
@@ -1205,7 +1212,7 @@ proc trunks::place_beside {cell pin beside {fallback 1}} {
         set yr [expr {($y0 + $y1) / 2}]
         set xc [expr {min(max($px, $x0 + 2 * $::trunks::met5_half), $x1 - 2 * $::trunks::met5_half)}]
         set gap [expr {abs($xc - $px) + abs($yr - $py)}]
-        if {$gap > 60000} continue
+        if {$gap > $span_reach} continue
         lappend corridors [list [expr {$gap + 100000}] $xc $yr $yr]
     }
     foreach span [concat [lsort -integer -index 0 $spans] [lsort -integer -index 0 $corridors]] {
@@ -1221,6 +1228,7 @@ proc trunks::place_beside {cell pin beside {fallback 1}} {
             lassign [lindex $::trunks::row_spans($y) 0] r0 r1 site orient
             foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
                 set x [expr {$r0 + (($target - $r0) / $site + $shift) * $site}]
+                if {$limit > 0 && abs($x - $px) + abs($y - $py) > $limit} continue
                 if {![place_free $y $x [expr {$x + $width}]]} continue
                 $cell setOrient $orient
                 $cell setLocation $x $y
@@ -1275,6 +1283,106 @@ proc trunks::off_rule_nets {nets reach} {
         if {$off} { lappend found $net }
     }
     return $found
+}
+
+# Trunk nets with a met4 or met5 segment that has a shape of another trunk,
+# or a supply strap, inside its rule's spacing. The router's own antenna
+# cure left two met5 trunks 2.93 um apart, where the rule asks 3.2 um (run
+# R14), and a pin that the router joined left a met4 piece 0.415 um from a
+# supply stripe. Segments are binned on a coarse grid so that each shape
+# meets only its neighbours.
+proc trunks::crowded_nets {nets} {
+    set tech  [[ord::get_db] getTech]
+    set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
+    set bin   [expr {50 * $dbu}]
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    set segments {}
+    set shapes {}
+    array set bins {}
+    array set spacing {}
+    foreach net $nets {
+        set name [$net getName]
+        set rule [$net getNonDefaultRule]
+        foreach layer {met4 met5} {
+            set tech_layer [$tech findLayer $layer]
+            set spacing($name,$layer) [$tech_layer getSpacing]
+            if {$rule ne "NULL"} {
+                set layer_rule [$rule getLayerRule $tech_layer]
+                if {$layer_rule ne "NULL"} { set spacing($name,$layer) [$layer_rule getSpacing] }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $paths begin $wire
+        while {[$paths getNextPath $path]} {
+            while {[$paths getNextShape $piece]} {
+                set shape [$piece cget -shape]
+                if {![$shape isVia]} {
+                    set layer [[$shape getTechLayer] getName]
+                    if {$layer ni {met4 met5}} continue
+                    set box [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    lappend shapes [list $name {*}$box]
+                    set index [llength $segments]
+                    lappend segments [list $name {*}$box]
+                    lassign $box - x0 y0 x1 y1
+                    set halo $spacing($name,$layer)
+                    for {set bx [expr {($x0 - $halo) / $bin}]} {$bx <= ($x1 + $halo) / $bin} {incr bx} {
+                        for {set by [expr {($y0 - $halo) / $bin}]} {$by <= ($y1 + $halo) / $bin} {incr by} {
+                            lappend bins($layer,$bx,$by) $index
+                        }
+                    }
+                    continue
+                }
+                lassign [$shape getViaXY] x y
+                foreach via_box [[$shape getTechVia] getBoxes] {
+                    set layer [[$via_box getTechLayer] getName]
+                    if {$layer ni {met4 met5}} continue
+                    lappend shapes [list $name $layer [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+                }
+            }
+        }
+    }
+    foreach supply [[ord::get_db_block] getNets] {
+        if {[$supply getSigType] ni {POWER GROUND}} continue
+        foreach swire [$supply getSWires] {
+            foreach sbox [$swire getWires] {
+                if {[$sbox isVia]} continue
+                set layer [[$sbox getTechLayer] getName]
+                if {$layer ni {met4 met5}} continue
+                lappend shapes [list [$supply getName] $layer [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    array set found {}
+    foreach shape $shapes {
+        lassign $shape owner layer x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+            for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+                if {![info exists bins($layer,$bx,$by)]} continue
+                foreach index $bins($layer,$bx,$by) {
+                    if {[info exists seen($index)]} continue
+                    set seen($index) 1
+                    lassign [lindex $segments $index] name - sx0 sy0 sx1 sy1
+                    if {$name eq $owner} continue
+                    set dx [expr {max(0, max($x0, $sx0) - min($x1, $sx1))}]
+                    set dy [expr {max(0, max($y0, $sy0) - min($y1, $sy1))}]
+                    if {$dx * $dx + $dy * $dy < $spacing($name,$layer) * $spacing($name,$layer)} {
+                        set found($name) 1
+                        set found($owner) 1
+                    }
+                }
+            }
+        }
+        unset -nocomplain seen
+    }
+    set crowded {}
+    foreach net $nets {
+        if {[info exists found([$net getName])]} { lappend crowded $net }
+    }
+    return $crowded
 }
 
 # Causes of the joins that failed since the last summary
