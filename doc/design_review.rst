@@ -62,7 +62,7 @@ The findings are listed in the order in which they were raised.
        side, with vias to the bar and to the core's met4 straps.
      - The grid, macros and IR checks on the power grid.
      - met: grid, macros and IR pass on the former met5 grid (runs R5 and R8) and on the paired met5
-       straps of the release layout (run R13, 1.10% drop)
+       straps of the release layout (run R16, 1.12% drop)
    * - DR-6
      - The divider's phase after a core reset depends on the releasing edge. A master on the other core
        edge leaves 0.62 ns for AXI inputs and outputs.

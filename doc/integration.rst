@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.08% (19.4 mV at           run R13, release layout (estimate)
+VPWR         1.10% (19.7 mV at           run R16, release layout (estimate)
              ``win_buf0``)
-VGND         1.10% (19.8 mV at           run R13, release layout (estimate)
+VGND         1.12% (20.2 mV at           run R16, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -159,15 +159,15 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R13), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R16), derates
 included.
 
 ============== ============= ============
 Corner         Early (ns)    Late (ns)
 ============== ============= ============
-ss_100C_1v60   3.412         4.045
-tt_025C_1v80   1.865         2.062
-ff_n40C_1v95   1.198         1.371
+ss_100C_1v60   3.805         4.520
+tt_025C_1v80   2.083         2.302
+ff_n40C_1v95   1.345         1.542
 ============== ============= ============
 
 4.3 Clock tree and port budgets
@@ -180,9 +180,9 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       4.468 ns     run R9, project check
-Skew, ``ss_100C_1v60``               0.6 ns       0.450 ns     run R9, project check
-Clock-pin slew, ``tt_025C_1v80``     150 ps       pass         run R9, sign-off
+Insertion delay, ``ss_100C_1v60``    4.5 ns       4.898 ns     run R16, project check (missed)
+Skew, ``ss_100C_1v60``               0.6 ns       1.015 ns     run R16, project check (missed)
+Clock-pin slew, ``tt_025C_1v80``     150 ps       143.8 ps     run R16, sign-off
 ==================================== ============ ============ ===============================
 
 5 Resets
@@ -238,19 +238,22 @@ and leaves at ``scan_out[k]``, and a lockup latch stands wherever it passes from
 ========== ============ =========
 Chains     Clock        Flops
 ========== ============ =========
-0          ``core_clk`` 850
-1, 2       ``core_clk`` 851
-3          ``core_clk`` 856
-4 to 6     ``core_clk`` 851
-7          ``core_clk`` 855
-8 to 10    ``core_clk`` 851
-11         ``core_clk`` 850
-12, 13     ``core_clk`` 851
+0          ``core_clk`` 914
+1, 2       ``core_clk`` 915
+3          ``core_clk`` 920
+4          ``core_clk`` 916
+5          ``core_clk`` 915
+6          ``core_clk`` 916
+7          ``core_clk`` 918
+8          ``core_clk`` 914
+9, 10      ``core_clk`` 915
+11         ``core_clk`` 914
+12, 13     ``core_clk`` 915
 14         ``pix_clk``  2,328
 15         ``pix_clk``  2,324
 ========== ============ =========
 
-The chains hold 16,573 flops in all, with 7 lockup latches, on the release layout of run R13, whose scan
+The chains hold 17,469 flops in all, with 8 lockup latches, on the release layout of run R16, whose scan
 shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
@@ -330,22 +333,22 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R13). No port path touches an SRAM.
+``make reports`` on the release layout (run R16). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
 ============== ====== ===================== =====================
-pixel in       136    6.657, ss             0.192, ff
-pixel out      136    4.042, ss             0.728, ff
-AXI in         79     6.979, ss             0.164, ff
-AXI out        41     6.284, ss             0.288, ff
-result in      1      0.842, ss             0.209, ff
-result out     65     2.803, ss             0.276, ff
-scan out       16     1.211, ss             0.787, ff
+pixel in       136    5.894, ss             0.126, ff
+pixel out      136    5.027, ss             0.645, ff
+AXI in         79     6.249, ss             0.174, ff
+AXI out        41     6.166, ss             0.327, ff
+result in      1      0.257, ss             0.333, ff
+result out     65     2.512, ss             0.418, ff
+scan out       16     0.830, ss             0.771, ff
 ============== ====== ===================== =====================
 
-In shift mode the scan inputs keep 25.207 ns of setup at ss and 0.160 ns of hold at ff, and the scan
-outputs 22.306 ns and 0.787 ns.
+In shift mode the scan inputs keep 24.577 ns of setup at ss and 0.145 ns of hold at ff, and the scan
+outputs 23.834 ns and 0.771 ns.
 
 9 Known Limits
 ==============
@@ -357,16 +360,19 @@ are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
 The items that stand open in ``signoff/pending`` are listed below. Sign-off itself passed on the
-release layout, and all three items come from the late capture clocks that the routed ECO adds to close
-setup.
+release layout, and the release layout has no late capture clock. The clock pins' late arrivals at the
+slow corner lie between 3.882 and 4.898 ns, the latest behind 13 levels of buffers, while the tree builder
+balanced the tree to 70 ps at its own estimate (record R15). A top that balances its own clocks against the
+block should take the arrivals of the timing models (section 8), which carry this spread at the ports.
 
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-Clock trunks        394 trunk pieces below met4 and 59 below double width, beyond     R13
-                    4.6 um of a pin, and 17 shapes of other nets inside the doubled
-                    spacing, on the trunks that the ECO routes again
-Insertion delay     ``core_clk`` 4.936 ns at a register behind a late capture clock   R13
-                    (4.5 ns allowed)
-Clock skew          ``core_clk`` 0.953 ns (0.6 ns allowed)                            R13
+Insertion delay     ``core_clk`` 4.898 ns at ``u_track_ctrl.est[1][38]`` (4.5 ns      R16
+                    allowed)
+Clock skew          ``core_clk`` 1.015 ns, from 3.882 ns at the ``psf_bank7`` SRAM    R16
+                    (0.6 ns allowed)
 =================== ================================================================= ==============
+
+The clock trunks pass the project's check on the release layout: no piece below met4 and none below
+double width beyond 4.6 um of a pin, and no shape of another net inside the doubled spacing.

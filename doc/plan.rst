@@ -1396,6 +1396,7 @@ Figure                              LANES = 4   LANES = 5
 =================================== =========== ===========
 cells, first synthesis (R1, R2)     92,912      105,228
 cells, frozen RTL (R9)              96,077      \-
+cells, with operand copies (R16)    96,968      \-
 ``track_cycles``, at most 2,300     2,188       1,804
 =================================== =========== ===========
 
@@ -1412,6 +1413,12 @@ changes of form and none of function. One-bit flags became packed vectors, so th
 their bits as synthesis does, and the register block's per-window start values became word arrays, so that no
 register write uses a variable part-select base. Every later RTL change cites the sign-off report, review
 row or failing test that needs it.
+
+One such change followed, at commit ``c7fbd49``: the lanes' operand registers of stages 0 and 3 have one
+copy for each multiplier that reads them (section 4.9.1), which changes no function and adds 896 flops. It
+answers the routed setup misses of record R14 (82 endpoints on layout B25, most of them lane products),
+and layout B26 of record R15 missed at 8. The testbench, the mutants (26 of 30, the same four survivors)
+and coverage gave the same results on the changed RTL, and the equivalence proof in CI covers it.
 
 9 Floorplan, Constraints and Layout
 ===================================
@@ -1459,22 +1466,23 @@ Utilization is standard-cell area over the placeable core, which is the row
 area outside keep-outs less the soft placement blockages over the channels.
 At the first synthesis 1,106,446 um2 of cells with scan flops filled 56.0% of
 the 1,977,512 um2 that the outline of that time offered. The present outline
-offers 1,990,372 um2, and the frozen RTL's 1,104,830 um2 of cells fill 55.5%
-of it at the floorplan.
+offers 1,990,372 um2. The frozen RTL's 1,104,830 um2 of cells filled 55.5%
+of it at the floorplan, and with the lanes' operand copies (section 8)
+1,126,367 um2 fill 56.6% (run R16).
 
 Each region must stay at or below 65% at placement. The placed layout of the
-current flow gives the densities below. They count the buffers that placement
+release (run R16) gives the densities below. They count the buffers that placement
 repair adds, and the last column gives the repeaters that it puts into the
 soft-blocked channels, which the densities leave out.
 
 ============== =========== =============== ======= ===============
 Region         Cells (um2) Placeable (um2) Density Repeaters (um2)
 ============== =========== =============== ======= ===============
-front end      228,336     360,862         63.3%   5,863
-window buffers 64,062      112,572         56.9%   6,826
-lane column    828,975     1,330,431       62.3%   58
-PSF block      58,742      123,778         47.5%   20,407
-east strip     29,232      62,730          46.6%   3
+front end      233,367     360,862         64.7%   6,019
+window buffers 69,031      112,572         61.3%   7,306
+lane column    820,365     1,330,431       61.7%   34
+PSF block      60,070      123,778         48.5%   19,846
+east strip     31,868      62,730          50.8%   21
 ============== =========== =============== ======= ===============
 
 9.2 Macros
@@ -1655,9 +1663,21 @@ corridor to them over its length and 6.4 um beyond each end.
 
 Each trunk pin gets a via stack (``L1M1_PR``, ``M1M2_PR`` and ``M2M3_PR``) on
 its li1 shape, a met3 step of at most 4.2 um to its column and an ``M3M4_PR``
-via there. A port starts the stack on its own layer. The pin's met4 end then
-runs along the column to the pin's corridor, at most 40 um away. Before any
-net is drawn, every pin reserves its stack, its met4 end and the via to its
+via there. The stack stands on an access point of the router's pin access
+(``pin_access``), the pin's preferred point first and its other points next,
+those within 0.6 um of the cell's sides left out, because a neighbour's shapes
+stand there. Anywhere else on the li1 shape is the last choice: stacks placed
+so broke the contact and met1 spacing at 64 places of layout B18, and the router
+then routed those trunks again off their rule (record R14). A met3 step keeps
+0.3 um from the supplies' via pads under the met4 straps and from the steps
+of other trunks, and stacks of two trunks stand at least 1.1 um apart.
+
+A port's stack stands 1.2 um inside the die, joined to the pin by a lead on the
+port's layer, and its step is at most 3.4 um, so that its shapes stay as near
+the pin as a cell pin's do (below). No column within 1.5 um of the die's edge
+is used, because a via pad there would cross it. The pin's met4 end then runs
+along the column to the pin's corridor, at most 40 um away. Before any net is
+drawn, every pin reserves its stack, its step, its met4 end and the via to its
 corridor, so that no other trunk closes them.
 
 The limit of 4.2 um is sized for a pin under a met4 strap. The strap closes
@@ -1680,29 +1700,57 @@ rule's spacing.
 9.7.4 Routing Order
 ~~~~~~~~~~~~~~~~~~~
 
+Before that, once the tree is built, every buffer whose input is on a trunk
+leaves the 12 um band along each macro's edge for the first free place beyond
+it. In that band the grid's met4 stripes and met5 straps to the macro leave a
+pin few free columns: on layout B26 six upper-level buffers stood 4 to 10 um
+above win_buf1, a pin of one trunk there found no column, and the router's
+join of it came 0.415 um from a supply stripe (record R15).
+
 The trunks are drawn once placement is final, after global routing, repair and
 antenna repair. The trunk router takes the nets in order of their span,
 longest first, and joins each pin to the net's tree by the cheapest way over
 free columns and corridors, with an ``M4M5_PR`` via at each turn. A pin that
-finds no way is left to the router, and the nets that left pins go first in
-the next of at most four attempts.
+finds no way, and a way more than twice as long as the distance it spans plus
+100 um, count against the net, and such nets go first in the next of at most
+four attempts: one way of 1.3 mm for 77 um slowed its branch by 0.5 ns (record
+R14). A pin that still finds no way is joined by a stack of its own to a met4
+column of its net within a step of it, where one stands within 20 um along
+the column; only a pin that finds neither is left to the router.
 
 The router then routes the trunk nets alone, which joins the drawn wires to
-their pins and takes any pin that the trunk router left, while every other net
-is set aside as a special net. Antenna faults on the trunks are repaired in
-the same pass. The other nets are routed next with the trunks held. The trunks
+their pins and takes any pin left to it, while every other net is set aside as
+a special net. The router's own antenna cure is left out of this pass, because
+the diodes that it added were joined by its own wires, off the rule. Antenna
+faults on the trunks are repaired instead by diodes, each moved to a free place
+beside the pin that it guards, under that pin's column, and joined by a stack
+of its own as above; what three rounds of diodes leave goes to the router's
+own cure. A trunk that the router left off the rule, or within the rule's
+spacing of another trunk or a supply strap, is drawn again among the held
+others and joined once more, up to three times: the router's own cure left two
+met5 trunks 2.93 um apart on layout B25 (record R14). The other nets are routed
+next with the trunks held. The trunks
 are then special nets, which the router leaves as they are, and each met4 shape of a trunk, via
 pads included, is ringed by an obstruction one minimum spacing (0.3 um) wide,
 so that other wires keep the doubled 0.6 um. met5 is closed to the other nets
 by an obstruction over the whole die, because the router's layer ranges alone
 let 143 signal nets cross the window buffers on met5 (run R11).
 
-The ECO holds the trunks in the same way, except a trunk whose pins change:
-one that gains the delay cell of a late capture clock (a copy of a register's
-leaf driver that clocks a register missing setup a little later), or whose
-buffer is resized. Such a trunk loses its wire and is routed again by the
-router with the other changed nets, under the same rule and layers, and the
-router may leave pieces of it off the rule (run R11).
+The ECO holds every trunk in the same way. A late capture clock (the delay
+cell of a copy of a register's leaf driver, which clocks a register missing
+setup a little later) stands in a free place of a row within 60 um of its
+register, with its input under a met4 column of the driver's trunk, and a
+stack of its own joins it to the held trunk, or a column of its own down to
+one of the trunk's corridors. A copy that finds no room for either is taken
+out again, and its register keeps its leaf, so that no trunk is routed again:
+a copy 188 um from its register gave 216 ps of clock-pin slew at the typical
+corner, and trunks routed again by the router kept pieces off the rule
+(records R11 and R14). After a round that changes nothing the reach is 100 um
+once. A trunk whose old pins changed, such as a resized buffer's, would lose
+its wire and be routed again by the router; the ECO's repair leaves out its
+finishing steps, which may change the clock tree. A net into an SRAM pin that keeps an antenna fault through the ECO's
+diode rounds takes a diode in a free place beside its driver: such nets run
+down channels without rows near the pin (record R15).
 
 Signal nets keep to met1 to met4 in every routing step, the ECO's and the
 antenna repairs' included. Their layer range is set again before each detailed

@@ -166,6 +166,26 @@ produce the figure.
      - 0
      - 0
      - 1.325 mm2
+   * - R15
+     - Operand copies, macro bands and the ECO, layouts B26 to B29; whole flow of B29
+     - fe43409
+     - eco
+     - +0.031
+     - 0
+     - 0.028
+     - 0
+     - 0
+     - 1.324 mm2
+   * - R16
+     - Release 1.0, clean build and whole sign-off, layout B29 again
+     - fe43409
+     - final
+     - +0.031
+     - 0
+     - 0.028
+     - 0
+     - 0
+     - 1.324 mm2
 
 2 Records
 =========
@@ -187,3 +207,5 @@ Each record gives the cause, the fix and the figures before and after.
    r12_repeatability
    r13_release
    r14_trunk_joins
+   r15_operand_copies
+   r16_release
