@@ -115,9 +115,15 @@ or to a port touches an SRAM, so the timing models rest on no typical-only view 
 port's input keeps the least margin of the ports, 0.257 ns at ``ss_100C_1v60`` (0.842 ns on the layout of
 record R13).
 
-4 What did not run
+4 Repeatability and CI
+======================
+
+CI (``make ci``) ran on a clean clone of commit ``92de29d``, which holds the release's files and its
+documents, with an empty HOME, and passed 7 of 7 steps, the flow step in 1,071 s. Its final DEF and GDS
+equal those of the release build (the hashes above).
+
+5 What did not run
 ==================
 
-CI (``make ci``) runs the flow to the final layout but not the whole sign-off; its result on the landing
-commit is given in the README. The SRAMs' own timing at the slow and fast corners was not measured, since
-the kit has no such views.
+CI runs the flow to the final layout but not the whole sign-off. The SRAMs' own timing at the slow and fast
+corners was not measured, since the kit has no such views.
