@@ -25,7 +25,8 @@ The whole ``signoff run`` in both modes gave::
     SIGNOFF PASS fgs_tracker: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
 ``lock`` had nothing to compare in the clean checkout, and ``record`` wrote ``runs/signoff.csv`` instead
-of comparing with it. The main figures are listed below.
+of comparing with it. In the project's own folder ``signoff run --only lock`` passed (2 of 2 items) on
+commit ``698b3c9``. The main figures are listed below.
 
 ================================== ============================================
 Figure                             Run R16
