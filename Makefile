@@ -70,7 +70,7 @@ $(BUILD)/pdn/pdn.odb: $(BUILD)/pdn/inputs.sha
 place: $(BUILD)/place/place.odb
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/pdn.odb FORCE
-	$(call stamp,$(BUILD)/pdn/pdn.odb $(FLOW_LIB) $(CONSTRAINTS) flow/place.tcl,PNR=$(PNR))
+	$(call stamp,$(BUILD)/pdn/pdn.odb $(FLOW_LIB) $(CONSTRAINTS) flow/place.tcl flow/clock_top.tcl,PNR=$(PNR))
 
 $(BUILD)/place/place.odb: $(BUILD)/place/inputs.sha
 	$(PNR) flow/place.tcl > $(BUILD)/place/place.log 2>&1 \
@@ -88,12 +88,12 @@ define run_stage
 	@cat $(BUILD)/$(1)/timing.txt
 endef
 
-.PHONY: cts route eco final views layout-picture
+.PHONY: cts route balance eco final views layout-picture
 
 cts: $(BUILD)/cts/cts.odb
 
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/place.odb FORCE
-	$(call stamp,$(BUILD)/place/place.odb $(FLOW_LIB) $(CONSTRAINTS) flow/cts.tcl flow/ports.tcl,PNR=$(PNR))
+	$(call stamp,$(BUILD)/place/place.odb $(FLOW_LIB) $(CONSTRAINTS) flow/cts.tcl flow/clock_top.tcl flow/trunks.tcl flow/ports.tcl,PNR=$(PNR))
 
 $(BUILD)/cts/cts.odb: $(BUILD)/cts/inputs.sha
 	$(call run_stage,cts)
@@ -107,12 +107,22 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 	$(call run_stage,route)
 	@tail -n +1 $(BUILD)/route/summary.txt
 
-# The ECO stage repairs the routed design where it misses setup, hold, slew
-# or capacitance, and otherwise passes it on unchanged.
+# The balance stage evens out the core_clk leaves on the routed design, and
+# the ECO stage repairs it where it misses setup, hold, slew or capacitance.
+# Each passes the design on unchanged where nothing is to do.
+balance: $(BUILD)/balance/balance.odb
+
+$(BUILD)/balance/inputs.sha: $(BUILD)/route/route.odb FORCE
+	$(call stamp,$(BUILD)/route/route.odb $(FLOW_LIB) $(CONSTRAINTS) flow/balance.tcl flow/clock_top.tcl flow/trunks.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK),PNR=$(PNR))
+
+$(BUILD)/balance/balance.odb: $(BUILD)/balance/inputs.sha
+	$(call run_stage,balance)
+	@cat $(BUILD)/balance/balance.txt
+
 eco: $(BUILD)/eco/eco.odb
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
-	$(call stamp,$(BUILD)/route/route.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl flow/trunks.tcl flow/ports.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK) $(FLOW_ECO_HOOK),PNR=$(PNR))
+$(BUILD)/eco/inputs.sha: $(BUILD)/balance/balance.odb FORCE
+	$(call stamp,$(BUILD)/balance/balance.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl flow/trunks.tcl flow/ports.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK) $(FLOW_ECO_HOOK),PNR=$(PNR))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco)

@@ -117,21 +117,49 @@ proc build_signal_tree {port levels leaf_master trunk_master} {
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-# Only the largest buffers and inverters, because smaller ones put core_clk
-# at 4.4 to 5.5 ns of insertion delay against the 4.5 ns target, and these
-# at 3.9 to 4.3. Leaves aim at 0.2 ns at the slow corner, which keeps the
-# typical corner's clock pins under 0.15 ns. The trunks get their
-# non-default rule at routing.
+# The top of the core_clk tree stands since placement (flow/clock_top.tcl).
+# Its taps take the clock pins here, and the tree builder builds the local
+# trees below the taps and below the AXI clock gate, and the pix_clk tree.
+source [file join $flow_dir clock_top.tcl]
+set tree_nets [clock_top::attach_sinks $block]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { lappend tree_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
+lappend tree_nets [[[$block findBTerm pix_clk] getNet] getName]
+detailed_placement
+
+# Only the largest buffers and inverters. Leaves aim at 0.2 ns at the slow
+# corner, which keeps the typical corner's clock pins under 0.15 ns. The
+# trunks get their non-default rule at routing.
 set clock_cells {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16
     sky130_fd_sc_hd__buf_16    sky130_fd_sc_hd__inv_16
 }
 
-# The tree is built on the kit's clock wire estimate. Built on the heavier
-# wires of the routed trunks (0.33 fF/um), core_clk came out 16 to 18 levels
-# deep at 4.2 ns against 10 to 12 levels at 3.3 ns, and the setup paths
-# across it lost the difference to the derates.
-clock_tree_synthesis -buf_list $clock_cells -max_slew 0.2 -apply_ndr none
+# Clock wires are estimated as the double-rule trunks extract at the slow
+# corner: met5 runs west to east and met4 runs north to south.
+set_wire_rc -clock -h_resistance 1.68e-05 -h_capacitance 2.443e-04 -v_resistance 2.24e-04 -v_capacitance 1.615e-04
+
+# The band along each macro's edge is blocked while the tree builder places
+# its cells, so that no tree cell has to move once the tree is balanced.
+set band_blockages {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend band_blockages [odb::dbBlockage_create $block \
+        [expr {[$box xMin] - $clock_top::band}] [expr {[$box yMin] - $clock_top::band}] \
+        [expr {[$box xMax] + $clock_top::band}] [expr {[$box yMax] + $clock_top::band}]]
+}
+clock_tree_synthesis -buf_list $clock_cells -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 -max_slew 0.2 \
+    -apply_ndr none -clk_nets $tree_nets
+foreach blockage $band_blockages { odb::dbBlockage_destroy $blockage }
+
+# Branches below the taps and the AXI clock gate end together within 50 ps
+# at this estimate.
+estimate_parasitics -placement
+lassign [clock_top::balance_taps $block 0.05 0.4] earliest latest
+puts [format "cts: core_clk branches end %.3f to %.3f ns at the slow corner's estimate" $earliest $latest]
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk and leaf nets apart
@@ -203,7 +231,7 @@ proc split_mixed_clock_nets {} {
         set sinks {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {[is_repeater [$iterm getInst]]} { incr repeaters } else { lappend sinks $iterm }
+            if {[is_tree_level [$iterm getInst]]} { incr repeaters } else { lappend sinks $iterm }
         }
         if {$repeaters && [llength $sinks]} {
             puts "cts: [llength $sinks] clock pins of trunk net [$net getName] moved to a copy of its driver"
@@ -268,7 +296,7 @@ proc clear_macro_bands {band} {
             if {![$iterm isOutputSignal] && [is_repeater $inst]} { dict set buffers [$inst getName] $inst }
         }
     }
-    set moved 0
+    set moved {}
     dict for {name inst} $buffers {
         set box [$inst getBBox]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
@@ -284,12 +312,12 @@ proc clear_macro_bands {band} {
             }
             if {[llength $place]} {
                 $inst setLocation {*}$place
-                incr moved
+                lappend moved [$inst getName]
                 break
             }
         }
     }
-    puts "cts: $moved of [dict size $buffers] trunk buffers moved out of the [expr {$band / 1000}] um band along the macros"
+    puts "cts: [llength $moved] of [dict size $buffers] trunk buffers moved out of the [expr {$band / 1000}] um band along the macros[expr {[llength $moved] ? ": [lrange $moved 0 9]" : ""}]"
 }
 clear_macro_bands $macro_band
 detailed_placement

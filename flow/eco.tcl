@@ -7,7 +7,7 @@ source [file join $flow_dir ports.tcl]
 
 set stage_dir [open_stage eco {slow fast}]
 
-read_db [file join $build_dir route route.odb]
+read_db [file join $build_dir balance balance.odb]
 set ::clock_tree_built 1
 read_scene_constraints
 set_kit_rc

@@ -66,6 +66,13 @@ foreach inst [$block getInsts] {
 puts "place: [llength $read_cells] read flops and their multiplexers held beside the data outputs"
 
 # ----------------------------------------------------------------------------
+# Top of the core_clk tree
+# ----------------------------------------------------------------------------
+# Its cells take their sites before the other cells are placed.
+source [file join $flow_dir clock_top.tcl]
+clock_top::build $block
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 # Routability weighs in, because the timing-driven spread alone packed

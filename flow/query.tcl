@@ -36,6 +36,13 @@ proc is_register {inst} {
     regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]
 }
 
+# A cell that passes a clock on: a repeater, or a clock gate in use
+proc is_tree_level {inst} {
+    if {[is_repeater $inst]} { return 1 }
+    set output [$inst findITerm GCLK]
+    expr {$output ne "NULL" && [$output getNet] ne "NULL"}
+}
+
 proc is_repeater {inst} {
     regexp {^sky130_fd_sc_hd__(buf|bufbuf|bufinv|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s|inv|clkinv|clkinvlp)_} \
         [[$inst getMaster] getName]
@@ -62,7 +69,8 @@ proc register_loads {net {limit 2} {depth 0}} {
 }
 
 # Clock trunk nets: those that drive repeaters of a tree, from the clock
-# port down to the last buffer level. A clock gate starts a tree of its own.
+# port down to the last buffer level. A clock gate is a level of the tree
+# where its output is in use, and starts a tree of its own.
 proc clock_trunk_nets {ports} {
     set trunks {}
     set queue {}
@@ -85,7 +93,7 @@ proc clock_trunk_nets {ports} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend outputs [$output getNet] }
                 }
-                if {[is_repeater $inst] && [llength $outputs]} { incr repeaters } else { incr sinks }
+                if {[llength $outputs]} { incr repeaters } else { incr sinks }
                 lappend queue {*}$outputs
             } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
                 incr sinks
