@@ -33,11 +33,7 @@ foreach pair $scene_modes {
 # the slow corner among its clock pins
 proc core_leaves {} {
     set leaves {}
-    set roots [clock_top::tap_cells $::block]
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { lappend roots $inst }
-    }
-    foreach root $roots {
+    foreach root [clock_top::branch_roots $::block] {
         foreach iterm [clock_top::pins_below [[clock_top::output_pin $root] getNet]] {
             set net [$iterm getNet]
             set pin [sta::find_pin [$iterm getName]]
@@ -75,22 +71,29 @@ proc leaf_driver {net} {
     return ""
 }
 
-# Whether the trunk's contacts on the driver's input stay on the input pin of
-# master, which is taken on for the test
-proc keeps_contact {inst master} {
-    set pin [$inst findITerm A]
-    set box [$pin getBBox]
+# Whether the trunk's contacts on the given pins of inst stay on those pins
+# of master, which is taken on for the test
+proc keeps_contact {inst master {pins A}} {
     set contacts {}
-    foreach contact [trunks::wire_boxes [$pin getNet] li1] {
-        lassign $contact x0 y0 x1 y1
-        if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} { lappend contacts $contact }
+    foreach name $pins {
+        set pin [$inst findITerm $name]
+        set box [$pin getBBox]
+        set found 0
+        foreach contact [trunks::wire_boxes [$pin getNet] li1] {
+            lassign $contact x0 y0 x1 y1
+            if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+                lappend contacts [list $name $contact]
+                set found 1
+            }
+        }
+        if {!$found} { return 0 }
     }
-    if {![llength $contacts]} { return 0 }
     set old [$inst getMaster]
     $inst swapMaster $master
-    set box [[$inst findITerm A] getBBox]
     set kept 1
-    foreach contact $contacts {
+    foreach item $contacts {
+        lassign $item name contact
+        set box [[$inst findITerm $name] getBBox]
         lassign $contact x0 y0 x1 y1
         if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} { set kept 0 }
     }
@@ -98,34 +101,122 @@ proc keeps_contact {inst master} {
     return $kept
 }
 
+# Latest clock pin below each branch root, by name
+proc branch_ends {} {
+    set ends {}
+    foreach root [clock_top::branch_roots $::block] {
+        set latest 0.0
+        foreach iterm [clock_top::pins_below [[clock_top::output_pin $root] getNet]] {
+            set latest [expr {max($latest, [get_property [sta::find_pin [$iterm getName]] arrival_max_rise])}]
+        }
+        dict set ends [$root getName] $latest
+    }
+    return $ends
+}
+
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
 # Leaves whose first clock pin comes more than the planned skew before the
-# latest pin get a weaker driver of the same input pin place, as long as
-# their own latest pin stays within the latest. The trunks keep their wires,
-# and only the leaf nets are routed again.
+# latest pin take the next slower driver of the ladder whose input pin still
+# holds the trunk's contacts and which is no wider, so that the trunks keep
+# their wires and only the leaf nets are routed again. A step is kept while
+# the leaf's own latest pin stays within the latest and its output slew
+# within 0.2 ns, which keeps the typical corner under its 150 ps.
 set planned_skew 0.40
-set weaker [dict create \
-    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
-    sky130_fd_sc_hd__clkbuf_8  sky130_fd_sc_hd__clkbuf_4]
+set leaf_slew 0.20
+set ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+            sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+            sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
 
 set leaves [core_leaves]
 lassign [spread $leaves] earliest latest
 set report [open [file join $stage_dir balance.txt] w]
 puts $report [format "routed   core_clk clock pins %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
 
+# Branches with delay cells ahead of their root move to the latest end of
+# the branches without any: the delay cell next to the root takes the one of
+# its family that ends the branch nearest to that, and no later than it by
+# more than 50 ps. The family shares its pins' places, so that no wire
+# changes.
+set ends [branch_ends]
+set fixed {}
+set chains {}
+dict for {name end} $ends {
+    set cell [$block findInst ${name}_delay1]
+    if {$cell eq "NULL"} {
+        lappend fixed $end
+    } elseif {[[$cell getMaster] getName] in $clock_top::delay_cells} {
+        dict set chains $name $cell
+    }
+}
+set target [expr {[llength $fixed] ? [tcl::mathfunc::max {*}$fixed] : [tcl::mathfunc::max {*}[dict values $ends]]}]
+set options {}
+dict for {name cell} $chains {
+    set usable {}
+    foreach master $clock_top::delay_cells {
+        set master [[ord::get_db] findMaster $master]
+        if {$master eq [$cell getMaster] || [keeps_contact $cell $master {A X}]} { lappend usable $master }
+    }
+    dict set options $name $usable
+    set original($name) [$cell getMaster]
+    set best($name) [list [$cell getMaster] [dict get $ends $name]]
+}
+for {set k 0} {$k < [llength $clock_top::delay_cells]} {incr k} {
+    set tried {}
+    dict for {name usable} $options {
+        if {$k >= [llength $usable]} continue
+        [dict get $chains $name] swapMaster [lindex $usable $k]
+        lappend tried $name
+    }
+    if {![llength $tried]} break
+    set timed [branch_ends]
+    foreach name $tried {
+        set end [dict get $timed $name]
+        lassign $best($name) - kept
+        set fits [expr {$end <= $target + 0.05}]
+        set kept_fits [expr {$kept <= $target + 0.05}]
+        if {($fits && (!$kept_fits || abs($target - $end) < abs($target - $kept))) || (!$fits && !$kept_fits && $end < $kept)} {
+            set best($name) [list [lindex [dict get $options $name] $k] $end]
+        }
+    }
+}
+set moved 0
+dict for {name cell} $chains {
+    lassign $best($name) master end
+    $cell swapMaster $master
+    if {$master ne $original($name)} { incr moved }
+}
+set ends [branch_ends]
+puts $report [format "taps     %d of %d branches with delay cells moved towards %.3f ns, branches end %.3f to %.3f ns" \
+    $moved [dict size $chains] $target [tcl::mathfunc::min {*}[dict values $ends]] [tcl::mathfunc::max {*}[dict values $ends]]]
+set leaves [core_leaves]
+lassign [spread $leaves] earliest latest
+
 set swapped {}
-for {set round 1} {$round <= 2} {incr round} {
+set done {}
+for {set round 1} {$round <= 6} {incr round} {
     set candidates {}
     dict for {name figures} $leaves {
         lassign $figures net early late
-        if {$latest - $early <= $planned_skew} continue
+        if {$latest - $early <= $planned_skew || [dict exists $done $name]} continue
         set driver [leaf_driver $net]
-        if {$driver eq "" || ![dict exists $weaker [[$driver getMaster] getName]]} continue
-        set master [[ord::get_db] findMaster [dict get $weaker [[$driver getMaster] getName]]]
-        if {![keeps_contact $driver $master]} continue
-        lappend candidates [list $driver [$driver getMaster] $master $name]
+        if {$driver eq ""} continue
+        set old [$driver getMaster]
+        set next ""
+        foreach master [lrange $ladder [expr {[lsearch -exact $ladder [$old getName]] + 1}] end] {
+            if {[lsearch -exact $ladder [$old getName]] < 0} break
+            set master [[ord::get_db] findMaster $master]
+            if {[$master getWidth] <= [$old getWidth] && [keeps_contact $driver $master]} {
+                set next $master
+                break
+            }
+        }
+        if {$next eq ""} {
+            dict set done $name 1
+            continue
+        }
+        lappend candidates [list $driver $old $next $name]
     }
     if {![llength $candidates]} break
     foreach item $candidates {
@@ -137,15 +228,17 @@ for {set round 1} {$round <= 2} {incr round} {
     foreach item $candidates {
         lassign $item driver old master name
         lassign [dict get $leaves $name] net early late
-        if {$late > $latest} {
+        set slew [get_property [sta::find_pin [[$driver findITerm X] getName]] slew_max]
+        if {$late > $latest || $slew > $leaf_slew} {
             $driver swapMaster $old
+            dict set done $name 1
             continue
         }
         dict set swapped [$driver getName] $net
         incr kept
     }
     set leaves [core_leaves]
-    puts "balance: round $round, $kept of [llength $candidates] early leaves take a weaker driver"
+    puts "balance: round $round, $kept of [llength $candidates] early leaves take a slower driver"
 }
 
 lassign [spread $leaves] earliest latest

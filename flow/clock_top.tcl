@@ -3,19 +3,28 @@
 # ----------------------------------------------------------------------------
 
 # The upper levels of the core_clk tree are drawn here rather than by the
-# tree builder. A port driver feeds the root at the core's centre, the root
-# feeds two spine drivers, one for each half of a vertical spine, and each
-# spine half feeds the drivers of two ribs. A rib is a pair of equal
-# horizontal runs, west and east of the spine, and each run ends in taps at
-# an equal pitch. The four inverting levels keep the clock's phase, and the
-# taps are buffers, so that the AXI clock gate can stand among them. The tree
-# builder then builds the local trees below the taps alone.
+# tree builder. A port driver feeds two spine drivers at the core's centre,
+# one for each half of a vertical spine, and each spine half feeds the
+# drivers of two ribs. A rib is a pair of equal runs west and east of the
+# spine, each run feeds two segments, and each segment ends in taps at an
+# equal pitch. The four inverting levels keep the clock's phase, and the
+# taps are buffers. The tree builder then builds the local trees below the
+# taps alone.
 namespace eval clock_top {
     variable ribs          4
     variable taps_per_run  8
     variable band          12000
     variable tap_reach     100000
     variable tap_spacing   40000
+    variable min_sinks     80
+
+    # Delay cells ahead of taps, fastest first. They share the places of
+    # their input and output pins, so that the balance stage can swap them
+    # on the routed design without touching the trunks' wires.
+    variable delay_cells {
+        sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+        sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+    }
     variable tap_sites     {}
     variable inverter      sky130_fd_sc_hd__clkinv_16
     variable tap_buffer    sky130_fd_sc_hd__clkbuf_16
@@ -222,23 +231,27 @@ proc clock_top::build {block} {
             dict lappend spine_loads $side [$rib_driver findITerm A]
             set segments {}
             for {set segment 0} {$segment < 2} {incr segment} {
-                set centre [expr {$spine_x + $sign * ($segment * $segment_taps + $segment_taps / 2) * $pitch_x}]
-                set segment_driver [place_cell $block ${prefix}_segment_${rib}_${run}_$segment $inverter $centre $rib_y]
-                lappend segments [$segment_driver findITerm A]
                 set loads {}
+                set xs {}
+                set ys {}
                 for {set k 0} {$k < $segment_taps} {incr k} {
                     set index [expr {$segment * $segment_taps + $k}]
                     set tap_x [expr {$spine_x + $sign * ($index * $pitch_x + $pitch_x / 2)}]
                     if {![tap_site_near $tap_x $rib_y]} continue
                     set tap [place_cell $block ${prefix}_tap_${rib}_${run}_$index $tap_buffer $tap_x $rib_y]
                     lappend loads [$tap findITerm A]
+                    lassign [$tap getLocation] tx ty
+                    lappend xs $tx
+                    lappend ys $ty
                     incr taps
                 }
-                if {![llength $loads]} {
-                    odb::dbInst_destroy $segment_driver
-                    set segments [lrange $segments 0 end-1]
-                    continue
-                }
+                if {![llength $loads]} continue
+
+                # The segment driver stands among its taps.
+                set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+                set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+                set segment_driver [place_cell $block ${prefix}_segment_${rib}_${run}_$segment $inverter $middle_x $middle_y]
+                lappend segments [$segment_driver findITerm A]
                 drive $block $segment_driver $loads
             }
             drive $block $rib_driver $segments
@@ -277,7 +290,7 @@ proc clock_top::tap_cells {block} {
     set cells {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[string match ${prefix}_tap_* $name] && ![string match *_delay $name]} { lappend cells $inst }
+        if {[string match ${prefix}_tap_* $name] && ![string match *_delay* $name]} { lappend cells $inst }
     }
     return $cells
 }
@@ -287,6 +300,22 @@ proc clock_top::tap_cells {block} {
 # ----------------------------------------------------------------------------
 # Every clock pin on the core_clk port's net goes to the nearest tap, the
 # SRAM clock pins included.
+proc clock_top::nearest_tap {iterm taps} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    set best ""
+    set best_cost 0
+    foreach tap $taps {
+        lassign $tap inst tx ty net
+        set cost [expr {abs($x - $tx) + abs($y - $ty)}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
 proc clock_top::attach_sinks {block} {
     variable prefix
     set port_net [[$block findBTerm core_clk] getNet]
@@ -313,46 +342,80 @@ proc clock_top::attach_sinks {block} {
     }
 
     foreach iterm $sinks {
-        lassign [$iterm getAvgXY] found x y
-        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-        set best ""
-        set best_cost 0
-        foreach tap $taps {
-            lassign $tap inst tx ty net
-            set cost [expr {abs($x - $tx) + abs($y - $ty)}]
-            if {$best eq "" || $cost < $best_cost} {
-                set best $net
-                set best_cost $cost
-            }
-        }
+        set best [nearest_tap $iterm $taps]
         $iterm disconnect
         $iterm connect $best
         dict incr counts [$best getName]
     }
 
+    # A tap with few clock pins has a local tree far faster than the others,
+    # which no delay step can make up, so its pins go to the next taps.
+    variable min_sinks
+    foreach {name count} [lsort -integer -stride 2 -index 1 $counts] {
+        if {$count >= $min_sinks} break
+        set index [lsearch -index 3 -exact $taps [$block findNet $name]]
+        set tap [lindex $taps $index]
+        set taps [lreplace $taps $index $index]
+        set net [lindex $tap 3]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set best [nearest_tap $iterm $taps]
+            $iterm disconnect
+            $iterm connect $best
+            dict incr counts [$best getName]
+        }
+        dict unset counts $name
+        puts "clock_top: [[lindex $tap 0] getName] gives its $count clock pins to the taps nearby and is removed"
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy [lindex $tap 0]
+    }
+
     # The gate's own tree reaches the reset synchronizer at the west edge,
     # the scan lockup latches and the registers along the PSF channels, so
     # the tree builder needs about twice a tap's delay below it. The gate
-    # therefore stands beside the port driver and takes the port's clock,
-    # so that its branch ends with the taps' branches.
+    # therefore takes the clock of the spine half beside its registers, a
+    # level above the ribs, and stands on the spine at their median row.
     if {$gate ne ""} {
+        set ys {}
+        foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend ys [lindex [[$iterm getInst] getLocation] 1]
+        }
+        set ys [lsort -integer $ys]
+        set median [lindex $ys [expr {[llength $ys] / 2}]]
+        set core [$block getCoreArea]
+        set side [expr {$median >= ([$core yMin] + [$core yMax]) / 2 ? "north" : "south"}]
+        set spine [[[$block findInst ${prefix}_spine_$side] findITerm Y] getNet]
         index $block
-        lassign [[$block findInst ${prefix}_port] getLocation] px py
-        lassign [nearest_site $px $py [[$gate getMaster] getWidth]] px py orient
+        set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+        lassign [nearest_site $spine_x $median [[$gate getMaster] getWidth]] px py orient
         $gate setOrient $orient
         $gate setLocation $px $py
         $gate setPlacementStatus FIRM
-        puts "clock_top: [$gate getName] beside the port driver at ([expr {$px / 1000.0}], [expr {$py / 1000.0}]) um"
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $spine
+        puts "clock_top: [$gate getName] on the $side spine at ([expr {$px / 1000.0}], [expr {$py / 1000.0}]) um"
     }
 
-    set empty 0
     foreach tap $taps {
         lassign $tap inst tx ty net
         if {![dict exists $counts [$net getName]]} {
             puts "clock_top: [$inst getName] has no sinks and is removed"
             odb::dbNet_destroy $net
             odb::dbInst_destroy $inst
-            incr empty
+        }
+    }
+
+    # Drivers left without loads go too.
+    for {set pruned 1} {$pruned} {} {
+        set pruned 0
+        foreach inst [cells $block] {
+            set net [[output_pin $inst] getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] > 1} continue
+            puts "clock_top: [$inst getName] drives no taps and is removed"
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+            odb::dbInst_destroy $inst
+            set pruned 1
         }
     }
     hold $block 1
@@ -364,8 +427,76 @@ proc clock_top::attach_sinks {block} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder gives each SRAM clock pin a leaf of its own, which ends
+# 0.2 to 0.5 ns before the registers' leaves (record R17). Each such pin goes
+# to the nearest leaf of registers within reach that drives fewer than
+# fanout pins, and its own leaf is removed.
+proc clock_top::join_macro_pins {block reach fanout} {
+    set register_leaves {}
+    set lone {}
+    foreach leaf [leaf_drivers $block] {
+        set net [[output_pin $leaf] getNet]
+        set macro_pins {}
+        set others 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_pins $iterm } else { incr others }
+        }
+        if {[llength $macro_pins] && !$others} {
+            lappend lone [list $leaf $macro_pins]
+        } elseif {$others && ![llength $macro_pins]} {
+            lappend register_leaves $leaf
+        }
+    }
+    set moved 0
+    foreach item $lone {
+        lassign $item leaf pins
+        set input [[$leaf findITerm A] getNet]
+        set joined 0
+        foreach pin $pins {
+            lassign [$pin getAvgXY] found px py
+            set best ""
+            foreach candidate $register_leaves {
+                set net [[output_pin $candidate] getNet]
+                if {[llength [$net getITerms]] > $fanout} continue
+                lassign [$candidate getLocation] cx cy
+                set distance [expr {abs($cx - $px) + abs($cy - $py)}]
+                if {$distance > $reach} continue
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $candidate
+                    set best_distance $distance
+                }
+            }
+            if {$best eq ""} continue
+            $pin disconnect
+            $pin connect [[output_pin $best] getNet]
+            incr joined
+        }
+        incr moved $joined
+        if {$joined == [llength $pins]} {
+            set net [[output_pin $leaf] getNet]
+            odb::dbInst_destroy $leaf
+            odb::dbNet_destroy $net
+        }
+    }
+    puts "clock_top: $moved of [tcl::mathop::+ 0 {*}[lmap item $lone { llength [lindex $item 1] }]] SRAM clock pins on leaves of their own moved to register leaves"
+}
+
+# ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
+# Whether an iterm is a register's or a macro's clock pin, as the skew and
+# insertion targets count them: latch enables, such as the scan lockups',
+# are left out.
+proc clock_top::is_clock_pin {iterm} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} { return 1 }
+    set mterm [$iterm getMTerm]
+    expr {[$mterm getSigType] eq "CLOCK" && ![string match GATE* [$mterm getName]]}
+}
+
 # Clock pins below a cell's output, through the tree's buffers, inverters
 # and the clock gate
 proc clock_top::pins_below {net} {
@@ -378,21 +509,16 @@ proc clock_top::pins_below {net} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pins {*}[pins_below [$output getNet]] }
             }
-        } else {
+        } elseif {[is_clock_pin $iterm]} {
             lappend pins $iterm
         }
     }
     return $pins
 }
 
-# Latest late arrival below each branch root: the taps, and the AXI clock
-# gate, whose branch starts a level higher
-proc clock_top::branch_arrivals {block} {
+# Latest late arrival below each of roots, by name
+proc clock_top::root_arrivals {roots} {
     set arrivals {}
-    set roots [tap_cells $block]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { lappend roots $inst }
-    }
     foreach inst $roots {
         set latest ""
         foreach iterm [pins_below [[output_pin $inst] getNet]] {
@@ -408,84 +534,149 @@ proc clock_top::branch_arrivals {block} {
     return $arrivals
 }
 
-# Early branches are slowed to end with the latest one. A tap steps down a
-# ladder of weaker buffers and delay cells ahead of it on its segment, and
-# the AXI clock gate gets delay cells ahead of it. A step is taken back where
-# the branch then ends more than tolerance after the latest branch as it was
-# before, or the tap's output slew passes slew_limit.
-proc clock_top::balance_taps {block tolerance slew_limit {rounds 12}} {
-    variable tap_buffer
-    set delays {{} sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-                sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+# Branch roots: the taps, and the AXI clock gate, whose branch starts at the
+# port
+proc clock_top::branch_roots {block} {
     set roots [tap_cells $block]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { lappend roots $inst }
     }
-    foreach inst $roots {
-        set name [$inst getName]
-        set master [[$inst getMaster] getName]
-        set ladder($name) {}
-        foreach delay $delays {
-            if {$master eq $tap_buffer} {
-                lappend ladder($name) [list $master $delay] [list sky130_fd_sc_hd__clkbuf_8 $delay]
-            } else {
-                lappend ladder($name) [list $master $delay]
-            }
+    return $roots
+}
+
+# Leaf drivers below the branch roots: repeaters that drive clock pins alone,
+# those of the forwarded clock's port and of latches alone left out
+proc clock_top::leaf_drivers {block} {
+    set leaves {}
+    set queue {}
+    foreach root [branch_roots $block] { lappend queue [[output_pin $root] getNet] }
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set below {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] && [is_tree_level $inst]} { lappend below [[output_pin $inst] getNet] }
         }
-        set rung($name) 0
+        if {[llength $below]} {
+            lappend queue {*}$below
+            continue
+        }
+        if {![llength [pins_below $net]]} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} { lappend leaves [$iterm getInst] }
+        }
     }
-    index $block
-    hold $block 0
-    set arrivals [branch_arrivals $block]
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-    for {set round 1} {$round <= $rounds} {incr round} {
-        puts [format "clock_top: balance round %d, branches end %.3f to %.3f ns" $round \
-            [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+    return $leaves
+}
+
+# Roots whose branches end more than tolerance before target are slowed.
+# Every rung of their ladders of {master delay_cell} is timed in turn, all
+# roots on the same rung at once, since a root's rung hardly changes the
+# others' arrivals, and each root then takes the rung that ends its branch
+# nearest to target without passing target by more than tolerance, with its
+# output slew within slew_limit. Returns the arrivals.
+proc clock_top::slow_branches {block roots ladders target tolerance slew_limit} {
+    set arrivals [root_arrivals $roots]
+    set early {}
+    dict for {name arrival} $arrivals {
+        if {$target - $arrival > $tolerance} {
+            lappend early $name
+            set best($name) 0
+            set gap($name) [expr {$target - $arrival}]
+        }
+    }
+    set rungs [tcl::mathfunc::max 1 {*}[lmap name $early { llength [dict get $ladders $name] }]]
+    for {set rung 1} {$rung < $rungs} {incr rung} {
         set stepped {}
-        dict for {name arrival} $arrivals {
-            if {$target - $arrival <= $tolerance || [info exists blocked($name)]} continue
-            if {$rung($name) + 1 >= [llength $ladder($name)]} continue
-            set old [lindex $ladder($name) $rung($name)]
-            incr rung($name)
-            set_rung $block [$block findInst $name] $old [lindex $ladder($name) $rung($name)]
+        foreach name $early {
+            set ladder [dict get $ladders $name]
+            if {$rung >= [llength $ladder]} continue
+            set_rung $block [$block findInst $name] [lindex $ladder [expr {$rung - 1}]] [lindex $ladder $rung]
             lappend stepped $name
         }
         if {![llength $stepped]} break
         estimate_parasitics -placement
-        set arrivals [branch_arrivals $block]
-        set undone 0
+        set timed [root_arrivals $roots]
         foreach name $stepped {
-            set inst [$block findInst $name]
-            set slew [get_property [sta::find_pin [[output_pin $inst] getName]] slew_max]
-            if {[dict get $arrivals $name] > $target + $tolerance || $slew > $slew_limit} {
-                set old [lindex $ladder($name) $rung($name)]
-                incr rung($name) -1
-                set_rung $block $inst $old [lindex $ladder($name) $rung($name)]
-                # A weaker buffer that breaks the slew limit leaves the
-                # ladder, and the delay cells go on with the strong one.
-                if {$slew > $slew_limit && [lindex $old 0] ne $tap_buffer} {
-                    set kept {}
-                    foreach step $ladder($name) {
-                        if {[lindex $step 0] eq $tap_buffer || $step eq [lindex $ladder($name) $rung($name)]} { lappend kept $step }
-                    }
-                    set rung($name) [lsearch -exact $kept [lindex $ladder($name) $rung($name)]]
-                    set ladder($name) $kept
-                    incr undone
-                    continue
-                }
-                set blocked($name) 1
-                puts [format "clock_top: %s stays at %s, the next step ends it at %.3f ns with a slew of %.3f ns" \
-                    $name [lindex $ladder($name) $rung($name)] [dict get $arrivals $name] $slew]
-                incr undone
+            set arrival [dict get $timed $name]
+            set slew [get_property [sta::find_pin [[output_pin [$block findInst $name]] getName]] slew_max]
+            if {$slew > $slew_limit || $arrival > $target + $tolerance} continue
+            if {abs($target - $arrival) < $gap($name)} {
+                set best($name) $rung
+                set gap($name) [expr {abs($target - $arrival)}]
             }
         }
-        if {$undone} {
-            estimate_parasitics -placement
-            set arrivals [branch_arrivals $block]
+    }
+    foreach name $early {
+        set ladder [dict get $ladders $name]
+        set last [expr {min($rungs, [llength $ladder]) - 1}]
+        if {$last != $best($name)} {
+            set_rung $block [$block findInst $name] [lindex $ladder $last] [lindex $ladder $best($name)]
         }
     }
+    estimate_parasitics -placement
+    root_arrivals $roots
+}
+
+# Early branches are slowed to end with the latest one: a tap by a weaker
+# buffer and a delay cell ahead of it on its segment, the AXI clock gate by
+# delay cells ahead of it, and then each leaf by a weaker buffer, so that no
+# new trunk net comes in below the taps. Delay cells in place of leaves came
+# out up to 0.7 ns later once routed than at this estimate (record R18).
+# Returns the earliest and latest clock pin.
+proc clock_top::balance {block tolerance tap_slew leaf_slew} {
+    variable tap_buffer
+    variable delay_cells
+    set delays [concat {{}} $delay_cells]
+    set long [lindex $delay_cells end]
+    foreach first $delay_cells { lappend delays [list $long $first] }
+    lappend delays [list $long $long $long]
+    index $block
+    hold $block 0
+
+    set roots [branch_roots $block]
+    set ladders {}
+    foreach inst $roots {
+        set master [[$inst getMaster] getName]
+        set ladder {}
+        foreach delay $delays {
+            lappend ladder [list $master $delay]
+            if {$master ne $tap_buffer} continue
+            lappend ladder [list sky130_fd_sc_hd__clkbuf_8 $delay] [list sky130_fd_sc_hd__clkbuf_4 $delay]
+        }
+        dict set ladders [$inst getName] $ladder
+    }
+    set arrivals [root_arrivals $roots]
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set arrivals [slow_branches $block $roots $ladders $target $tolerance $tap_slew]
+    puts [format "clock_top: branches end %.3f to %.3f ns" \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
+
+    set leaves {}
+    set ladders {}
+    set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+    foreach inst [leaf_drivers $block] {
+        set first [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$first < 0} continue
+        lappend leaves $inst
+        dict set ladders [$inst getName] [lmap size [lrange $sizes $first end] { list $size {} }]
+    }
+    set arrivals [slow_branches $block $leaves $ladders $target $tolerance $leaf_slew]
+    puts [format "clock_top: %d leaves end %.3f to %.3f ns" [llength $leaves] \
+        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
     hold $block 1
-    list [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+    set earliest ""
+    set latest ""
+    foreach root $roots {
+        foreach iterm [pins_below [[output_pin $root] getNet]] {
+            set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+            if {$earliest eq "" || $arrival < $earliest} { set earliest $arrival }
+            if {$latest eq "" || $arrival > $latest} { set latest $arrival }
+        }
+    }
+    list $earliest $latest
 }
 
 proc clock_top::clock_input {inst} {
@@ -494,30 +685,34 @@ proc clock_top::clock_input {inst} {
     return $pin
 }
 
-# A tap's master, and the delay cell ahead of it, from rung old to rung new
+# A root's master, and the chain of delay cells ahead of it, from rung old to
+# rung new
 proc clock_top::set_rung {block inst old new} {
-    lassign $old old_master old_delay
-    lassign $new master delay
+    lassign $old old_master old_delays
+    lassign $new master delays
     if {$master ne $old_master} { $inst swapMaster [[ord::get_db] findMaster $master] }
-    if {$delay eq $old_delay} return
+    if {$delays eq $old_delays} return
     set name [$inst getName]_delay
-    set existing [$block findInst $name]
-    if {$existing ne "NULL"} {
-        set input [[$existing findITerm A] getNet]
-        set output [[$existing findITerm X] getNet]
-        [clock_input $inst] disconnect
-        [clock_input $inst] connect $input
-        odb::dbInst_destroy $existing
+    set input [clock_input $inst]
+    for {set k 1} {[$block findInst $name$k] ne "NULL"} {incr k} {
+        set cell [$block findInst $name$k]
+        set source [[$cell findITerm A] getNet]
+        set output [[$cell findITerm X] getNet]
+        $input disconnect
+        $input connect $source
+        odb::dbInst_destroy $cell
         odb::dbNet_destroy $output
     }
-    if {$delay eq ""} return
-    set input [clock_input $inst]
     lassign [$inst getLocation] x y
-    set cell [place_cell $block $name $delay $x $y]
-    [$cell findITerm A] connect [$input getNet]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    $input disconnect
-    $input connect $net
-    [$cell findITerm X] connect $net
+    set k 0
+    foreach delay [lreverse $delays] {
+        set cell [place_cell $block $name[incr k] $delay $x $y]
+        [$cell findITerm A] connect [$input getNet]
+        set net [odb::dbNet_create $block [$cell getName]_net]
+        $net setSigType CLOCK
+        $input disconnect
+        $input connect $net
+        [$cell findITerm X] connect $net
+        set input [$cell findITerm A]
+    }
 }

@@ -128,20 +128,25 @@ foreach inst [$block getInsts] {
 lappend tree_nets [[[$block findBTerm pix_clk] getNet] getName]
 detailed_placement
 
-# Only the largest buffers and inverters. Leaves aim at 0.2 ns at the slow
-# corner, which keeps the typical corner's clock pins under 0.15 ns. The
-# trunks get their non-default rule at routing.
+# Only the largest buffers and inverters. Leaves aim at 0.16 ns at the slow
+# corner on this estimate: at 0.2 ns, 51 clock pins of layout B30 came to
+# 160 ps at the typical corner once routed, where 150 ps is allowed, since
+# leaf nets run on the lower layers with more resistance than the trunks'
+# wire model below. The trunks get their non-default rule at routing.
 set clock_cells {
     sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16
     sky130_fd_sc_hd__buf_16    sky130_fd_sc_hd__inv_16
 }
 
 # Clock wires are estimated as the double-rule trunks extract at the slow
-# corner: met5 runs west to east and met4 runs north to south.
+# corner (record R17): met5 runs west to east and met4 north to south. With
+# 14.4% more of each, for the trunk router's longer ways, the local trees
+# came out deeper and layout B34 ended 0.47 ns later once routed.
 set_wire_rc -clock -h_resistance 1.68e-05 -h_capacitance 2.443e-04 -v_resistance 2.24e-04 -v_capacitance 1.615e-04
 
 # The band along each macro's edge is blocked while the tree builder places
-# its cells, so that no tree cell has to move once the tree is balanced.
+# its cells. The few that it still puts there, such as the leaf beside an
+# SRAM clock pin, leave the band below before the tree is balanced.
 set band_blockages {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -150,16 +155,9 @@ foreach inst [$block getInsts] {
         [expr {[$box xMin] - $clock_top::band}] [expr {[$box yMin] - $clock_top::band}] \
         [expr {[$box xMax] + $clock_top::band}] [expr {[$box yMax] + $clock_top::band}]]
 }
-clock_tree_synthesis -buf_list $clock_cells -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 -max_slew 0.2 \
+clock_tree_synthesis -buf_list $clock_cells -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16 -max_slew 0.16 \
     -apply_ndr none -clk_nets $tree_nets
 foreach blockage $band_blockages { odb::dbBlockage_destroy $blockage }
-
-# Branches below the taps and the AXI clock gate end together within 50 ps
-# at this estimate.
-estimate_parasitics -placement
-lassign [clock_top::balance_taps $block 0.05 0.4] earliest latest
-puts [format "cts: core_clk branches end %.3f to %.3f ns at the slow corner's estimate" $earliest $latest]
-detailed_placement
 
 # ----------------------------------------------------------------------------
 # Trunk and leaf nets apart
@@ -242,15 +240,6 @@ proc split_mixed_clock_nets {} {
 
 split_mixed_clock_nets
 
-# The test signal trees come after the clock trees, since their buffers in
-# the rows first cost the clock tree 0.6 ns of insertion delay.
-# Clusters of scan_en are bounded in span as well as count: with a count
-# limit alone, a leaf cluster along a macro edge left 2.1 ns of slew at its
-# scan enables. Upper levels drive few loads, since they span the die.
-build_signal_tree scan_en   {{24 120} {6 400} {4 1000} {4 2000} {2 4000}} sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
-build_signal_tree scan_mode {{1 0} {4 4000}} sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
-puts "cts: port buffers added on [join [buffer_input_ports sky130_fd_sc_hd__buf_8]]"
-
 # Tree buffers on the trunks keep out of a band along each macro's edge,
 # where the grid's met4 stripes and met5 straps to the macro leave a trunk
 # pin few free columns. On layout B26 six upper-level buffers stood 4 to
@@ -320,6 +309,28 @@ proc clear_macro_bands {band} {
     puts "cts: [llength $moved] of [dict size $buffers] trunk buffers moved out of the [expr {$band / 1000}] um band along the macros[expr {[llength $moved] ? ": [lrange $moved 0 9]" : ""}]"
 }
 clear_macro_bands $macro_band
+detailed_placement
+
+# SRAM clock pins join the register leaves near them.
+clock_top::join_macro_pins $block 150000 48
+
+# Branches below the taps and the AXI clock gate, and then the leaves, are
+# slowed to end within 50 ps of the latest at this estimate. Leaves keep
+# 0.16 ns of slew at the slow corner, as the tree builder's leaves do.
+estimate_parasitics -placement
+lassign [clock_top::balance $block 0.05 0.4 0.16] earliest latest
+puts [format "cts: core_clk clock pins %.3f to %.3f ns at the slow corner's estimate" $earliest $latest]
+detailed_placement
+
+# The test signal trees come after the clock trees, since their buffers in
+# the rows first cost the clock tree 0.6 ns of insertion delay.
+# Clusters of scan_en are bounded in span as well as count: with a count
+# limit alone, a leaf cluster along a macro edge left 2.1 ns of slew at its
+# scan enables. Upper levels drive few loads, since they span the die.
+build_signal_tree scan_en   {{24 120} {6 400} {4 1000} {4 2000} {2 4000}} sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+build_signal_tree scan_mode {{1 0} {4 4000}} sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8
+puts "cts: port buffers added on [join [buffer_input_ports sky130_fd_sc_hd__buf_8]]"
+
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -132,8 +132,8 @@ proc trunk_diodes {} {
 trunk_antennas
 
 # Trunks that the router still left off the rule are drawn again among the
-# others, held as they are, and joined once more: up to three times.
-for {set pass 1} {$pass <= 3} {incr pass} {
+# others, held as they are, and joined once more: up to five times.
+for {set pass 1} {$pass <= 5} {incr pass} {
     set off [trunks::off_rule_nets $trunks 4000]
     set crowded [trunks::crowded_nets $trunks]
     puts "route: [llength $off] trunk nets off the rule and [llength $crowded] too near another after trunk pass $pass[expr {[llength $off] + [llength $crowded] ? ": [lmap net [concat $off $crowded] { $net getName }]" : ""}]"
