@@ -118,16 +118,20 @@ proc branch_ends {} {
 # Balance
 # ----------------------------------------------------------------------------
 # Leaves whose first clock pin comes more than the planned skew before the
-# latest pin take the next slower driver of the ladder whose input pin still
+# latest pin take the next slower driver of their family whose input pin still
 # holds the trunk's contacts and which is no wider, so that the trunks keep
 # their wires and only the leaf nets are routed again. A step is kept while
 # the leaf's own latest pin stays within the latest and its output slew
 # within 0.2 ns, which keeps the typical corner under its 150 ps.
 set planned_skew 0.40
 set leaf_slew 0.20
-set ladder {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
-            sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-            sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set ladders {
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+     sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+    {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6
+     sky130_fd_sc_hd__buf_4}
+}
 
 set leaves [core_leaves]
 lassign [spread $leaves] earliest latest
@@ -139,6 +143,7 @@ puts $report [format "routed   core_clk clock pins %.3f to %.3f ns, skew %.3f ns
 # its family that ends the branch nearest to that, and no later than it by
 # more than 50 ps. The family shares its pins' places, so that no wire
 # changes.
+clock_top::hold $block 0
 set ends [branch_ends]
 set fixed {}
 set chains {}
@@ -204,8 +209,11 @@ for {set round 1} {$round <= 6} {incr round} {
         if {$driver eq ""} continue
         set old [$driver getMaster]
         set next ""
+        set ladder {}
+        foreach family $ladders {
+            if {[$old getName] in $family} { set ladder $family }
+        }
         foreach master [lrange $ladder [expr {[lsearch -exact $ladder [$old getName]] + 1}] end] {
-            if {[lsearch -exact $ladder [$old getName]] < 0} break
             set master [[ord::get_db] findMaster $master]
             if {[$master getWidth] <= [$old getWidth] && [keeps_contact $driver $master]} {
                 set next $master
@@ -241,6 +249,7 @@ for {set round 1} {$round <= 6} {incr round} {
     puts "balance: round $round, $kept of [llength $candidates] early leaves take a slower driver"
 }
 
+clock_top::hold $block 1
 lassign [spread $leaves] earliest latest
 puts $report [format "balanced core_clk clock pins %.3f to %.3f ns, skew %.3f ns, %d leaf drivers changed, before routing" \
     $earliest $latest [expr {$latest - $earliest}] [dict size $swapped]]

@@ -14,7 +14,7 @@ namespace eval clock_top {
     variable ribs          4
     variable taps_per_run  8
     variable band          12000
-    variable tap_reach     100000
+    variable tap_reach     60000
     variable tap_spacing   40000
     variable min_sinks     80
 
@@ -128,8 +128,8 @@ proc clock_top::nearest_site {x y width {reach 400000}} {
 
 # A tap goes where a free site lies within tap_reach of its place on the
 # rib, and no other tap stands within tap_spacing of that site. Over a macro
-# its clock pins go to the taps nearby instead: taps moved into the same
-# channel between the PSF banks left the trunk router no free corridors.
+# its clock pins go to the taps nearby instead: the trunks of taps moved into
+# the narrow channels between the PSF banks stayed off the rule.
 proc clock_top::tap_site_near {x y} {
     variable tap_reach
     variable tap_spacing
@@ -620,12 +620,11 @@ proc clock_top::slow_branches {block roots ladders target tolerance slew_limit} 
 }
 
 # Early branches are slowed to end with the latest one: a tap by a weaker
-# buffer and a delay cell ahead of it on its segment, the AXI clock gate by
-# delay cells ahead of it, and then each leaf by a weaker buffer, so that no
-# new trunk net comes in below the taps. Delay cells in place of leaves came
-# out up to 0.7 ns later once routed than at this estimate (record R18).
-# Returns the earliest and latest clock pin.
-proc clock_top::balance {block tolerance tap_slew leaf_slew} {
+# buffer and a chain of delay cells ahead of it on its segment, the AXI
+# clock gate by delay cells ahead of it. Leaves are left to the balance stage
+# on the routed design: weaker leaves at this estimate came out up to 0.7 ns
+# later once routed (record R18). Returns the earliest and latest clock pin.
+proc clock_top::balance {block tolerance tap_slew} {
     variable tap_buffer
     variable delay_cells
     set delays [concat {{}} $delay_cells]
@@ -653,18 +652,6 @@ proc clock_top::balance {block tolerance tap_slew leaf_slew} {
     puts [format "clock_top: branches end %.3f to %.3f ns" \
         [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 
-    set leaves {}
-    set ladders {}
-    set sizes {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
-    foreach inst [leaf_drivers $block] {
-        set first [lsearch -exact $sizes [[$inst getMaster] getName]]
-        if {$first < 0} continue
-        lappend leaves $inst
-        dict set ladders [$inst getName] [lmap size [lrange $sizes $first end] { list $size {} }]
-    }
-    set arrivals [slow_branches $block $leaves $ladders $target $tolerance $leaf_slew]
-    puts [format "clock_top: %d leaves end %.3f to %.3f ns" [llength $leaves] \
-        [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
     hold $block 1
 
     set earliest ""
