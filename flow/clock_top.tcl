@@ -619,12 +619,14 @@ proc clock_top::slow_branches {block roots ladders target tolerance slew_limit} 
     root_arrivals $roots
 }
 
-# Early branches are slowed to end with the latest one: a tap by a weaker
-# buffer and a chain of delay cells ahead of it on its segment, the AXI
-# clock gate by delay cells ahead of it. Leaves are left to the balance stage
-# on the routed design: weaker leaves at this estimate came out up to 0.7 ns
-# later once routed (record R18). Returns the earliest and latest clock pin.
-proc clock_top::balance {block tolerance tap_slew} {
+# Early branches are slowed to end short_of before the latest one: a tap by
+# a weaker buffer and a chain of delay cells ahead of it on its segment, the
+# AXI clock gate by delay cells ahead of it. The balance stage then takes
+# the padded branches to the latest end on the routed design, since they
+# came out up to 0.5 ns later once routed than on this estimate (record
+# R18). Leaves are left to that stage too: weaker leaves at this estimate
+# came out up to 0.7 ns later. Returns the earliest and latest clock pin.
+proc clock_top::balance {block tolerance tap_slew short_of} {
     variable tap_buffer
     variable delay_cells
     set delays [concat {{}} $delay_cells]
@@ -647,7 +649,7 @@ proc clock_top::balance {block tolerance tap_slew} {
         dict set ladders [$inst getName] $ladder
     }
     set arrivals [root_arrivals $roots]
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $short_of}]
     set arrivals [slow_branches $block $roots $ladders $target $tolerance $tap_slew]
     puts [format "clock_top: branches end %.3f to %.3f ns" \
         [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
