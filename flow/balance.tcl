@@ -199,6 +199,7 @@ set leaves [core_leaves]
 lassign [spread $leaves] earliest latest
 
 set swapped {}
+set originals {}
 set done {}
 for {set round 1} {$round <= 6} {incr round} {
     set candidates {}
@@ -243,10 +244,39 @@ for {set round 1} {$round <= 6} {incr round} {
             continue
         }
         dict set swapped [$driver getName] $net
+        if {![dict exists $originals [$driver getName]]} { dict set originals [$driver getName] $old }
         incr kept
     }
     set leaves [core_leaves]
     puts "balance: round $round, $kept of [llength $candidates] early leaves take a slower driver"
+}
+
+# A weaker leaf or another delay cell has other gate area on its trunk, which
+# can break the antenna rule there: the cells on such a trunk take their
+# masters back.
+set report_file [file join $stage_dir antenna_swaps.rpt]
+if {[check_antennas -report_file $report_file] > 0} {
+    set channel [open $report_file r]
+    set faulty {}
+    foreach {- name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] { dict set faulty $name 1 }
+    close $channel
+    set restored 0
+    dict for {name net} $swapped {
+        set driver [$block findInst $name]
+        set trunk [[$driver findITerm A] getNet]
+        if {![dict exists $faulty [$trunk getName]]} continue
+        $driver swapMaster [dict get $originals $name]
+        dict unset swapped $name
+        incr restored
+    }
+    dict for {name cell} $chains {
+        if {![dict exists $faulty [[[$cell findITerm A] getNet] getName]]} continue
+        if {[$cell getMaster] eq $original($name)} continue
+        $cell swapMaster $original($name)
+        incr restored
+    }
+    puts "balance: $restored cells take their masters back on [dict size $faulty] nets with antenna faults"
+    set leaves [core_leaves]
 }
 
 clock_top::hold $block 1
