@@ -138,24 +138,22 @@ lassign [spread $leaves] earliest latest
 set report [open [file join $stage_dir balance.txt] w]
 puts $report [format "routed   core_clk clock pins %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
 
-# Branches with delay cells ahead of their root move to the latest end of
-# the branches without any: the delay cell next to the root takes the one of
-# its family that ends the branch nearest to that, and no later than it by
-# more than 50 ps. The family shares its pins' places, so that no wire
-# changes.
+# Branches with delay cells ahead of their root move up towards the latest
+# branch: the delay cell next to the root takes the one of its family that
+# ends the branch nearest to it, never later. The family shares its pins'
+# places, so that no wire changes. Moved to the latest end of the branches
+# without delay cells, with 50 ps over it allowed, the padded branches of
+# layout B39 ended 47 ps after the latest and left the skew 54 ps wider.
 clock_top::hold $block 0
 set ends [branch_ends]
-set fixed {}
 set chains {}
 dict for {name end} $ends {
     set cell [$block findInst ${name}_delay1]
-    if {$cell eq "NULL"} {
-        lappend fixed $end
-    } elseif {[[$cell getMaster] getName] in $clock_top::delay_cells} {
+    if {$cell ne "NULL" && [[$cell getMaster] getName] in $clock_top::delay_cells} {
         dict set chains $name $cell
     }
 }
-set target [expr {[llength $fixed] ? [tcl::mathfunc::max {*}$fixed] : [tcl::mathfunc::max {*}[dict values $ends]]}]
+set target [tcl::mathfunc::max {*}[dict values $ends]]
 set options {}
 dict for {name cell} $chains {
     set usable {}
@@ -179,8 +177,8 @@ for {set k 0} {$k < [llength $clock_top::delay_cells]} {incr k} {
     foreach name $tried {
         set end [dict get $timed $name]
         lassign $best($name) - kept
-        set fits [expr {$end <= $target + 0.05}]
-        set kept_fits [expr {$kept <= $target + 0.05}]
+        set fits [expr {$end <= $target}]
+        set kept_fits [expr {$kept <= $target}]
         if {($fits && (!$kept_fits || abs($target - $end) < abs($target - $kept))) || (!$fits && !$kept_fits && $end < $kept)} {
             set best($name) [list [lindex [dict get $options $name] $k] $end]
         }
