@@ -153,3 +153,32 @@ The findings are listed in the order in which they were raised.
        registers and after a lost frame. A zero pivot gives the lost flag.
      - Bench run ``psf_edge``.
      - met: run ``psf_edge`` loses a star and recovers it from the start registers
+
+2 Findings from the Layout
+==========================
+
+The following finding came from the layout-figure check of release 1.0, not from a review of the plan.
+Its cause was measured in record R17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 28 8 28 20 10
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - L-1
+     - The tree builder's binary tree of 12 to 14 levels, balanced to 70 ps on its own wire model, meets
+       trunks that are routed 14% longer than estimated and carry 65% more capacitance once the signal
+       nets run beside them: ``core_clk`` insertion 4.898 ns and skew 1.015 ns at end of life on layout B29
+       (release 1.0).
+     - major
+     - A drawn top of four levels (spine, ribs, segments, taps) on sites taken before placement, local
+       trees below the taps on the double-rule wire model, tap and leaf steps at the tree stage, and a leaf
+       balance stage after routing (doc/plan.rst, section 7.1).
+     - Layout-figure check in ``make checks`` on the release layout; records R18 and R19.
+     - insertion delay met: 4.318 ns on layout B40 (run R19); skew open: 0.751 ns, listed in
+       ``signoff/pending``

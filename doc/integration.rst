@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.10% (19.7 mV at           run R16, release layout (estimate)
+VPWR         1.09% (19.7 mV at           run R19, release layout (estimate)
              ``win_buf0``)
-VGND         1.12% (20.2 mV at           run R16, release layout (estimate)
+VGND         1.12% (20.1 mV at           run R19, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -159,15 +159,15 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R16), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R19), derates
 included.
 
 ============== ============= ============
 Corner         Early (ns)    Late (ns)
 ============== ============= ============
-ss_100C_1v60   3.805         4.520
-tt_025C_1v80   2.083         2.302
-ff_n40C_1v95   1.345         1.542
+ss_100C_1v60   3.311         3.928
+tt_025C_1v80   1.822         2.014
+ff_n40C_1v95   1.180         1.352
 ============== ============= ============
 
 4.3 Clock tree and port budgets
@@ -180,10 +180,14 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       4.898 ns     run R16, project check (missed)
-Skew, ``ss_100C_1v60``               0.6 ns       1.015 ns     run R16, project check (missed)
-Clock-pin slew, ``tt_025C_1v80``     150 ps       143.8 ps     run R16, sign-off
+Insertion delay, ``ss_100C_1v60``    4.5 ns       4.318 ns     run R19, project check
+Skew, ``ss_100C_1v60``               0.6 ns       0.751 ns     run R19, project check (missed)
+Clock-pin slew, ``tt_025C_1v80``     150 ps       143.3 ps     run R19, sign-off
 ==================================== ============ ============ ===============================
+
+The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
+arrival with the derates, is 3.009 to 4.318 ns at ``ss_100C_1v60``, 1.692 to 2.291 ns at
+``tt_025C_1v80`` and 1.113 to 1.585 ns at ``ff_n40C_1v95`` (``make reports``, run R19).
 
 5 Resets
 ========
@@ -333,22 +337,22 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R16). No port path touches an SRAM.
+``make reports`` on the release layout (run R19). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
 ============== ====== ===================== =====================
-pixel in       136    5.894, ss             0.126, ff
-pixel out      136    5.027, ss             0.645, ff
-AXI in         79     6.249, ss             0.174, ff
-AXI out        41     6.166, ss             0.327, ff
-result in      1      0.257, ss             0.333, ff
-result out     65     2.512, ss             0.418, ff
-scan out       16     0.830, ss             0.771, ff
+pixel in       136    5.793, ss             0.146, ff
+pixel out      136    2.887, ss             0.710, ff
+AXI in         79     7.063, ss             0.237, ff
+AXI out        41     6.201, ss             0.320, ff
+result in      1      0.319, ss             0.204, ff
+result out     65     2.820, ss             0.432, ff
+scan out       16     1.034, ss             0.657, ff
 ============== ====== ===================== =====================
 
-In shift mode the scan inputs keep 24.577 ns of setup at ss and 0.145 ns of hold at ff, and the scan
-outputs 23.834 ns and 0.771 ns.
+In shift mode the scan inputs keep 24.206 ns of setup at ss and 0.244 ns of hold at ff, and the scan
+outputs 23.674 ns and 0.657 ns.
 
 9 Known Limits
 ==============
@@ -359,19 +363,16 @@ The kit ships only a typical Liberty view of ``sky130_sram_2kbyte_1rw1r_32x512_8
 are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
-The items that stand open in ``signoff/pending`` are listed below. Sign-off itself passed on the
-release layout, and the release layout has no late capture clock. The clock pins' late arrivals at the
-slow corner lie between 3.882 and 4.898 ns, the latest behind 13 levels of buffers, while the tree builder
-balanced the tree to 70 ps at its own estimate (record R15). A top that balances its own clocks against the
+The item that stands open in ``signoff/pending`` is listed below. The clock pins' late arrivals at the
+slow corner lie between 3.567 and 4.318 ns on the release layout, with seven registers behind late
+capture clocks of the ECO, which count in that spread. A top that balances its own clocks against the
 block should take the arrivals of the timing models (section 8), which carry this spread at the ports.
 
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-Insertion delay     ``core_clk`` 4.898 ns at ``u_track_ctrl.est[1][38]`` (4.5 ns      R16
-                    allowed)
-Clock skew          ``core_clk`` 1.015 ns, from 3.882 ns at the ``psf_bank7`` SRAM    R16
-                    (0.6 ns allowed)
+Clock skew          ``core_clk`` 0.751 ns, from 3.567 ns at                            R19
+                    ``lane[2].u_jac_lane.flux_0_y[9]`` (0.6 ns allowed)
 =================== ================================================================= ==============
 
 The clock trunks pass the project's check on the release layout: no piece below met4 and none below

@@ -1383,6 +1383,93 @@ the reset synchronizers pass the raw resets.
 The trunks of the ``core_clk`` and ``pix_clk`` trees, from the root to the last buffer level, run on met4 and
 met5 at double width and spacing. Section 9.7 derives their wiring.
 
+7.1 core_clk Tree
+-----------------
+
+The upper levels of the ``core_clk`` tree are drawn by the flow (``flow/clock_top.tcl``), and the tree
+builder builds only the local trees below their taps. A port driver beside the ``core_clk`` pin feeds two
+spine drivers at the core's centre. Each drives one half of a vertical spine on the core's centre line,
+which feeds the drivers of two ribs. A rib is a pair of runs of equal length, west and east of the spine,
+on the rows at one eighth, three eighths, five eighths and seven eighths of the core's height. Each run
+feeds up to two segment drivers, and each segment ends in up to four tap buffers at a pitch of one
+sixteenth of the core's width. A tap stands at its planned place where a free site lies within 60 um of
+it outside the 12 um band along the macros, and no other tap within 40 um. The other planned taps fall over
+the SRAMs, and their clock pins go to the taps nearby: taps moved into the channels between the PSF banks
+left the trunk router no free corridor, and the trunks of taps in the 60 um channel between the two PSF
+columns and in the east strip stayed off the rule through every redraw (record R18). A segment driver
+stands among its taps. The cells of these levels take their sites before placement, so that no other cell
+stands there.
+
+Every clock pin goes to the nearest tap at the tree stage. A tap that receives fewer than 80 gives them to
+the taps nearby, since its local tree would end far earlier than any delay step can make up. The tree
+builder gives each SRAM clock pin a leaf of its own, which ended 0.2 to 0.5 ns before the registers on
+layout B29 (record R17), so each such pin then joins the nearest register leaf within 150 um that drives
+fewer than 48 pins, and its own leaf goes.
+
+The AXI clock gate takes its clock from the spine half beside its registers, on the spine at their
+median row, which is one level above the ribs. Its own tree reaches the reset synchronizer at the west
+edge, the scan lockup latches and the registers along the PSF channels, and the tree builder needs about
+1.9 ns below it, against 0.8 to 1.2 ns below a tap, so that a gate among the taps ended its branch 0.9 ns
+after theirs. ``pix_clk`` is left to the tree builder under the trunk rule.
+
+The drawn levels are inverters (``clkinv_16``), four from the port to the segments, so that the taps
+(``clkbuf_16``) and the gate see the clock in its own phase. The load of a level is its wire at the
+extracted capacitance of the double-rule trunks, 0.1615 fF/um on met4 and 0.2443 fF/um on met5 with the
+signal nets routed beside them (record R17), plus the input pins that it drives. One ``clkinv_16`` drives
+about 0.35 pF at the slow corner with 0.4 ns of slew, so that a level takes at most some 1,200 um of met5
+or 1,000 um of met4. The spine, the runs and the segments are cut to that, which gives four drawn levels
+from the port to the taps, with a fanout of 2 to 4 each. The local trees then need two to four levels for
+up to 1,100 clock pins a tap, with leaves of at most 64 pins. The tree builder's clock wire model is the
+same extracted RC, and its leaves aim at 0.2 ns of slew at the slow corner, which keeps the typical
+corner's clock pins under 0.15 ns. A model with 14.4% more of each, for the trunk router's longer ways,
+gave deeper local trees that ended 0.4 to 0.5 ns later (record R18).
+
+The latency budget below is planned at ``ss_100C_1v60``, late, with the long-life derates (cells 1.134,
+nets 1.05). It plans 4.2 ns of the 4.5 ns insertion target, which leaves 0.3 ns to routing, and 0.4 ns of
+the 0.6 ns skew target. Arrivals are given at each level's output. The run column follows the latest
+clock pin's path on the final layout of release 1.1, with sign-off's parasitics (record R19).
+
+======================== ====== ====== ================================ ======== ======== ========
+Level                    Cells  Fanout Wire                             Load     Planned  Run
+                                                                        (pF)     (ns)     (ns)
+======================== ====== ====== ================================ ======== ======== ========
+Port, chip's driver      \-     2      20 um                            0.05     0.15     0.16
+Port driver              1      2      340 um met5, 1,040 um met4       0.33     0.60     0.60
+Spine drivers            2      5      795 um met4                      0.28     1.10     1.15
+Rib drivers              8      1 - 2  up to 1,213 um met5              0.37     1.60     1.43
+Segment drivers          up to  1 - 4  up to 606 um met5 and 60 um      0.20     1.90     1.53
+                         16            met4 to moved taps
+Taps                     up to  1      a few um                         0.05     2.20     1.81
+                         64
+Local trees              \-     \-     2 to 4 levels, leaves of 64 pins \-       3.50     4.30
+Latest clock pin                                                                 3.50     4.32
+======================== ====== ====== ================================ ======== ======== ========
+
+The drawn levels come in under their plan on the release layout, but the local tree of the tap at the
+west edge of the PSF columns on the northern rib, which takes the clock pins of the channels east of it
+since no tap stands in those channels, has six levels and takes 2.49 ns. That local tree misses its planned
+figure, and the insertion delay, 4.318 ns, is within the 4.5 ns target but over the 4.2 ns planned. The
+fix there is a tap in the PSF channels whose trunks keep the rule, which the release does not have
+(record R18).
+
+The local trees differ with their pin counts, so early branches are slowed, in two steps. At the tree
+stage a tap can take a weaker buffer (``clkbuf_8`` or ``clkbuf_4``) and a chain of up to three delay
+cells ahead of it, and the gate the delay cells alone. Every step of these ladders is timed, and each
+branch takes the one that ends it nearest to 0.2 ns before the latest branch, with a tap's output slew
+within 0.4 ns. The tree stage stops short of the latest end, because padded branches came out up to
+0.5 ns later once routed than at that estimate, and the latest path of layout B38 ran through a padded tap
+(record R18). The delay cells come from one family (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) whose
+input and output pins share their places. The balance stage on the routed and extracted design
+(``flow/balance.tcl``) then swaps the delay cell next to each padded tap within that family, so that its
+branch ends nearest to the latest branch and never after it, and no wire changes. It also gives each leaf
+whose first clock pin comes more than 0.4 ns before the latest pin a slower driver of its family with the
+same input pin place and no more width, while the leaf's own latest pin stays within the latest and its
+slew within 0.2 ns, and routes those leaf nets again. A cell whose swap breaks the antenna rule on its
+trunk, since the gate area there changes, takes its master back. The late side has no such step, because
+its leaves are already the largest clock buffers. Skew is planned at 0.15 ns among the taps, 0.1 ns within
+a local tree and the rest of the 0.4 ns for the size of the steps. A late capture clock of the ECO counts
+in the skew like any other clock pin.
+
 8 Size
 ======
 
@@ -1727,7 +1814,7 @@ beside the pin that it guards, under that pin's column, and joined by a stack
 of its own as above; what three rounds of diodes leave goes to the router's
 own cure. A trunk that the router left off the rule, or within the rule's
 spacing of another trunk or a supply strap, is drawn again among the held
-others and joined once more, up to three times: the router's own cure left two
+others and joined once more, up to five times: the router's own cure left two
 met5 trunks 2.93 um apart on layout B25 (record R14). The other nets are routed
 next with the trunks held. The trunks
 are then special nets, which the router leaves as they are, and each met4 shape of a trunk, via

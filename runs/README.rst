@@ -186,6 +186,26 @@ produce the figure.
      - 0
      - 0
      - 1.324 mm2
+   * - R17
+     - Where the ``core_clk`` insertion delay goes, layout B29 measured stage by stage
+     - a92ebe4
+     - final
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R18
+     - Drawn top of the ``core_clk`` tree, layouts B30 to B37 (figures of B30, whole sign-off)
+     - 77c6f55
+     - final
+     - +0.056
+     - 0
+     - 0.128
+     - 0
+     - 0
+     - 1.345 mm2
 
 2 Records
 =========
@@ -209,3 +229,5 @@ Each record gives the cause, the fix and the figures before and after.
    r14_trunk_joins
    r15_operand_copies
    r16_release
+   r17_clock_latency
+   r18_drawn_tree_top
