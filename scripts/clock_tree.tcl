@@ -147,8 +147,8 @@ proc clock_ports {block} {
 #         gate, register, latch, macro, data, load (a cell with no output
 #         in use, such as a balancing load), port
 # A trunk net drives at least one cell that carries the clock further
-# (buffer, inverter, multiplexer); a leaf net drives only clock pins,
-# clock gates and ports.
+# (buffer, inverter, multiplexer, or a clock gate with a tree below it); a
+# leaf net drives only clock pins, clock gates without one, and ports.
 proc clock_network {block} {
     set nets [dict create]
     set pins {}
@@ -179,6 +179,9 @@ proc clock_network {block} {
                 if {[$mterm getSigType] eq "CLOCK"} {
                     lappend pins [list $pin gate $port]
                     foreach next [output_nets $inst] { lappend queue [list $next $port] }
+                    # A gate that drives a tree of its own is a level of the tree, so
+                    # the net into it is a trunk.
+                    if {[llength [output_nets $inst]]} { set kind trunk }
                 } else {
                     lappend pins [list $pin data $port]
                 }
