@@ -179,6 +179,6 @@ Its cause was measured in record R17.
      - A drawn top of four levels (spine, ribs, segments, taps) on sites taken before placement, local
        trees below the taps on the double-rule wire model, tap and leaf steps at the tree stage, and a leaf
        balance stage after routing (doc/plan.rst, section 7.1).
-     - Layout-figure check in ``make checks`` on the release layout; records R18 and R19.
-     - insertion delay met: 4.318 ns on layout B40 (run R19); skew open: 0.751 ns, listed in
+     - Layout-figure check in ``make checks`` on the release layout; records R18 to R21.
+     - insertion delay met: 4.318 ns on layout B40 (run R21); skew open: 0.751 ns, listed in
        ``signoff/pending``

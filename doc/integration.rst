@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.09% (19.7 mV at           run R19, release layout (estimate)
+VPWR         1.09% (19.7 mV at           run R21, release layout (estimate)
              ``win_buf0``)
-VGND         1.12% (20.1 mV at           run R19, release layout (estimate)
+VGND         1.12% (20.1 mV at           run R21, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -159,7 +159,7 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R19), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R21), derates
 included.
 
 ============== ============= ============
@@ -180,14 +180,14 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       4.318 ns     run R19, project check
-Skew, ``ss_100C_1v60``               0.6 ns       0.751 ns     run R19, project check (missed)
-Clock-pin slew, ``tt_025C_1v80``     150 ps       143.3 ps     run R19, sign-off
+Insertion delay, ``ss_100C_1v60``    4.5 ns       4.318 ns     run R21, project check
+Skew, ``ss_100C_1v60``               0.6 ns       0.751 ns     run R21, project check (missed)
+Clock-pin slew, ``tt_025C_1v80``     150 ps       143.3 ps     run R21, sign-off
 ==================================== ============ ============ ===============================
 
 The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
 arrival with the derates, is 3.009 to 4.318 ns at ``ss_100C_1v60``, 1.692 to 2.291 ns at
-``tt_025C_1v80`` and 1.113 to 1.585 ns at ``ff_n40C_1v95`` (``make reports``, run R19).
+``tt_025C_1v80`` and 1.113 to 1.585 ns at ``ff_n40C_1v95`` (``make reports``, run R21).
 
 5 Resets
 ========
@@ -242,22 +242,16 @@ and leaves at ``scan_out[k]``, and a lockup latch stands wherever it passes from
 ========== ============ =========
 Chains     Clock        Flops
 ========== ============ =========
-0          ``core_clk`` 914
-1, 2       ``core_clk`` 915
-3          ``core_clk`` 920
-4          ``core_clk`` 916
-5          ``core_clk`` 915
-6          ``core_clk`` 916
-7          ``core_clk`` 918
-8          ``core_clk`` 914
-9, 10      ``core_clk`` 915
-11         ``core_clk`` 914
-12, 13     ``core_clk`` 915
-14         ``pix_clk``  2,328
-15         ``pix_clk``  2,324
+0, 8, 11   ``core_clk`` 914
+3          ``core_clk`` 921
+7          ``core_clk`` 919
+the other  ``core_clk`` 915
+nine
+14         ``pix_clk``  2,327
+15         ``pix_clk``  2,325
 ========== ============ =========
 
-The chains hold 17,469 flops in all, with 8 lockup latches, on the release layout of run R16, whose scan
+The chains hold 17,469 flops in all on the release layout of run R21, whose scan
 shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
@@ -337,7 +331,7 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R19). No port path touches an SRAM.
+``make reports`` on the release layout (run R21). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
@@ -371,7 +365,7 @@ block should take the arrivals of the timing models (section 8), which carry thi
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-Clock skew          ``core_clk`` 0.751 ns, from 3.567 ns at                            R19
+Clock skew          ``core_clk`` 0.751 ns, from 3.567 ns at                            R21
                     ``lane[2].u_jac_lane.flux_0_y[9]`` (0.6 ns allowed)
 =================== ================================================================= ==============
 

@@ -1396,7 +1396,7 @@ sixteenth of the core's width. A tap stands at its planned place where a free si
 it outside the 12 um band along the macros, and no other tap within 40 um. The other planned taps fall over
 the SRAMs, and their clock pins go to the taps nearby: taps moved into the channels between the PSF banks
 left the trunk router no free corridor, and the trunks of taps in the 60 um channel between the two PSF
-columns and in the east strip stayed off the rule through every redraw (record R18). A segment driver
+columns and in the east strip stayed off the rule through every redraw (record R20). A segment driver
 stands among its taps. The cells of these levels take their sites before placement, so that no other cell
 stands there.
 
@@ -1422,12 +1422,12 @@ from the port to the taps, with a fanout of 2 to 4 each. The local trees then ne
 up to 1,100 clock pins a tap, with leaves of at most 64 pins. The tree builder's clock wire model is the
 same extracted RC, and its leaves aim at 0.2 ns of slew at the slow corner, which keeps the typical
 corner's clock pins under 0.15 ns. A model with 14.4% more of each, for the trunk router's longer ways,
-gave deeper local trees that ended 0.4 to 0.5 ns later (record R18).
+gave deeper local trees that ended 0.4 to 0.5 ns later (record R19).
 
 The latency budget below is planned at ``ss_100C_1v60``, late, with the long-life derates (cells 1.134,
 nets 1.05). It plans 4.2 ns of the 4.5 ns insertion target, which leaves 0.3 ns to routing, and 0.4 ns of
 the 0.6 ns skew target. Arrivals are given at each level's output. The run column follows the latest
-clock pin's path on the final layout of release 1.1, with sign-off's parasitics (record R19).
+clock pin's path on the final layout of release 1.1, with sign-off's parasitics (record R21).
 
 ======================== ====== ====== ================================ ======== ======== ========
 Level                    Cells  Fanout Wire                             Load     Planned  Run
@@ -1450,7 +1450,7 @@ west edge of the PSF columns on the northern rib, which takes the clock pins of 
 since no tap stands in those channels, has six levels and takes 2.49 ns. That local tree misses its planned
 figure, and the insertion delay, 4.318 ns, is within the 4.5 ns target but over the 4.2 ns planned. The
 fix there is a tap in the PSF channels whose trunks keep the rule, which the release does not have
-(record R18).
+(record R20).
 
 The local trees differ with their pin counts, so early branches are slowed, in two steps. At the tree
 stage a tap can take a weaker buffer (``clkbuf_8`` or ``clkbuf_4``) and a chain of up to three delay
@@ -1458,7 +1458,7 @@ cells ahead of it, and the gate the delay cells alone. Every step of these ladde
 branch takes the one that ends it nearest to 0.2 ns before the latest branch, with a tap's output slew
 within 0.4 ns. The tree stage stops short of the latest end, because padded branches came out up to
 0.5 ns later once routed than at that estimate, and the latest path of layout B38 ran through a padded tap
-(record R18). The delay cells come from one family (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) whose
+(records R19 and R20). The delay cells come from one family (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) whose
 input and output pins share their places. The balance stage on the routed and extracted design
 (``flow/balance.tcl``) then swaps the delay cell next to each padded tap within that family, so that its
 branch ends nearest to the latest branch and never after it, and no wire changes. It also gives each leaf
@@ -1558,18 +1558,18 @@ of it at the floorplan, and with the lanes' operand copies (section 8)
 1,126,367 um2 fill 56.6% (run R16).
 
 Each region must stay at or below 65% at placement. The placed layout of the
-release (run R16) gives the densities below. They count the buffers that placement
+release (run R21) gives the densities below. They count the buffers that placement
 repair adds, and the last column gives the repeaters that it puts into the
 soft-blocked channels, which the densities leave out.
 
 ============== =========== =============== ======= ===============
 Region         Cells (um2) Placeable (um2) Density Repeaters (um2)
 ============== =========== =============== ======= ===============
-front end      233,367     360,862         64.7%   6,019
-window buffers 69,031      112,572         61.3%   7,306
-lane column    820,365     1,330,431       61.7%   34
-PSF block      60,070      123,778         48.5%   19,846
-east strip     31,868      62,730          50.8%   21
+front end      234,360     360,862         64.9%   6,057
+window buffers 69,148      112,572         61.4%   7,373
+lane column    819,187     1,330,431       61.6%   68
+PSF block      60,519      123,778         48.9%   20,169
+east strip     31,354      62,730          50.0%   3
 ============== =========== =============== ======= ===============
 
 9.2 Macros

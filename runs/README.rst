@@ -197,7 +197,7 @@ produce the figure.
      - -
      - -
    * - R18
-     - Drawn top of the ``core_clk`` tree, layouts B30 to B37 (figures of B30, whole sign-off)
+     - Drawn top of the ``core_clk`` tree, layout B30, whole sign-off
      - 77c6f55
      - final
      - +0.056
@@ -206,6 +206,36 @@ produce the figure.
      - 0
      - 0
      - 1.345 mm2
+   * - R19
+     - Balancing at the tree stage, layouts B31 to B34
+     - working files
+     - route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - R20
+     - Balancing on the routed design, layouts B35 to B39
+     - 00aa85b
+     - balance
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+   * - R21
+     - Release 1.1, clean build and whole sign-off, layout B40
+     - cfcd0a4
+     - final
+     - +0.035
+     - 0
+     - 0.134
+     - 0
+     - 0
+     - 1.338 mm2
 
 2 Records
 =========
@@ -231,3 +261,6 @@ Each record gives the cause, the fix and the figures before and after.
    r16_release
    r17_clock_latency
    r18_drawn_tree_top
+   r19_tree_stage_balance
+   r20_routed_balance
+   r21_release
