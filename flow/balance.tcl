@@ -138,24 +138,22 @@ lassign [spread $leaves] earliest latest
 set report [open [file join $stage_dir balance.txt] w]
 puts $report [format "routed   core_clk clock pins %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
 
-# Branches with delay cells ahead of their root move up towards the latest
-# branch: the delay cell next to the root takes the one of its family that
-# ends the branch nearest to it, never later. The family shares its pins'
-# places, so that no wire changes. Moved to the latest end of the branches
-# without delay cells, with 50 ps over it allowed, the padded branches of
-# layout B39 ended 47 ps after the latest and left the skew 54 ps wider.
+# Every branch has a delay cell of one family next to its root, set to the
+# family's middle at the tree stage, whose pins share their places, so that
+# a swap within the family changes no wire. Each round times every branch
+# with that cell at each master of the family, takes as the common end the
+# latest of the branches' earliest possible ends, so that the latest branch
+# is made earlier where it can be, and gives each branch the master that
+# ends it nearest to that end, never later. Moved to the latest end with
+# 50 ps over it allowed, the padded branches of layout B39 ended 47 ps
+# after the latest and left the skew 54 ps wider.
 clock_top::hold $block 0
-set ends [branch_ends]
 set chains {}
-dict for {name end} $ends {
-    set cell [$block findInst ${name}_delay1]
-    if {$cell ne "NULL" && [[$cell getMaster] getName] in $clock_top::delay_cells} {
-        dict set chains $name $cell
-    }
-}
-set target [tcl::mathfunc::max {*}[dict values $ends]]
 set options {}
-dict for {name cell} $chains {
+dict for {name end} [branch_ends] {
+    set cell [$block findInst ${name}_delay1]
+    if {$cell eq "NULL" || [[$cell getMaster] getName] ni $clock_top::delay_cells} continue
+    dict set chains $name $cell
     set usable {}
     foreach master $clock_top::delay_cells {
         set master [[ord::get_db] findMaster $master]
@@ -163,36 +161,53 @@ dict for {name cell} $chains {
     }
     dict set options $name $usable
     set original($name) [$cell getMaster]
-    set best($name) [list [$cell getMaster] [dict get $ends $name]]
 }
-for {set k 0} {$k < [llength $clock_top::delay_cells]} {incr k} {
-    set tried {}
-    dict for {name usable} $options {
-        if {$k >= [llength $usable]} continue
-        [dict get $chains $name] swapMaster [lindex $usable $k]
-        lappend tried $name
-    }
-    if {![llength $tried]} break
-    set timed [branch_ends]
-    foreach name $tried {
-        set end [dict get $timed $name]
-        lassign $best($name) - kept
-        set fits [expr {$end <= $target}]
-        set kept_fits [expr {$kept <= $target}]
-        if {($fits && (!$kept_fits || abs($target - $end) < abs($target - $kept))) || (!$fits && !$kept_fits && $end < $kept)} {
-            set best($name) [list [lindex [dict get $options $name] $k] $end]
+set moved {}
+for {set round 1} {$round <= 3} {incr round} {
+    set current {}
+    dict for {name cell} $chains { dict set current $name [$cell getMaster] }
+    set ends {}
+    set fixed {}
+    for {set k 0} {$k < [llength $clock_top::delay_cells]} {incr k} {
+        set tried {}
+        dict for {name usable} $options {
+            if {$k >= [llength $usable]} continue
+            [dict get $chains $name] swapMaster [lindex $usable $k]
+            lappend tried $name
+        }
+        if {![llength $tried]} break
+        set timed [branch_ends]
+        foreach name $tried { dict set ends $name $k [dict get $timed $name] }
+        dict for {name end} $timed {
+            if {![dict exists $chains $name]} { dict set fixed $name $end }
         }
     }
+    set target [tcl::mathfunc::max {*}[dict values $fixed] \
+        {*}[lmap {name timed} $ends { tcl::mathfunc::min {*}[dict values $timed] }]]
+    set changed 0
+    dict for {name timed} $ends {
+        set best_k ""
+        dict for {k end} $timed {
+            if {$best_k eq "" || ($end <= $target + 1e-4 && ($best_end > $target + 1e-4 || $end > $best_end))
+                || ($end > $target + 1e-4 && $best_end > $target + 1e-4 && $end < $best_end)} {
+                set best_k $k
+                set best_end $end
+            }
+        }
+        set master [lindex [dict get $options $name] $best_k]
+        [dict get $chains $name] swapMaster $master
+        if {$master ne [dict get $current $name]} { incr changed }
+        if {$master ne $original($name)} { dict set moved $name 1 } else { dict unset moved $name }
+    }
+    set after [branch_ends]
+    set leaves [core_leaves]
+    lassign [spread $leaves] earliest latest
+    puts $report [format "taps     round %d: %d of %d delay cells changed towards %.3f ns, branches end %.3f to %.3f ns, clock pins %.3f to %.3f ns, skew %.3f ns" \
+        $round $changed [dict size $chains] $target [tcl::mathfunc::min {*}[dict values $after]] \
+        [tcl::mathfunc::max {*}[dict values $after]] $earliest $latest [expr {$latest - $earliest}]]
+    if {!$changed} break
 }
-set moved 0
-dict for {name cell} $chains {
-    lassign $best($name) master end
-    $cell swapMaster $master
-    if {$master ne $original($name)} { incr moved }
-}
-set ends [branch_ends]
-puts $report [format "taps     %d of %d branches with delay cells moved towards %.3f ns, branches end %.3f to %.3f ns" \
-    $moved [dict size $chains] $target [tcl::mathfunc::min {*}[dict values $ends]] [tcl::mathfunc::max {*}[dict values $ends]]]
+puts $report [format "taps     %d of %d branches with delay cells on another master than at the tree stage" [dict size $moved] [dict size $chains]]
 set leaves [core_leaves]
 lassign [spread $leaves] earliest latest
 
