@@ -22,12 +22,9 @@ if {$parasitics ni {spef estimate trunks}} { lappend missing "parasitics source 
 if {![file isfile $def]} { lappend missing $def }
 if {$parasitics in {spef trunks} && ![file isfile $spef]} { lappend missing "SPEF '$spef'" }
 if {$moved_file ne "" && ![file isfile $moved_file]} { lappend missing $moved_file }
-verdict [expr {![llength $missing]}] "inputs present[listed $missing]"
-if {[llength $missing]} { finish_check "CLOCK LATENCY SPLIT" }
+require_inputs "CLOCK LATENCY SPLIT" $missing
 
-read_layout $def slow
-read_sdc [file join $repo_dir constraints func.sdc]
-set_propagated_clock [all_clocks]
+read_func_layout $def
 puts "note layout $def, parasitics $parasitics [expr {$spef ne "" ? $spef : ""}]"
 
 set network [clock_network $block]

@@ -59,6 +59,20 @@ proc read_layout {def {role ""}} {
 
 proc um {value} { expr {$value / double($::dbu)} }
 
+# Ends the check named name when any of its inputs is missing
+proc require_inputs {name missing} {
+    verdict [expr {![llength $missing]}] "inputs present[listed $missing]"
+    if {[llength $missing]} { finish_check $name }
+}
+
+# The layout with the slow corner's Liberty, timed in the functional mode
+# with propagated clocks
+proc read_func_layout {def} {
+    read_layout $def slow
+    read_sdc [file join $::repo_dir constraints func.sdc]
+    set_propagated_clock [all_clocks]
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
