@@ -71,8 +71,19 @@ proc leaf_driver {net} {
     return ""
 }
 
+# Whether the point lies on one of the pin's li1 shapes
+proc on_pin_shape {iterm x y} {
+    foreach item [$iterm getGeometries] {
+        lassign $item layer rect
+        if {[$layer getName] ne "li1"} continue
+        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} { return 1 }
+    }
+    return 0
+}
+
 # Whether the trunk's contacts on the given pins of inst stay on those pins
-# of master, which is taken on for the test
+# of master, which is taken on for the test: each contact within the pin's
+# outline, and its middle, where the cut lands, on one of the pin's shapes
 proc keeps_contact {inst master {pins A}} {
     set contacts {}
     foreach name $pins {
@@ -81,7 +92,8 @@ proc keeps_contact {inst master {pins A}} {
         set found 0
         foreach contact [trunks::wire_boxes [$pin getNet] li1] {
             lassign $contact x0 y0 x1 y1
-            if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+            if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]
+                && [on_pin_shape $pin [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} {
                 lappend contacts [list $name $contact]
                 set found 1
             }
@@ -93,9 +105,11 @@ proc keeps_contact {inst master {pins A}} {
     set kept 1
     foreach item $contacts {
         lassign $item name contact
-        set box [[$inst findITerm $name] getBBox]
+        set pin [$inst findITerm $name]
+        set box [$pin getBBox]
         lassign $contact x0 y0 x1 y1
-        if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} { set kept 0 }
+        if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]
+            || ![on_pin_shape $pin [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} { set kept 0 }
     }
     $inst swapMaster $old
     return $kept
@@ -122,7 +136,9 @@ proc branch_ends {} {
 # holds the trunk's contacts and which is no wider, so that the trunks keep
 # their wires and only the leaf nets are routed again. A step is kept while
 # the leaf's own latest pin stays within the latest and its output slew
-# within 0.2 ns, which keeps the typical corner under its 150 ps.
+# within 0.2 ns, which keeps the typical corner under its 150 ps. The
+# inverter families are there since the tree builder's leaves include
+# clkinv_16 and inv_16, which held the earliest clock pins of layout B44.
 set planned_skew 0.40
 set leaf_slew 0.20
 set ladders {
@@ -131,6 +147,10 @@ set ladders {
      sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
     {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6
      sky130_fd_sc_hd__buf_4}
+    {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+     sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
+    {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6
+     sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_2}
 }
 
 set leaves [core_leaves]
@@ -208,6 +228,70 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$changed} break
 }
 puts $report [format "taps     %d of %d branches with delay cells on another master than at the tree stage" [dict size $moved] [dict size $chains]]
+
+# Branches that still end more than 50 ps before the latest, most of them
+# without a delay cell, take the next weaker root of the same family whose
+# input and output pins hold the trunks' contacts, while the branch ends
+# within the latest and the root's output slew stays within 0.4 ns, the
+# tree stage's limit. On layout B44 the earliest clock pins lay below taps
+# without delay cells, 0.64 ns before the latest.
+set root_ladders {
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
+set root_slew 0.40
+set root_originals {}
+set root_done {}
+for {set round 1} {$round <= 3} {incr round} {
+    set ends [branch_ends]
+    set target [tcl::mathfunc::max {*}[dict values $ends]]
+    set candidates {}
+    dict for {name end} $ends {
+        if {$target - $end <= 0.05 || [dict exists $root_done $name]} continue
+        set root [$block findInst $name]
+        set old [$root getMaster]
+        set pins [expr {[$root findITerm CLK] ne "NULL" ? {CLK GCLK} : {A X}}]
+        set next ""
+        foreach ladder $root_ladders {
+            set at [lsearch -exact $ladder [$old getName]]
+            if {$at < 0} continue
+            foreach master [lrange $ladder [expr {$at + 1}] end] {
+                set master [[ord::get_db] findMaster $master]
+                if {[$master getWidth] <= [$old getWidth] && [keeps_contact $root $master $pins]} {
+                    set next $master
+                    break
+                }
+            }
+        }
+        if {$next eq ""} {
+            dict set root_done $name 1
+            continue
+        }
+        lappend candidates [list $root $old $next]
+    }
+    if {![llength $candidates]} break
+    foreach item $candidates {
+        lassign $item root old master
+        $root swapMaster $master
+    }
+    set timed [branch_ends]
+    set kept 0
+    foreach item $candidates {
+        lassign $item root old master
+        set slew [get_property [sta::find_pin [[clock_top::output_pin $root] getName]] slew_max]
+        if {[dict get $timed [$root getName]] > $target || $slew > $root_slew} {
+            $root swapMaster $old
+            dict set root_done [$root getName] 1
+            continue
+        }
+        if {![dict exists $root_originals [$root getName]]} { dict set root_originals [$root getName] $old }
+        incr kept
+    }
+    set leaves [core_leaves]
+    lassign [spread $leaves] earliest latest
+    puts $report [format "roots    round %d: %d of %d early branch roots take a weaker master, clock pins %.3f to %.3f ns, skew %.3f ns" \
+        $round $kept [llength $candidates] $earliest $latest [expr {$latest - $earliest}]]
+}
 set leaves [core_leaves]
 lassign [spread $leaves] earliest latest
 
@@ -250,7 +334,7 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach item $candidates {
         lassign $item driver old master name
         lassign [dict get $leaves $name] net early late
-        set slew [get_property [sta::find_pin [[$driver findITerm X] getName]] slew_max]
+        set slew [get_property [sta::find_pin [[clock_top::output_pin $driver] getName]] slew_max]
         if {$late > $latest || $slew > $leaf_slew} {
             $driver swapMaster $old
             dict set done $name 1
@@ -286,6 +370,12 @@ if {[check_antennas -report_file $report_file] > 0} {
         if {![dict exists $faulty [[[$cell findITerm A] getNet] getName]]} continue
         if {[$cell getMaster] eq $original($name)} continue
         $cell swapMaster $original($name)
+        incr restored
+    }
+    dict for {name master} $root_originals {
+        set root [$block findInst $name]
+        if {![dict exists $faulty [[[clock_top::clock_input $root] getNet] getName]]} continue
+        $root swapMaster $master
         incr restored
     }
     puts "balance: $restored cells take their masters back on [dict size $faulty] nets with antenna faults"
