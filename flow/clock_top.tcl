@@ -681,11 +681,7 @@ proc clock_top::slow_branches {block roots ladders target tolerance slew_limit} 
 proc clock_top::balance {block tolerance tap_slew short_of} {
     variable tap_buffer
     variable delay_cells
-    # The family's fastest cell adds 0.41 ns: a clkbuf_1 ahead of the tap,
-    # about 0.23 ns, fills the gap, in which the early branches of layout
-    # B44 ended 0.3 to 0.5 ns before the latest at this estimate with no
-    # delay cell at all.
-    set delays [concat {{}} {sky130_fd_sc_hd__clkbuf_1} $delay_cells]
+    set delays [concat {{}} $delay_cells]
     set long [lindex $delay_cells end]
     foreach first $delay_cells { lappend delays [list $long $first] }
     lappend delays [list $long $long $long]
@@ -700,7 +696,11 @@ proc clock_top::balance {block tolerance tap_slew short_of} {
         foreach delay $delays {
             lappend ladder [list $master $delay]
             if {$master eq $tap_buffer} {
-                lappend ladder [list sky130_fd_sc_hd__clkbuf_8 $delay] [list sky130_fd_sc_hd__clkbuf_4 $delay]
+                # A clkbuf_2 tap is a step between the clkbuf_4 tap and the
+                # first delay cell, where the early taps of layout B44
+                # ended 0.2 to 0.3 ns short of the target.
+                lappend ladder [list sky130_fd_sc_hd__clkbuf_8 $delay] [list sky130_fd_sc_hd__clkbuf_4 $delay] \
+                    [list sky130_fd_sc_hd__clkbuf_2 $delay]
             } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master] && $master ne "sky130_fd_sc_hd__sdlclkp_1"} {
                 # The clock gate's weakest size is a step finer than the
                 # first delay cell, which was 0.4 ns too coarse for the
