@@ -21,8 +21,6 @@ namespace eval clock_top {
     variable tap_reach     60000
     variable tap_spacing   40000
     variable min_sinks     80
-    variable band_reach    450000
-    variable min_lone      30
     # Distance between the spine drivers and the rib drivers' rows, and
     # twice the offset of a run's rib driver from the spine towards its run
     variable driver_clearance 40000
@@ -346,23 +344,9 @@ proc clock_top::tap_cells {block} {
 # ----------------------------------------------------------------------------
 # Every clock pin on the core_clk port's net goes to the nearest tap, the
 # SRAM clock pins included.
-# With rib given, the taps of that rib within band_reach come first, so
-# that the pins of a removed tap stay in its band.
-proc clock_top::nearest_tap {iterm taps {rib ""}} {
-    variable prefix
-    variable band_reach
+proc clock_top::nearest_tap {iterm taps} {
     lassign [$iterm getAvgXY] found x y
     if {!$found} { lassign [[$iterm getInst] getLocation] x y }
-    if {$rib ne ""} {
-        set same {}
-        foreach tap $taps {
-            lassign $tap inst tx ty net
-            if {[string match ${prefix}_tap_${rib}_* [$inst getName]] && abs($x - $tx) + abs($y - $ty) <= $band_reach} {
-                lappend same $tap
-            }
-        }
-        if {[llength $same]} { set taps $same }
-    }
     set best ""
     set best_cost 0
     foreach tap $taps {
@@ -411,43 +395,21 @@ proc clock_top::attach_sinks {block} {
     # A tap with few clock pins has a local tree far faster than the others,
     # which no delay step can make up, so its pins go to the next taps. The
     # tap with the fewest goes first, and the counts are taken again after
-    # each. Its pins go to the taps of its own rib within band_reach where
-    # there are any, so that the sparse pins of a band gather on its
-    # remaining taps: on layout B48 they went to the nearest tap of the next
-    # band, 500 um away, whose local trees then took up to seven levels and
-    # ended 0.3 to 0.5 ns after the others.
-    # A tap with no other tap of its rib within band_reach stays if it has
-    # at least min_lone pins, since its pins would go to another band.
+    # each, so that the sparse pins of a band gather on its remaining taps.
+    # Keeping a removed tap's pins on its own rib's taps (layouts B50 and
+    # B51) kept taps in a window buffers' channel and in the 25 um strip over
+    # a map, whose trunks stayed off the rule (record R22).
     variable min_sinks
-    variable min_lone
-    variable band_reach
     while {[dict size $counts] > 1} {
-        set name ""
-        foreach {candidate count} [lsort -integer -stride 2 -index 1 $counts] {
-            if {$count >= $min_sinks} break
-            set tap [lindex $taps [lsearch -index 3 -exact $taps [$block findNet $candidate]]]
-            regexp "^${prefix}_tap_(\\d+)_" [[lindex $tap 0] getName] - rib
-            set in_band 0
-            foreach other $taps {
-                if {[lindex $other 0] eq [lindex $tap 0]} continue
-                if {[string match ${prefix}_tap_${rib}_* [[lindex $other 0] getName]]
-                    && abs([lindex $other 1] - [lindex $tap 1]) + abs([lindex $other 2] - [lindex $tap 2]) <= $band_reach} {
-                    set in_band 1
-                }
-            }
-            if {$in_band || $count < $min_lone} {
-                set name $candidate
-                break
-            }
-        }
-        if {$name eq ""} break
+        lassign [lsort -integer -stride 2 -index 1 $counts] name count
+        if {$count >= $min_sinks} break
         set index [lsearch -index 3 -exact $taps [$block findNet $name]]
         set tap [lindex $taps $index]
         set taps [lreplace $taps $index $index]
         set net [lindex $tap 3]
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            set best [nearest_tap $iterm $taps $rib]
+            set best [nearest_tap $iterm $taps]
             $iterm disconnect
             $iterm connect $best
             dict incr counts [$best getName]
@@ -662,9 +624,9 @@ proc clock_top::leaf_drivers {block} {
 # Every rung of their ladders of {master delay_cell} is timed in turn, all
 # roots on the same rung at once, since a root's rung hardly changes the
 # others' arrivals, and each root then takes the rung that ends its branch
-# nearest to target without passing target by more than overshoot, with its
+# nearest to target without passing target by more than tolerance, with its
 # output slew within slew_limit. Returns the arrivals.
-proc clock_top::slow_branches {block roots ladders target tolerance slew_limit overshoot} {
+proc clock_top::slow_branches {block roots ladders target tolerance slew_limit} {
     set arrivals [root_arrivals $roots]
     set early {}
     dict for {name arrival} $arrivals {
@@ -689,7 +651,7 @@ proc clock_top::slow_branches {block roots ladders target tolerance slew_limit o
         foreach name $stepped {
             set arrival [dict get $timed $name]
             set slew [get_property [sta::find_pin [[output_pin [$block findInst $name]] getName]] slew_max]
-            if {$slew > $slew_limit || $arrival > $target + $overshoot} continue
+            if {$slew > $slew_limit || $arrival > $target + $tolerance} continue
             if {abs($target - $arrival) < $gap($name)} {
                 set best($name) $rung
                 set gap($name) [expr {abs($target - $arrival)}]
@@ -709,9 +671,9 @@ proc clock_top::slow_branches {block roots ladders target tolerance slew_limit o
 
 # Early branches are slowed to end short_of before the latest one: a tap by
 # a weaker buffer and a chain of delay cells ahead of it on its segment, the
-# AXI clock gate by a weaker size and delay cells ahead of it. The balance
-# stage then takes the branches to a common end on the routed design, since
-# routing moves them unevenly (record R18: up to 0.5 ns later). The cell
+# AXI clock gate by delay cells ahead of it. The balance stage then takes
+# the branches to a common end on the routed design, since they came out up
+# to 0.5 ns later once routed than on this estimate (record R18). The cell
 # next to a padded root can then be swapped for a faster or a slower one of
 # its family. The latest branches carry no such cell: one of the family's
 # middle ahead of every tap, which would give them 0.14 ns of range
@@ -719,7 +681,7 @@ proc clock_top::slow_branches {block roots ladders target tolerance slew_limit o
 # this estimate, against 4.5 ns allowed once routed. Leaves are left to
 # that stage too: weaker leaves at this estimate came out up to 0.7 ns
 # later. Returns the earliest and latest clock pin.
-proc clock_top::balance {block tolerance tap_slew short_of overshoot} {
+proc clock_top::balance {block tolerance tap_slew short_of} {
     variable tap_buffer
     variable delay_cells
     set delays [concat {{}} $delay_cells]
@@ -737,11 +699,7 @@ proc clock_top::balance {block tolerance tap_slew short_of overshoot} {
         foreach delay $delays {
             lappend ladder [list $master $delay]
             if {$master eq $tap_buffer} {
-                # A clkbuf_2 tap is a step between the clkbuf_4 tap and the
-                # first delay cell, where the early taps of layout B44
-                # ended 0.2 to 0.3 ns short of the target.
-                lappend ladder [list sky130_fd_sc_hd__clkbuf_8 $delay] [list sky130_fd_sc_hd__clkbuf_4 $delay] \
-                    [list sky130_fd_sc_hd__clkbuf_2 $delay]
+                lappend ladder [list sky130_fd_sc_hd__clkbuf_8 $delay] [list sky130_fd_sc_hd__clkbuf_4 $delay]
             } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master] && $master ne "sky130_fd_sc_hd__sdlclkp_1"} {
                 # The clock gate's weakest size is a step finer than the
                 # first delay cell, which was 0.4 ns too coarse for the
@@ -753,7 +711,7 @@ proc clock_top::balance {block tolerance tap_slew short_of overshoot} {
     }
     set arrivals [root_arrivals $roots]
     set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $short_of}]
-    set arrivals [slow_branches $block $roots $ladders $target $tolerance $tap_slew $overshoot]
+    set arrivals [slow_branches $block $roots $ladders $target $tolerance $tap_slew]
     puts [format "clock_top: branches end %.3f to %.3f ns" \
         [tcl::mathfunc::min {*}[dict values $arrivals]] [tcl::mathfunc::max {*}[dict values $arrivals]]]
 

@@ -311,18 +311,13 @@ detailed_placement
 # SRAM clock pins join the register leaves near them.
 clock_top::join_macro_pins $block 150000 48
 
-# Branches below the taps and the AXI clock gate that end more than 50 ps
-# before 0.2 ns short of the latest at this estimate are slowed to end
-# nearest to that, up to 0.15 ns past it: with 50 ps past it allowed, a
-# tap of 402 pins and the gate on layout B50 took no step, every step
-# passing that mark by more or breaking the slew limit, and ended 0.5 to
-# 0.6 ns before the latest. Layout B45 padded to
-# 50 ps short of the latest, with a clkbuf_1 step ahead of the delay cells:
-# twice as many branches took delay cells, the trunks around the taps came
-# out longer, and its routed clock pins spread over 0.95 ns against 0.67 ns
-# on layout B44.
+# Branches below the taps and the AXI clock gate are slowed to end 0.2 ns
+# before the latest at this estimate, within 50 ps. Padding to 50 ps short
+# with a clkbuf_1 step (layout B45) doubled the padded branches, and the
+# routed clock pins spread over 0.95 ns against 0.67 ns on layout B44
+# (record R22).
 estimate_parasitics -placement
-lassign [clock_top::balance $block 0.05 0.4 0.2 0.15] earliest latest
+lassign [clock_top::balance $block 0.05 0.4 0.2] earliest latest
 puts [format "cts: core_clk clock pins %.3f to %.3f ns at the slow corner's estimate" $earliest $latest]
 detailed_placement
 
