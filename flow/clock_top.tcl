@@ -486,7 +486,10 @@ proc clock_top::attach_sinks {block} {
 proc clock_top::join_macro_pins {block reach fanout} {
     set register_leaves {}
     set lone {}
-    foreach leaf [leaf_drivers $block] {
+    # Only the taps' leaves: a leaf below the AXI clock gate carries the
+    # gated clock, and an SRAM clock pin joined to one on layout B52 was
+    # clocked by it (sign-off's equivalence and gate-level simulation failed).
+    foreach leaf [leaf_drivers $block [tap_cells $block]] {
         set net [[output_pin $leaf] getNet]
         set macro_pins {}
         set others 0
@@ -594,12 +597,14 @@ proc clock_top::branch_roots {block} {
     return $roots
 }
 
-# Leaf drivers below the branch roots: repeaters that drive clock pins alone,
-# those of the forwarded clock's port and of latches alone left out
-proc clock_top::leaf_drivers {block} {
+# Leaf drivers below the given roots, by default every branch root:
+# repeaters that drive clock pins alone, those of the forwarded clock's port
+# and of latches alone left out
+proc clock_top::leaf_drivers {block {roots ""}} {
+    if {$roots eq ""} { set roots [branch_roots $block] }
     set leaves {}
     set queue {}
-    foreach root [branch_roots $block] { lappend queue [[output_pin $root] getNet] }
+    foreach root $roots { lappend queue [[output_pin $root] getNet] }
     while {[llength $queue]} {
         set queue [lassign $queue net]
         set below {}
