@@ -21,6 +21,12 @@ namespace eval clock_top {
     variable tap_reach     60000
     variable tap_spacing   40000
     variable min_sinks     80
+    # No tap stands in a free band less tall than this. The 25 um strips
+    # along the maps' outer edges held taps whose pins were mostly merged
+    # away at the tree stage on layouts B44 and B53, and whose reserved sites
+    # added to the front end's first placement, which filled 65.03% of its
+    # placeable area there, over its 65% budget.
+    variable min_band      40000
     # Distance between the spine drivers and the rib drivers' rows, and
     # twice the offset of a run's rib driver from the spine towards its run
     variable driver_clearance 40000
@@ -146,6 +152,12 @@ proc clock_top::tap_site_near {x y} {
     if {[catch {nearest_site $x $y $width $tap_reach} site]} { return 0 }
     lassign $site px py
     if {abs($px - $x) + abs($py - $y) > $tap_reach} { return 0 }
+    variable min_band
+    set core [[ord::get_db_block] getCoreArea]
+    foreach band [free_bands $px [$core yMin] [$core yMax]] {
+        lassign $band lo hi
+        if {$py >= $lo && $py < $hi && $hi - $lo < $min_band} { return 0 }
+    }
     foreach other $tap_sites {
         lassign $other ox oy
         if {abs($px - $ox) + abs($py - $oy) < $tap_spacing} { return 0 }

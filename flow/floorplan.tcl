@@ -20,19 +20,15 @@ scan_swap_flops $block
 # ----------------------------------------------------------------------------
 # Four columns from west to east. The lane column width is the one free
 # size, set so that the standard cells of the first synthesis fill 56% of the
-# placeable core (derived in the plan's floorplan section). It gave 4 um to
-# the front end's read-flop strip below, which keeps the die's outline.
+# placeable core (derived in the plan's floorplan section).
 set core_margin   10.0
-set lane_width    631.0
+set lane_width    635.0
 set stack_height  2100.0
 
 # The maps' write edges face west: 40 um of keep-out and a 20 um strip for
-# their port 0 read flops. Their read edges face east, with a strip for the
-# read flops beside them. That strip is 30 um wide: at 26 um the front
-# end's first placement filled 65.03% of its placeable area on layout B44,
-# over its 65% budget, once the drawn clock top stood there too.
+# their port 0 read flops.
 set map_west_gap  60.0
-set strip_width   30.0
+set strip_width   26.0
 set side_keepout  20.0
 set heavy_keepout 40.0
 set read_strip    25.0
