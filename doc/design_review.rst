@@ -158,7 +158,7 @@ The findings are listed in the order in which they were raised.
 ==========================
 
 The following finding came from the layout-figure check of release 1.0, not from a review of the plan.
-Its cause was measured in record R17.
+Its cause was measured in record R17, and records R18 to R22 act on it.
 
 .. list-table::
    :header-rows: 1
@@ -176,9 +176,11 @@ Its cause was measured in record R17.
        nets run beside them: ``core_clk`` insertion 4.898 ns and skew 1.015 ns at end of life on layout B29
        (release 1.0).
      - major
-     - A drawn top of four levels (spine, ribs, segments, taps) on sites taken before placement, local
-       trees below the taps on the double-rule wire model, tap and leaf steps at the tree stage, and a leaf
-       balance stage after routing (doc/plan.rst, section 7.1).
-     - Layout-figure check in ``make checks`` on the release layout; records R18 to R21.
-     - insertion delay met: 4.318 ns on layout B40 (run R21); skew open: 0.751 ns, listed in
-       ``signoff/pending``
+     - A drawn top of four levels (spine, ribs, segments, taps) on sites taken before placement, with the
+       ribs on the free bands between the macro rows so that the taps stand in the channels, local trees
+       below the taps on the double-rule wire model, tap steps at the tree stage, and a balance stage after
+       routing that moves padded branches both ways and slows early roots and leaves (doc/plan.rst,
+       section 7.1).
+     - Layout-figure check in ``make checks`` on the release layout; records R18 to R23.
+     - insertion delay met: 4.003 ns on layout B53 (run R23); skew open: 0.602 ns against 0.6 ns (0.751 ns
+       in release 1.1), listed in ``signoff/pending``

@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.09% (19.7 mV at           run R21, release layout (estimate)
+VPWR         1.09% (19.6 mV at           run R23, release layout (estimate)
              ``win_buf0``)
-VGND         1.12% (20.1 mV at           run R21, release layout (estimate)
+VGND         1.11% (20.0 mV at           run R23, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -159,15 +159,15 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R21), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R23), derates
 included.
 
 ============== ============= ============
 Corner         Early (ns)    Late (ns)
 ============== ============= ============
-ss_100C_1v60   3.311         3.928
-tt_025C_1v80   1.822         2.014
-ff_n40C_1v95   1.180         1.352
+ss_100C_1v60   3.061         3.627
+tt_025C_1v80   1.692         1.870
+ff_n40C_1v95   1.099         1.258
 ============== ============= ============
 
 4.3 Clock tree and port budgets
@@ -180,14 +180,14 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       4.318 ns     run R21, project check
-Skew, ``ss_100C_1v60``               0.6 ns       0.751 ns     run R21, project check (missed)
-Clock-pin slew, ``tt_025C_1v80``     150 ps       143.3 ps     run R21, sign-off
+Insertion delay, ``ss_100C_1v60``    4.5 ns       4.003 ns     run R23, project check
+Skew, ``ss_100C_1v60``               0.6 ns       0.602 ns     run R23, project check (missed)
+Clock-pin slew, ``tt_025C_1v80``     150 ps       137.5 ps     run R23, sign-off
 ==================================== ============ ============ ===============================
 
 The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
-arrival with the derates, is 3.009 to 4.318 ns at ``ss_100C_1v60``, 1.692 to 2.291 ns at
-``tt_025C_1v80`` and 1.113 to 1.585 ns at ``ff_n40C_1v95`` (``make reports``, run R21).
+arrival with the derates, is 2.872 to 4.003 ns at ``ss_100C_1v60``, 1.601 to 2.109 ns at
+``tt_025C_1v80`` and 1.037 to 1.434 ns at ``ff_n40C_1v95`` (``make reports``, run R23).
 
 5 Resets
 ========
@@ -251,7 +251,7 @@ nine
 15         ``pix_clk``  2,325
 ========== ============ =========
 
-The chains hold 17,469 flops in all on the release layout of run R21, whose scan
+The chains hold 17,469 flops in all on the release layout of run R23, whose scan
 shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
@@ -331,22 +331,22 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R21). No port path touches an SRAM.
+``make reports`` on the release layout (run R23). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
 ============== ====== ===================== =====================
-pixel in       136    5.793, ss             0.146, ff
-pixel out      136    2.887, ss             0.710, ff
-AXI in         79     7.063, ss             0.237, ff
-AXI out        41     6.201, ss             0.320, ff
-result in      1      0.319, ss             0.204, ff
-result out     65     2.820, ss             0.432, ff
-scan out       16     1.034, ss             0.657, ff
+pixel in       136    5.652, ss             0.096, ff
+pixel out      136    3.437, ss             0.649, ff
+AXI in         79     6.387, ss             0.224, ff
+AXI out        41     6.201, ss             0.343, ff
+result in      1      1.443, ss             0.137, ff
+result out     65     2.752, ss             0.359, ff
+scan out       16     1.156, ss             0.771, ff
 ============== ====== ===================== =====================
 
-In shift mode the scan inputs keep 24.206 ns of setup at ss and 0.244 ns of hold at ff, and the scan
-outputs 23.674 ns and 0.657 ns.
+In shift mode the scan inputs keep 24.792 ns of setup at ss and 0.120 ns of hold at ff, and the scan
+outputs 23.973 ns and 0.771 ns.
 
 9 Known Limits
 ==============
@@ -358,15 +358,15 @@ are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
 The item that stands open in ``signoff/pending`` is listed below. The clock pins' late arrivals at the
-slow corner lie between 3.567 and 4.318 ns on the release layout, with seven registers behind late
-capture clocks of the ECO, which count in that spread. A top that balances its own clocks against the
+slow corner lie between 3.401 and 4.003 ns on the release layout, with one register behind a late
+capture clock of the ECO, which counts in that spread. A top that balances its own clocks against the
 block should take the arrivals of the timing models (section 8), which carry this spread at the ports.
 
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-Clock skew          ``core_clk`` 0.751 ns, from 3.567 ns at                            R21
-                    ``lane[2].u_jac_lane.flux_0_y[9]`` (0.6 ns allowed)
+Clock skew          ``core_clk`` 0.602 ns, from 3.401 ns at                            R23
+                    ``u_track_ctrl.est[2][28]`` (0.6 ns allowed)
 =================== ================================================================= ==============
 
 The clock trunks pass the project's check on the release layout: no piece below met4 and none below

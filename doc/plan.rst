@@ -1386,31 +1386,43 @@ met5 at double width and spacing. Section 9.7 derives their wiring.
 7.1 core_clk Tree
 -----------------
 
+This section describes the tree of release 1.2 (commit ``28414c4``). Main's flow keeps release 1.1's
+tree, with four ribs at one eighth, three eighths, five eighths and seven eighths of the core's height
+and a balance stage that only slows, until CI's floorplan check passes on the release 1.2 flow (record
+R22).
+
 The upper levels of the ``core_clk`` tree are drawn by the flow (``flow/clock_top.tcl``), and the tree
 builder builds only the local trees below their taps. A port driver beside the ``core_clk`` pin feeds two
-spine drivers at the core's centre. Each drives one half of a vertical spine on the core's centre line,
-which feeds the drivers of two ribs. A rib is a pair of runs of equal length, west and east of the spine,
-on the rows at one eighth, three eighths, five eighths and seven eighths of the core's height. Each run
-feeds up to two segment drivers, and each segment ends in up to four tap buffers at a pitch of one
-sixteenth of the core's width. A tap stands at its planned place where a free site lies within 60 um of
-it outside the 12 um band along the macros, and no other tap within 40 um. The other planned taps fall over
-the SRAMs, and their clock pins go to the taps nearby: taps moved into the channels between the PSF banks
-left the trunk router no free corridor, and the trunks of taps in the 60 um channel between the two PSF
-columns and in the east strip stayed off the rule through every redraw (record R20). A segment driver
-stands among its taps. The cells of these levels take their sites before placement, so that no other cell
-stands there.
+spine drivers at the core's centre, each 40 um clear of the rows of the rib drivers, and each drives one
+half of a vertical spine on the core's centre line. The ribs lie on the middles of the free bands between
+the macro rows of the PSF columns: the south strip, the three channels and the north strip, five in all.
+The window buffers' rows west of the spine share those bands, so that the taps stand in the channels,
+beside the read flops and the logic there, rather than over the macros. A rib is a pair of runs of equal
+length, west and east of the spine, each with its own driver beside the spine. Each run feeds up to two
+segment drivers, and each segment ends in up to four tap buffers at a pitch of one sixteenth of the core's
+width. A tap stands at its planned place where a free site lies within 60 um of it outside the 12 um band
+along the macros, and no other tap within 40 um. Taps are not moved into the upright channels beside the
+PSF banks, since the trunks of such taps stayed off the rule through every redraw (record R20). A segment
+driver stands among its taps. The cells of these levels take their sites before placement, so that no
+other cell stands there.
 
-Every clock pin goes to the nearest tap at the tree stage. A tap that receives fewer than 80 gives them to
-the taps nearby, since its local tree would end far earlier than any delay step can make up. The tree
-builder gives each SRAM clock pin a leaf of its own, which ended 0.2 to 0.5 ns before the registers on
-layout B29 (record R17), so each such pin then joins the nearest register leaf within 150 um that drives
-fewer than 48 pins, and its own leaf goes.
+Release 1.1 had four ribs at one eighth, three eighths, five eighths and seven eighths of the core's
+height, which lie over the PSF macros east of the spine. Its only taps east of the PSF columns' west edge
+were the four beside it, and their local trees, which took the clock pins of the channels and the east
+strip, had six and seven levels and 2.5 to 2.8 ns (record R22).
+
+Every clock pin goes to the nearest tap at the tree stage. The tap with the fewest, while it has fewer
+than 80, gives them to the nearest other taps, and the counts are taken again after each, since its local
+tree would end far earlier than any delay step can make up. The tree builder gives each SRAM clock pin a
+leaf of its own, which ended 0.2 to 0.5 ns before the registers on layout B29 (record R17), so each such
+pin then joins the nearest register leaf within 150 um that drives fewer than 48 pins, and its own leaf
+goes.
 
 The AXI clock gate takes its clock from the spine half beside its registers, on the spine at their
 median row, which is one level above the ribs. Its own tree reaches the reset synchronizer at the west
 edge, the scan lockup latches and the registers along the PSF channels, and the tree builder needs about
-1.9 ns below it, against 0.8 to 1.2 ns below a tap, so that a gate among the taps ended its branch 0.9 ns
-after theirs. ``pix_clk`` is left to the tree builder under the trunk rule.
+2 ns below it, against 0.7 to 1.6 ns below a tap. ``pix_clk`` is left to the tree builder under the trunk
+rule.
 
 The drawn levels are inverters (``clkinv_16``), four from the port to the segments, so that the taps
 (``clkbuf_16``) and the gate see the clock in its own phase. The load of a level is its wire at the
@@ -1418,57 +1430,66 @@ extracted capacitance of the double-rule trunks, 0.1615 fF/um on met4 and 0.2443
 signal nets routed beside them (record R17), plus the input pins that it drives. One ``clkinv_16`` drives
 about 0.35 pF at the slow corner with 0.4 ns of slew, so that a level takes at most some 1,200 um of met5
 or 1,000 um of met4. The spine, the runs and the segments are cut to that, which gives four drawn levels
-from the port to the taps, with a fanout of 2 to 4 each. The local trees then need two to four levels for
-up to 1,100 clock pins a tap, with leaves of at most 64 pins. The tree builder's clock wire model is the
+from the port to the taps, with a fanout of 1 to 6 each. The local trees then need two to five levels for
+up to 1,300 clock pins a tap, with leaves of at most 64 pins. The tree builder's clock wire model is the
 same extracted RC, and its leaves aim at 0.2 ns of slew at the slow corner, which keeps the typical
 corner's clock pins under 0.15 ns. A model with 14.4% more of each, for the trunk router's longer ways,
-gave deeper local trees that ended 0.4 to 0.5 ns later (record R19).
+gave deeper local trees that ended 0.4 to 0.5 ns later (record R19). The drawn levels' trunks are drawn
+by the trunk pass after placement, like the local trees' trunks, and not as fixed wires before the tree
+builder (record R22).
 
 The latency budget below is planned at ``ss_100C_1v60``, late, with the long-life derates (cells 1.134,
 nets 1.05). It plans 4.2 ns of the 4.5 ns insertion target, which leaves 0.3 ns to routing, and 0.4 ns of
-the 0.6 ns skew target. Arrivals are given at each level's output. The run column follows the latest
-clock pin's path on the final layout of release 1.1, with sign-off's parasitics (record R21).
+the 0.6 ns skew target. Arrivals are given at each level's output.
 
 ======================== ====== ====== ================================ ======== ======== ========
 Level                    Cells  Fanout Wire                             Load     Planned  Run
                                                                         (pF)     (ns)     (ns)
 ======================== ====== ====== ================================ ======== ======== ========
-Port, chip's driver      \-     2      20 um                            0.05     0.15     0.16
-Port driver              1      2      340 um met5, 1,040 um met4       0.33     0.60     0.60
-Spine drivers            2      5      795 um met4                      0.28     1.10     1.15
-Rib drivers              8      1 - 2  up to 1,213 um met5              0.37     1.60     1.43
-Segment drivers          up to  1 - 4  up to 606 um met5 and 60 um      0.20     1.90     1.53
-                         16            met4 to moved taps
-Taps                     up to  1      a few um                         0.05     2.20     1.81
-                         64
-Local trees              \-     \-     2 to 4 levels, leaves of 64 pins \-       3.50     4.30
-Latest clock pin                                                                 3.50     4.32
+Port, chip's driver      \-     2      20 um                            0.05     0.15     \-
+Port driver              1      2      340 um met5, 1,040 um met4       0.33     0.60     0.57
+Spine drivers            2      5 - 6  up to 1,000 um met4              0.28     1.10     1.28
+Rib drivers              10     1 - 2  up to 1,210 um met5              0.37     1.60     2.01
+Segment drivers          up to  1 - 4  up to 606 um met5                0.20     1.90     2.42
+                         20
+Taps                     37     1      a few um                         0.05     2.20     2.82
+Local trees              \-     \-     2 to 5 levels, leaves of 64 pins \-       3.50     4.00
+Latest clock pin                                                                 3.50     4.00
 ======================== ====== ====== ================================ ======== ======== ========
 
-The drawn levels come in under their plan on the release layout, but the local tree of the tap at the
-west edge of the PSF columns on the northern rib, which takes the clock pins of the channels east of it
-since no tap stands in those channels, has six levels and takes 2.49 ns. That local tree misses its planned
-figure, and the insertion delay, 4.318 ns, is within the 4.5 ns target but over the 4.2 ns planned. The
-fix there is a tap in the PSF channels whose trunks keep the rule, which the release does not have
-(record R20).
+The run column follows the latest clock pin's path on the final layout of release 1.2 with sign-off's
+parasitics (``scripts/clock_latency_split.tcl``, record R23), through the south spine, the east run of
+the rib on channel C and the sixth tap of that run; the port driver's figure includes the chip's
+driver. From the spine on, the drawn levels come in 0.2 to 0.6 ns over their plan: the south spine
+drives six rib drivers, its net carries 0.52 pF and each rib net up to 0.46 pF, over the 0.35 pF planned
+for a ``clkinv_16``, since five ribs replace four and each run reaches the core's edge. The local trees
+take 0.73 to 1.69 ns below their taps, against the 1.3 ns planned, so that the latest clock pin,
+4.003 ns, is within the 4.5 ns target and under the 4.2 ns planned. Four of every five clock pins
+(10,287 of 12,845) lie eight cells from the port, the rest nine or ten.
 
 The local trees differ with their pin counts, so early branches are slowed, in two steps. At the tree
 stage a tap can take a weaker buffer (``clkbuf_8`` or ``clkbuf_4``) and a chain of up to three delay
-cells ahead of it, and the gate the delay cells alone. Every step of these ladders is timed, and each
-branch takes the one that ends it nearest to 0.2 ns before the latest branch, with a tap's output slew
-within 0.4 ns. The tree stage stops short of the latest end, because padded branches came out up to
-0.5 ns later once routed than at that estimate, and the latest path of layout B38 ran through a padded tap
-(records R19 and R20). The delay cells come from one family (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) whose
-input and output pins share their places. The balance stage on the routed and extracted design
-(``flow/balance.tcl``) then swaps the delay cell next to each padded tap within that family, so that its
-branch ends nearest to the latest branch and never after it, and no wire changes. It also gives each leaf
-whose first clock pin comes more than 0.4 ns before the latest pin a slower driver of its family with the
-same input pin place and no more width, while the leaf's own latest pin stays within the latest and its
-slew within 0.2 ns, and routes those leaf nets again. A cell whose swap breaks the antenna rule on its
-trunk, since the gate area there changes, takes its master back. The late side has no such step, because
-its leaves are already the largest clock buffers. Skew is planned at 0.15 ns among the taps, 0.1 ns within
-a local tree and the rest of the 0.4 ns for the size of the steps. A late capture clock of the ECO counts
-in the skew like any other clock pin.
+cells ahead of it, and the gate a weaker size (``sdlclkp_1``) and the delay cells. Every step of these
+ladders is timed, and each branch that ends more than 50 ps before the mark 0.2 ns short of the latest
+branch takes the step that ends it nearest to that mark, at most 50 ps past it, with a root's output slew
+within 0.4 ns. The tree stage stops short of the latest end because routing moves the branches unevenly
+(records R18 to R22), and padding more branches, or padding them nearer the latest, lengthened the trunks
+around the taps and widened the routed spread (record R22). The delay cells come from one family
+(``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) whose input and output pins share their places. The balance stage on the routed and extracted design
+(``flow/balance.tcl``) times every padded branch at each master of that family for the cell next to its
+root, takes the latest of the branches' earliest possible ends as the common end, and gives each padded
+branch the master that ends it nearest to that end and never after it. A padded branch is so made
+earlier or later, and no wire changes. A branch that still ends more than 50 ps before the latest then
+takes a weaker root with the same pin places, and each leaf whose first clock pin comes more than 0.4 ns
+before the latest pin a slower driver of its family (buffers or inverters) with the same input pin place
+and no more width, while the branch or leaf stays within the latest end and its slew within 0.4 ns for a
+root and 0.2 ns for a leaf; the changed leaf nets are routed again. A cell whose swap breaks the antenna
+rule on its trunk takes its master back. A delay cell of the family's middle ahead of every tap, which
+would let the latest branch be made earlier too, put 0.55 ns on every path and the latest clock pin at
+4.25 ns already at the tree stage, so it was not kept (record R22): branches without delay cells move
+only later, by their roots and leaves. Skew is planned at 0.15 ns among the taps, 0.1 ns within a local
+tree and the rest of the 0.4 ns for the size of the steps. A late capture clock of the ECO counts in the
+skew like any other clock pin.
 
 8 Size
 ======
@@ -1557,19 +1578,20 @@ offers 1,990,372 um2. The frozen RTL's 1,104,830 um2 of cells filled 55.5%
 of it at the floorplan, and with the lanes' operand copies (section 8)
 1,126,367 um2 fill 56.6% (run R16).
 
-Each region must stay at or below 65% at placement. The placed layout of the
-release (run R21) gives the densities below. They count the buffers that placement
+Each region must stay at or below 65% at placement. The placed layout of
+release 1.2 (run R23) gives the densities below. Its front end is over the
+budget, at 65.03% (record R22). They count the buffers that placement
 repair adds, and the last column gives the repeaters that it puts into the
 soft-blocked channels, which the densities leave out.
 
 ============== =========== =============== ======= ===============
 Region         Cells (um2) Placeable (um2) Density Repeaters (um2)
 ============== =========== =============== ======= ===============
-front end      234,360     360,862         64.9%   6,057
-window buffers 69,148      112,572         61.4%   7,373
-lane column    819,187     1,330,431       61.6%   68
-PSF block      60,519      123,778         48.9%   20,169
-east strip     31,354      62,730          50.0%   3
+front end      234,673     360,862         65.0%   5,868
+window buffers 68,256      112,572         60.6%   7,254
+lane column    826,626     1,330,431       62.1%   50
+PSF block      61,659      123,778         49.8%   21,788
+east strip     31,137      62,730          49.6%   22
 ============== =========== =============== ======= ===============
 
 9.2 Macros

@@ -236,6 +236,27 @@ produce the figure.
      - 0
      - 0
      - 1.338 mm2
+   * - R22
+     - Taps in the channels and balancing both ways, layouts B41 to B53; figures of B44 from the flow's
+       ECO stage
+     - working files to 28414c4
+     - eco
+     - +0.080 (flow)
+     - 0
+     - 0.037 (flow)
+     - 0
+     - 0
+     - 1.321 mm2
+   * - R23
+     - Release 1.2, clean build and whole sign-off, layout B53
+     - 28414c4
+     - final
+     - +0.052
+     - 0
+     - 0.060
+     - 0
+     - 0
+     - 1.323 mm2
 
 2 Records
 =========
@@ -264,3 +285,5 @@ Each record gives the cause, the fix and the figures before and after.
    r19_tree_stage_balance
    r20_routed_balance
    r21_release
+   r22_channel_taps
+   r23_release
