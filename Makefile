@@ -122,7 +122,7 @@ $(BUILD)/balance/balance.odb: $(BUILD)/balance/inputs.sha
 eco: $(BUILD)/eco/eco.odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/balance/balance.odb FORCE
-	$(call stamp,$(BUILD)/balance/balance.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl flow/clock_top.tcl flow/trunks.tcl flow/ports.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK) $(FLOW_ECO_HOOK),PNR=$(PNR))
+	$(call stamp,$(BUILD)/balance/balance.odb $(FLOW_LIB) $(CONSTRAINTS) flow/eco.tcl flow/trunks.tcl flow/ports.tcl flow/extract.tcl $(FLOW_TRUNK_HOOK) $(FLOW_ECO_HOOK),PNR=$(PNR))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
 	$(call run_stage,eco)

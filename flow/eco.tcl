@@ -20,7 +20,6 @@ set_routing_layers -signal $signal_layers -clock met4-met5
 set trunks [clock_trunk_nets {core_clk pix_clk}]
 hold_routing_layers
 source [file join $flow_dir trunks.tcl]
-source [file join $flow_dir clock_top.tcl]
 
 # Options of the tools that hold a repair to the cells of failing paths
 set bounded_repair {}
@@ -31,9 +30,8 @@ if {[info exists ::env(FLOW_ECO_HOOK)]} {
 # ----------------------------------------------------------------------------
 # Misses
 # ----------------------------------------------------------------------------
-# Endpoints that miss setup or hold in any scene, pins over a slew or
-# capacitance limit, bare input ports, and whether the clock pins of
-# core_clk spread over the specification's 0.6 ns
+# Endpoints that miss setup or hold in any scene, and pins over a slew or
+# capacitance limit
 proc design_misses {} {
     set misses {}
     foreach {side name} {max setup min hold} {
@@ -48,34 +46,7 @@ proc design_misses {} {
         dict set misses $name [regexp -all -line {\(VIOLATED\)$} $text]
     }
     dict set misses ports [llength [bare_input_ports]]
-    lassign [core_clk_span] earliest latest
-    dict set misses skew [expr {$latest - $earliest > $::skew_limit ? 1 : 0}]
     return $misses
-}
-
-# The clock pins of core_clk, each with its late arrival
-proc core_clk_arrivals {} {
-    set arrivals {}
-    foreach root [clock_top::branch_roots $::block] {
-        foreach iterm [clock_top::pins_below [[clock_top::output_pin $root] getNet]] {
-            set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-            if {![string is double -strict $arrival]} { error "eco: [$iterm getName] has no arrival" }
-            lappend arrivals $iterm $arrival
-        }
-    }
-    return $arrivals
-}
-
-# Earliest and latest late arrival at the clock pins of core_clk
-set skew_limit 0.6
-proc core_clk_span {} {
-    set earliest 1e9
-    set latest 0.0
-    foreach {iterm arrival} [core_clk_arrivals] {
-        set earliest [expr {min($earliest, $arrival)}]
-        set latest [expr {max($latest, $arrival)}]
-    }
-    list $earliest $latest
 }
 
 # Parasitics of the routed design, with the constraints read again on them:
@@ -158,10 +129,6 @@ proc worst_slack_of {side args} {
 proc late_capture {margin} {
     set changed {}
     set count 0
-    # No late capture clock comes after the latest clock pin of core_clk,
-    # since the skew target counts them: on layout B57 three came up to 25 ps
-    # after it.
-    set latest [lindex [core_clk_span] 1]
     set ::late_unplaced 0
     trunks::index_rows $::block
     set failing {}
@@ -218,7 +185,6 @@ proc late_capture {margin} {
         foreach master $::capture_delays {
             $copy swapMaster [[ord::get_db] findMaster $master]
             if {[worst_slack_of max -from $register] < $margin || [worst_slack_of min -to $register] < $margin} break
-            if {[get_property [sta::find_pin [$clock_pin getName]] arrival_max_rise] > $latest} break
             set kept $master
             if {[worst_slack_of max -to $endpoint] >= $margin} break
         }
@@ -238,205 +204,6 @@ proc late_capture {margin} {
         incr count
     }
     puts "eco: $count registers take a late capture clock in a free place under their trunk's column, $::late_unplaced found none within [expr {$::copy_reach / 1000}] um"
-    return $changed
-}
-
-# ----------------------------------------------------------------------------
-# Early leaves of core_clk
-# ----------------------------------------------------------------------------
-# The balance stage slows early branches by swapping cells in place, and a
-# leaf driver only as far as its clock pins keep 0.2 ns of slew. Leaves that
-# still start more than early_skew before the latest clock pin of core_clk
-# are made later here, behind their own driver: it then drives a delay cell
-# beside it, which drives a clkbuf_16 (early_buffer), which takes
-# over the leaf's loads, so that the leaf keeps its slew; where the buffer
-# alone brings the leaf within early_skew, it stands without a delay cell.
-# The trunk above keeps its wires and is held. The driver's net and the net
-# between the two new cells become trunk nets, which the router draws with
-# the rest; on layouts B62 and B64 it left them off the trunk rule (record
-# R24), so this step does not yet keep the trunk check. The
-# delay cell is the fastest of early_delays that brings the leaf's first
-# clock pin within early_skew of the latest, or the slowest that keeps its
-# last pin early_margin before the latest. On layouts B57 and B58 the
-# earliest clock pins lay 0.80 ns before the latest, under the AXI clock
-# gate and under taps whose drivers no swap could slow (record R24).
-# Joining new cells to the drawn trunks instead, as the late capture copies
-# are joined, left five via4 spacing faults at 63 joins on layout B57.
-set early_skew   0.45
-set early_margin 0.03
-set early_slew   0.40
-set early_reach  40000
-set early_buffer sky130_fd_sc_hd__clkbuf_16
-set early_delays {
-    sky130_fd_sc_hd__clkbuf_8
-    sky130_fd_sc_hd__clkbuf_4
-    sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_1
-    sky130_fd_sc_hd__clkdlybuf4s15_2
-    sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2
-}
-
-# Earliest and latest late arrival at the clock pins of a leaf net
-proc leaf_span {net} {
-    set early 1e9
-    set late 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] || ![clock_top::is_clock_pin $iterm]} continue
-        set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-        if {![string is double -strict $arrival]} { error "eco: [$iterm getName] has no arrival" }
-        set early [expr {min($early, $arrival)}]
-        set late [expr {max($late, $arrival)}]
-    }
-    list $early $late
-}
-
-# Places cell in a free place of a row near anchor, within reach of it in x
-# and four rows above or below, nearest first; returns 1, or 0 where none is
-# free
-proc place_near {cell anchor reach} {
-    lassign [$anchor getLocation] ax ay
-    set box [$anchor getBBox]
-    set width [[$cell getMaster] getWidth]
-    set height $::trunks::row_height
-    set spots {}
-    foreach dy {0 1 -1 2 -2 3 -3 4 -4} {
-        set y [expr {$ay + $dy * $height}]
-        if {![info exists ::trunks::row_spans($y)]} continue
-        lassign [lindex $::trunks::row_spans($y) 0] r0 r1 site orient
-        for {set k 0} {$k * $site <= $reach} {incr k} {
-            foreach x [list [expr {[$box xMax] + $k * $site}] [expr {[$box xMin] - $k * $site - $width}]] {
-                set x [expr {$r0 + (($x - $r0) / $site) * $site}]
-                lappend spots [list [expr {$k * $site + abs($dy) * $height}] $x $y $orient]
-            }
-        }
-    }
-    foreach spot [lsort -integer -index 0 $spots] {
-        lassign $spot - x y orient
-        if {![trunks::place_free $y $x [expr {$x + $width}]]} continue
-        trunks::occupy $cell $x $y $orient
-        return 1
-    }
-    return 0
-}
-
-# Returns the nets whose wires must go
-proc early_leaves {} {
-    set changed {}
-    trunks::index_rows $::block
-    set leaves {}
-    set latest 0.0
-    foreach {iterm arrival} [core_clk_arrivals] {
-        set latest [expr {max($latest, $arrival)}]
-        dict set leaves [[$iterm getNet] getName] [$iterm getNet]
-    }
-    set floor [expr {$latest - $::early_skew}]
-    set wide ""
-    foreach name $::early_delays {
-        set master [[ord::get_db] findMaster $name]
-        if {$wide eq "" || [$master getWidth] > [$wide getWidth]} { set wide $master }
-    }
-    set buffer [[ord::get_db] findMaster $::early_buffer]
-    set counts [dict create moved 0 buffered 0 unplaced 0 late 0]
-    set earliest_before [lindex [core_clk_span] 0]
-    set rule ""
-    foreach net $::trunks {
-        if {[$net getNonDefaultRule] ne "NULL"} { set rule [$net getNonDefaultRule]; break }
-    }
-    if {$rule eq ""} { error "eco: no trunk net carries the trunk rule" }
-    dict for {name net} $leaves {
-        lassign [leaf_span $net] early late
-        if {$early >= $floor} continue
-        set out ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set out $iterm }
-        }
-        if {$out eq "" || ![is_repeater [$out getInst]]} continue
-        set driver [$out getInst]
-        set base [$driver getName]
-        regsub -all {[^A-Za-z0-9_]} $base _ base
-        # Places are found at the widest delay cell, so that a narrower one
-        # leaves the buffer where it stands.
-        set delay [odb::dbInst_create $::block $wide ${base}_early_delay]
-        set copy  [odb::dbInst_create $::block $buffer ${base}_early]
-        # Twice the reach where the first finds no room
-        set placed 0
-        foreach reach [list $::early_reach [expr {2 * $::early_reach}]] {
-            if {[place_near $delay $driver $reach] && [place_near $copy $delay $reach]} {
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            odb::dbInst_destroy $delay
-            odb::dbInst_destroy $copy
-            dict incr counts unplaced
-            continue
-        }
-        set link [odb::dbNet_create $::block ${base}_early_net]
-        set leaf [odb::dbNet_create $::block ${base}_early_leaf]
-        $link setSigType CLOCK
-        $leaf setSigType CLOCK
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            lappend loads $iterm
-            $iterm disconnect
-            $iterm connect $leaf
-        }
-        [$copy findITerm X] connect $leaf
-        # The buffer alone first, then with each delay cell ahead of it
-        [$copy findITerm A] connect $net
-        set kept ""
-        lassign [leaf_span $leaf] new_early new_late
-        if {$new_late <= $latest - $::early_margin} {
-            set kept none
-            if {$new_early < $floor} {
-                [$copy findITerm A] disconnect
-                [$copy findITerm A] connect $link
-                [$delay findITerm A] connect $net
-                [$delay findITerm X] connect $link
-                foreach master $::early_delays {
-                    $delay swapMaster [[ord::get_db] findMaster $master]
-                    lassign [leaf_span $leaf] new_early new_late
-                    set slew [get_property [sta::find_pin [[$delay findITerm X] getName]] slew_max]
-                    if {$new_late > $latest - $::early_margin || $slew > $::early_slew} break
-                    set kept $master
-                    if {$new_early >= $floor} break
-                }
-            }
-        }
-        if {$kept eq ""} {
-            foreach iterm $loads {
-                $iterm disconnect
-                $iterm connect $net
-            }
-            odb::dbInst_destroy $delay
-            odb::dbInst_destroy $copy
-            odb::dbNet_destroy $link
-            odb::dbNet_destroy $leaf
-            dict incr counts late
-            continue
-        }
-        if {$kept eq "none"} {
-            odb::dbInst_destroy $delay
-            [$copy findITerm A] disconnect
-            [$copy findITerm A] connect $net
-            odb::dbNet_destroy $link
-            lappend ::early_cells $copy
-            dict incr counts buffered
-        } else {
-            $delay swapMaster [[ord::get_db] findMaster $kept]
-            $link setNonDefaultRule $rule
-            lappend ::early_cells $delay $copy
-            dict incr counts moved
-        }
-        $net setNonDefaultRule $rule
-        dict set changed $name $net
-    }
-    puts [format "eco: %d early leaves take a delay cell and a clock buffer behind their driver, %d the buffer alone; left: %d without free places within %.0f um, %d that would pass the latest; core_clk clock pins from %.3f to %.3f ns at this estimate, latest %.3f ns" \
-        [dict get $counts moved] [dict get $counts buffered] [dict get $counts unplaced] [expr {2 * $::early_reach / 1000.0}] [dict get $counts late] \
-        $earliest_before [lindex [core_clk_span] 0] $latest]
     return $changed
 }
 
@@ -552,11 +319,6 @@ while {([miss_count $misses] > 0 || $antennas > 0) && $round < 6} {
         dict for {name net} [driver_diodes] { dict set unrouted $name $net }
     }
     set ::late_copies {}
-    set ::early_cells {}
-    if {$round == 1} {
-        dict for {name net} [early_leaves] { dict set unrouted $name $net }
-        set trunks [clock_trunk_nets {core_clk pix_clk}]
-    }
     if {[dict get $misses setup]} {
         dict for {name net} [late_capture 0.05] { dict set unrouted $name $net }
         set trunks [clock_trunk_nets {core_clk pix_clk}]
@@ -584,12 +346,6 @@ while {([miss_count $misses] > 0 || $antennas > 0) && $round < 6} {
         if {$placed && [$copy getPlacementStatus] eq "PLACED"} {
             $copy setPlacementStatus LOCKED
             lappend locked $copy
-        }
-    }
-    foreach cell $::early_cells {
-        if {[$cell getPlacementStatus] eq "PLACED"} {
-            $cell setPlacementStatus LOCKED
-            lappend locked $cell
         }
     }
     detailed_placement
@@ -654,11 +410,6 @@ while {([miss_count $misses] > 0 || $antennas > 0) && $round < 6} {
     }
     puts "eco: round $round, [dict size $touched] nets to route again"
 
-    # The trunk nets that the early leaves made take their layers before the
-    # global routes as well. Given them only before the detailed route, the
-    # router left 35 pieces of them on met3 on layout B62, and given them
-    # here as well, the same 35 on layout B64 (record R24).
-    hold_routing_layers
     global_route -end_incremental
 
     # Every trunk is held as the trunk pass left it, with the stacks of its

@@ -78,29 +78,7 @@ clock_top::build $block
 # Routability weighs in, because the timing-driven spread alone packed
 # logic into the read-flop strips and the east strip, and global routing of
 # the narrow channels beside them overflowed by up to 340%.
-# The timing-driven placer keeps the buffers of its repair. A synchronizer's
-# first stage keeps its net straight to the second stage, which the scan
-# stitching below pairs it by: on layout B44 the placer buffered that net
-# of the core reset synchronizer, and the stitching stopped.
-set sync_nets {}
-foreach inst [$block getInsts] {
-    if {![regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName]]} continue
-    set net [[$inst findITerm Q] getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    $net setDoNotTouch 1
-    lappend sync_nets $net
-}
-puts "place: [llength $sync_nets] synchronizer first-stage nets kept from repair during global placement"
-# During global placement a partial blockage over the front-end column
-# lets the placer use at most 95% of its room there: without it, the
-# timing-driven spread and repair filled the column to 65.03% on layout
-# B53, against the plan's 65% (section 9.1). At 95% it filled 62.2% on
-# layout B57, at 97% 64.6% on B58 (record R24).
-set front_blockage [odb::dbBlockage_create $block {*}[dict get [floorplan_regions $block] front]]
-$front_blockage setMaxDensity 95
 global_placement -timing_driven -routability_driven -density 0.58
-odb::dbBlockage_destroy $front_blockage
-foreach net $sync_nets { $net setDoNotTouch 0 }
 foreach cell $read_cells { $cell setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------

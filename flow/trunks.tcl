@@ -1170,16 +1170,6 @@ proc trunks::place_free {y x0 x1} {
     return 1
 }
 
-# Puts a cell at x y in a row of the given orientation and marks its span
-# as used
-proc trunks::occupy {cell x y orient} {
-    $cell setOrient $orient
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    lappend ::trunks::row_used($y) [list $x [expr {$x + [[$cell getMaster] getWidth]}]]
-    set ::trunks::row_used($y) [lsort -integer -index 0 $::trunks::row_used($y)]
-}
-
 # Places a cell in a free place of a row near a trunk pin, with its pin (an
 # mterm name) under a met4 column of the trunk: that of the pin's own stack
 # first, then the trunk's other columns within 60 um, anywhere along them
@@ -1240,7 +1230,11 @@ proc trunks::place_beside {cell pin beside {fallback 1} {near {}} {limit 0}} {
                 set x [expr {$r0 + (($target - $r0) / $site + $shift) * $site}]
                 if {$limit > 0 && abs($x - $px) + abs($y - $py) > $limit} continue
                 if {![place_free $y $x [expr {$x + $width}]]} continue
-                occupy $cell $x $y $orient
+                $cell setOrient $orient
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                lappend ::trunks::row_used($y) [list $x [expr {$x + $width}]]
+                set ::trunks::row_used($y) [lsort -integer -index 0 $::trunks::row_used($y)]
                 return 1
             }
         }
