@@ -1580,7 +1580,10 @@ of it at the floorplan, and with the lanes' operand copies (section 8)
 
 Each region must stay at or below 65% at placement. The placed layout of
 release 1.2 (run R23) gives the densities below. Its front end is over the
-budget, at 65.03% (record R22). They count the buffers that placement
+budget, at 65.03% (record R22). A partial placement blockage over the
+front-end column during global placement met the budget in record R24
+(62.2% at 95%, layout B57), but no layout built with it passed the other
+checks, so the release flow does not use it. The densities count the buffers that placement
 repair adds, and the last column gives the repeaters that it puts into the
 soft-blocked channels, which the densities leave out.
 

@@ -257,6 +257,17 @@ produce the figure.
      - 0
      - 0
      - 1.323 mm2
+   * - R24
+     - Front-end budget, tree-stage padding and early leaves, layouts B57 to B64; figures of B62 from the
+       flow's ECO stage
+     - working files to e0146e0
+     - eco
+     - -0.083 (flow)
+     - -0.150 (flow)
+     - 0.109 (flow)
+     - 0
+     - 0
+     - 1.331 mm2
 
 2 Records
 =========
@@ -287,3 +298,4 @@ Each record gives the cause, the fix and the figures before and after.
    r21_release
    r22_channel_taps
    r23_release
+   r24_early_leaves
