@@ -81,7 +81,9 @@ of its target, which padded 14 branches against B57's 8, so that more branches c
 the balance stage can swap either way; the routed spread fell to 0.609 ns. Record R22 had let a step pass
 the target by 0.15 ns on B51, together with merging the sparse bands' taps, and ended 0.748 ns apart.
 On B62 the tap inputs came 0.17 ns (the gate) to 0.67 ns later after the ECO than at the tree stage,
-balance swaps included. The top is still not drawn as wires before the tree builder.
+balance swaps included. The top is still not drawn as wires before the tree builder. On B61 and B62 the
+north spine's trunk, whose pin towards the gate is now the input of the gate's delay cell, kept one antenna
+fault through the trunk pass's diodes and the ECO.
 
 3 Early Leaves
 ==============
