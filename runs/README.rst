@@ -258,7 +258,7 @@ produce the figure.
      - 0
      - 1.323 mm2
    * - R24
-     - Front-end budget, tree-stage padding and early leaves, layouts B57 to B64; figures of B62 from the
+     - Front-end budget, tree-stage padding and early leaves, layouts B57 to B65; figures of B62 from the
        flow's ECO stage
      - working files to e0146e0
      - eco

@@ -1,14 +1,17 @@
 ======================================================================
-R24: Front-End Budget, Tree-Stage Padding and Early Leaves, B57 to B64
+R24: Front-End Budget, Tree-Stage Padding and Early Leaves, B57 to B65
 ======================================================================
 
 Release 1.2 (record R23, layout B53) misses two figures by a hair: the ``core_clk`` skew, 0.602 ns
 against 0.6 ns, and the front end's density at placement, 65.03% against the plan's 65% (doc/plan.rst,
 section 9.1), which CI's floorplan check fails. The layouts below act on both. They were built in
 folders of their own from the release 1.2 flow of commit ``28414c4`` with the changes named, reusing
-B53's synthesis, floorplan and power grid. Commit ``e0146e0`` holds the code of the last variant: B62's
-flow with B64's layer setting and B63's second reach; B63 used ``28414c4``'s placement script. Main's
-flow stays release 1.1's (commit ``e0f5fa0``), since none of these layouts passes every check.
+B53's synthesis, floorplan and power grid. Commit ``e0146e0`` holds the code of B62's flow with B64's
+layer setting and B63's second reach; B63 used ``28414c4``'s placement script. Two helper procedures of
+that commit (``core_clk_arrivals`` in the ECO stage, ``trunks::occupy``) were factored out of code that
+ran, after the runs, and have not run since. B65 was built from working files beyond it and is not
+committed. Main's flow stays release 1.1's (commit ``e0f5fa0``), since none of these layouts passes
+every check.
 
 Figures are late arrivals at the ``core_clk`` register and SRAM clock pins at ``ss_100C_1v60`` with the
 long-life derates: at the tree stage on the flow's estimate, and routed, balanced and after the ECO on
@@ -36,6 +39,8 @@ B63    B62 on B53's placement (no        3.021 to      3.496 to      3.536 to   
        blockage)                         3.535         4.246         4.253 [2]_    65.03%
 B64    B62 with the new trunk nets'      as B62        as B62        as B62        as B62
        layers set before global routing
+B65    B63 with the trunk pass drawing   as B63        as B63        not measured  trunk check; front end
+       the new trunk nets again once                                               65.03%
 ====== ================================= ============= ============= ============= =========================
 
 .. [1] B57's ECO stage of release 1.2, without the early-leaf step; balanced, its clock pins ended 3.310
@@ -109,8 +114,11 @@ which the router draws. The trunk check failed on them: on B62, 35 pieces below 
 pin reach, 9 pieces on met4 and met5 at single width, and 9 shapes of other nets inside the trunk spacing;
 on B64, with their layers set before global routing as well, the same 35 pieces; on B63 with the second
 reach, 314 pieces. The
-router took the non-default rule and the layer range of these nets only in part. So the step does not keep
-the trunk rule, and it is not in main's flow.
+router took the non-default rule and the layer range of these nets only in part. On B65 the trunk pass
+drew the 117 trunk nets that the router had left off the rule or too near another again, among the
+others held, as the route stage does, and the router joined them: 43 stayed off the rule, and the check
+then found 57 pieces below met4, 46 narrow pieces on met4 and met5 and 18 shapes of other nets inside
+the trunk spacing. So the step does not keep the trunk rule, and it is not in main's flow.
 
 The ECO's late capture copies also counted against the skew: on B57's routed design three came up to
 25 ps after the latest pin. From ``e0146e0`` a late capture clock may not come after the latest pin.
@@ -129,6 +137,7 @@ stands. What each change gained, on the flow's extraction:
 - The early-leaf step took B62 from 0.609 to 0.498 ns and B63 from 0.749 to 0.717 ns, but its new trunk
   nets leave the trunk rule, and where no free place lies within reach a leaf stays early.
 
-What limits the skew is now the set of leaves that no free place reaches and the router's drawing of the
-new trunk nets; drawing those nets with the trunk pass, as it draws the others, is the next step. The top
-is still not drawn as wires before the tree builder.
+What limits the skew is now the set of leaves that no free place reaches and the drawing of the new trunk
+nets: the router leaves them off the rule, and one trunk pass over them (B65) left 43 of 117 off it.
+Further trunk passes, as the route stage makes up to five, or room kept for those nets, are the next step.
+The top is still not drawn as wires before the tree builder.
