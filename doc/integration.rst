@@ -203,8 +203,9 @@ Reset          Edge         Clears                       Minimum length
 ``pix_rst_n``  west         pixel domain                 320 ns (16 ``pix_clk`` cycles)
 ============== ============ ============================ ==================================
 
-The length must be met with both clocks running. The AXI channels accept transfers from the third
-rising edge of ``axi_aclk`` after the release of ``core_rst_n``. The outcome of each reset is specified in
+The length must be met with both clocks running. ``awready``, ``wready`` and ``arready`` rise at
+the third rising edge of ``axi_aclk`` after the release of ``core_rst_n``, so the first transfer is
+accepted at the fourth. The outcome of each reset is specified in
 *fgs_tracker Interface*, section 5. With ``scan_mode`` high the synchronizers are bypassed, and the reset
 ports reach the flops directly.
 

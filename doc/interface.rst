@@ -202,8 +202,8 @@ registers are listed below with their reset values, which ``core_rst_n`` restore
      - ``STATUS``
      - RO, W1C
      - 0
-     - [0] fifo_overflow, [1] result_drop, [2] pix_reset_seen (sticky, cleared by writing 1),
-       [8] fit_busy (live)
+     - [0] fifo_overflow (a half row dropped or a frame skipped), [1] result_drop, [2] pix_reset_seen
+       (sticky, cleared by writing 1), [8] fit_busy (live)
    * - 0x000C
      - ``FRAME_COUNT``
      - RO
@@ -234,6 +234,8 @@ registers are listed below with their reset values, which ``core_rst_n`` restore
      - RW
      - 0
      - [23:0] B, start background (Q.6 counts)
+
+Bits outside the listed fields read as 0, and writes to them are ignored.
 
 The tables are mapped as follows. Byte strobes apply to every writable word.
 
@@ -312,8 +314,8 @@ The flags are defined below.
        or had F of 0 or less. The reported estimate is the last one inside the window, and the window
        starts its next frame from its start registers
    * - incomplete
-     - Fewer than 256 pixels of the window were captured (frame edge, ``FRAME_SIZE`` clipping or a short
-       line)
+     - Fewer than 256 pixels of the window arrived inside the frame (frame edge, ``FRAME_SIZE`` clipping or
+       a short line). A dropped half row sets overflow, not incomplete
    * - singular
      - The solve that made the window lost had a pivot below 2^-12 of its scaled diagonal
    * - overflow
@@ -347,9 +349,10 @@ is stated to be free.
      - The frame is corrected or fitted with the old or the new word. The order is free, and software
        that needs a defined result writes tables between frames
    * - ``CTRL``, ``FRAME_SIZE`` or ``WIN_ORIGIN`` written near a frame start
-     - A write that completes at least 1 us before a frame start takes effect at that frame. A write that
-       completes less than 0.1 us before it takes effect one frame later. Between the two the order is
-       free
+     - Counted from the ``axi_aclk`` rising edge at which ``bvalid`` of the write is first high to the
+       ``pix_clk`` rising edge that takes the frame start beat, a write 1 us or more before takes effect
+       at that frame, and a write less than 0.05 us before takes effect one frame later. Between the two
+       the order is free
    * - ``START_*`` or ``WIN_ORIGIN`` of a window written during a fit
      - The window's next fit starts from the start registers. The fit in progress is not changed
    * - Clear of a sticky ``STATUS`` bit in the cycle of a new event
@@ -373,12 +376,14 @@ Both resets are active low and asserted asynchronously, and each must be held fo
    * - ``pix_rst_n``
      - The frame being captured and the FIFO contents are discarded, and ``STATUS.pix_reset_seen`` is set.
        ``pix_out_side[0]`` is low from the assertion until the fourth ``pix_clk`` edge after the release,
-       so the first input beat that passes is the one taken at the third edge. The data bits keep moving. A frame already handed to the fit is fitted and reported. Capture
-       resumes at the first frame start after the configuration has been offered again
+       so the first input beat that passes is the one taken at the third edge. The data bits keep
+       moving. A frame already handed to the fit is fitted and reported. A frame that starts less than
+       0.2 us after the release may be lost; capture resumes with the first frame that starts later
    * - ``core_rst_n``
      - The registers return to their reset values (``CTRL.enable`` is 0), the fit in progress and the
        queued results are lost, and frame numbers restart at 0. No AXI channel and no result transfer is
-       accepted until the reset has been released through its synchronizers (the AXI channels are ready
-       from the third ``axi_aclk`` rising edge). ``axi_aclk`` stops during the reset, with no rising edge
+       accepted until the reset has been released through its synchronizers: ``awready``, ``wready``
+       and ``arready`` rise at the third ``axi_aclk`` rising edge after the release, so the first
+       transfer is accepted at the fourth. ``axi_aclk`` stops during the reset, with no rising edge
        after the third ``core_clk`` rising edge that follows the assertion, and its periods can only be
        lengthened. The pixel side clears its capture state, and the pass-through continues

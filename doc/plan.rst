@@ -205,7 +205,8 @@ comes first. Its flags are given in the table below.
 ============== ================================================================
 Flag           Set when
 ============== ================================================================
-incomplete     fewer than 32 half rows with 8 valid pixels were captured
+incomplete     fewer than 32 half rows with 8 valid pixels arrived, dropped
+               ones included
 overflow       at least one half row of the window was dropped
 ============== ================================================================
 
@@ -213,16 +214,19 @@ A frame start that finds the marker of the frame before last still queued
 skips the new frame. It is neither captured nor marked, and only the sticky
 ``STATUS.fifo_overflow`` bit records it. A frame that starts while
 ``CTRL.enable`` was 0 in its configuration is not captured and has no marker.
+A frame whose four windows are all outside is marked at its frame start and
+fitted with every window lost, singular and incomplete, N 0.
 
 3.3.5 Latency
 ~~~~~~~~~~~~~
 
 A half row that completes on a beat at ``pix_in_`` is written into the FIFO
-four ``pix_clk`` cycles later if its slot is free and the FIFO is not full.
-From the last window pixel at ``pix_in_`` to ``frame_ready`` the simulated
-latency was 22 to 24 core cycles when the last line held two half rows, and
-45 to 48 core cycles when all four windows ended on the same line (eight half
-rows).
+four ``pix_clk`` cycles later if it found a free slot and the FIFO is not
+full. From the last window pixel at ``pix_in_`` to ``frame_ready`` the
+simulated latency was 22 to 24 core cycles when the last line held two half
+rows, and 45 to 48 core cycles when eight half rows completed on the last two
+beats (four windows on the same columns); windows side by side that end on
+one line give 33 to 34.
 
 3.3.6 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,9 +237,8 @@ taken toggle returns. The pixel side takes the copy into a shadow set as soon
 as the offer is seen, and the shadow becomes the frame's geometry at the next
 frame start. A new offer is made after the previous one was taken whenever one
 of those registers was written, so the pixel side always holds one consistent
-set. A register write that completes at least 1 us before a frame start takes
-effect at that frame start. Writes later than 0.1 us before it take effect one
-frame later. Between the two the outcome is free.
+set. Which frame start a register write reaches is given in *fgs_tracker
+Interface*, section 4.
 
 3.4 Pixel FIFO
 --------------
@@ -333,7 +336,7 @@ Signal                Bits  Meaning
 ===================== ===== ==================================================
 ``frame_ready``       1     strobe, the frame in ``frame_half`` is complete
 ``frame_half``        1     buffer half that holds the frame
-``frame_incomplete``  4     per window, fewer than 256 pixels were captured
+``frame_incomplete``  4     per window, fewer than 256 pixels arrived
 ``frame_overflow``    4     per window, a half row was dropped
 ``release_en``        1     strobe from ``track_ctrl``, half ``release_half``
                             is free
@@ -353,8 +356,10 @@ its previous ``frame_ready``.
 order) and one read at a time. A channel is ready again after the response of
 its transfer has been accepted. Transfers are executed one at a time. When a
 complete write and a read are both held, the write is executed first. Address
-bits [1:0] are ignored. A register transfer takes two ``axi_aclk`` cycles
-from the last handshake to the response, and a table transfer four or more.
+bits [1:0] are ignored. ``bvalid`` or ``rvalid`` of a register transfer rises
+at the second ``axi_aclk`` rising edge after the edge of the last request
+handshake, so the master can take the response at the third; for a table
+transfer it rises at the fourth edge or later.
 
 An unmapped address, or a write to a read-only register or to the window
 buffers, is answered with SLVERR. The write is then ignored and a read
@@ -391,8 +396,9 @@ frame the old or the new value, and the order is free.
 3.6.3 Status and pulses
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``STATUS.fifo_overflow`` is set by a toggle from the pixel side that passes
-a ``sync_2ff`` and one more flop. ``STATUS.pix_reset_seen`` is set in every
+``STATUS.fifo_overflow`` is set by a toggle from the pixel side, sent for
+every dropped half row and every skipped frame, that passes a ``sync_2ff``
+and one more flop. ``STATUS.pix_reset_seen`` is set in every
 ``axi_aclk`` cycle in which the synchronized pixel reset is active.
 ``STATUS.result_drop`` is set by the core strobe, held in a core flop until
 the next ``axi_clk`` edge. A write of 1 clears a sticky bit. When a clear and
@@ -450,17 +456,19 @@ alone           ``frame_ready``. FIFO entries not yet read are dropped.
                 into its current half, writes all 128 words of that half with
                 zero data and zero counts (128 core cycles), during which AXI
                 reads of the window buffers wait. ``STATUS.pix_reset_seen``
-                is set. The configuration is offered again, and capture
-                resumes at the first frame start after it has been taken.
-                A frame already handed to ``track_ctrl`` is not affected.
+                is set. The configuration is offered again. A frame that
+                starts less than 0.2 us after the release may be lost, and
+                capture resumes with the first frame that starts later. A
+                frame already handed to ``track_ctrl`` is not affected.
 ``core_rst_n``  All AXI channels and the result port are idle, and the
 alone           registers return to their reset values, so ``CTRL.enable`` is
                 0. The pixel side clears its capture state and FIFO write
                 side. The pass-through continues.
 =============== ===============================================================
 
-After ``core_rst_n`` is released the AXI channels are ready from the third
-``axi_aclk`` rising edge (about nine core cycles). After ``pix_rst_n`` is
+After ``core_rst_n`` is released, ``awready``, ``wready`` and ``arready`` rise
+at the third ``axi_aclk`` rising edge (about nine core cycles), so the first
+transfer is accepted at the fourth. After ``pix_rst_n`` is
 released ``pix_out_side[0]`` follows the input from the fourth ``pix_clk``
 edge (section 3.2).
 
@@ -739,7 +747,7 @@ and it is clamped before it is added.
 
 The offsets follow from the units: the flux unknown is ``dF / 4096``
 counts and F is Q.6 (+18), X and Y are Q.10 (+10), B is Q.6 (+6), and the
-solution is ``x / 2^16`` scaled by ``2^(t + 6 - s[k])`` (section 4.6.1).
+solution is ``x / 2^16`` scaled by ``2^(t - 6 - s[k])`` (section 4.6.1).
 
 4.6.7 Outputs
 ~~~~~~~~~~~~~
@@ -1958,8 +1966,8 @@ out the dropped frames from ``res.hex`` itself.
 Resets during traffic are not modelled. ``STATUS.fit_busy`` is given only
 while no fit is pending or running (then 0), and ``STATUS.pix_reset_seen``
 only after software has cleared it. A partial write to a table word that was
-never loaded, and a frame in which ``FRAME_SIZE`` places every window
-outside, are refused as undefined.
+never loaded is refused as undefined, and the model leaves out a frame in
+which ``FRAME_SIZE`` places every window outside.
 
 10.4 Test Cases
 ---------------
