@@ -71,7 +71,8 @@
       "+test=backpressure +seed=7",
       "+test=reset_pix +case=reset +seed=8",
       "+test=reset_core +case=reset +seed=9",
-      "+test=reset_both +case=workload +seed=10"
+      "+test=reset_both +case=workload +seed=10",
+      "+test=short_line +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

@@ -21,7 +21,13 @@ TB_RUNS ?= test=workload \
            test=backpressure,seed=7 \
            test=reset_pix,case=reset,seed=8 \
            test=reset_core,case=reset,seed=9 \
-           test=reset_both,case=workload,seed=10
+           test=reset_both,case=workload,seed=10 \
+           test=short_line,seed=12
+
+# Runs of the LANES = 5 top
+TB_LANES5_RUNS ?= test=workload \
+                  test=short_line,seed=12 \
+                  test=reset_core,case=reset,seed=9
 
 # The reset runs start the design from random values here. The sign-off
 # bench does so in its netlist runs.
@@ -58,12 +64,12 @@ $(TB_BUILD)/lanes5/fgs_tb_lanes5: $(TB_SOURCES) tb/fgs_tb_lanes5.sv
 	$(TB_VERILATOR) --top-module fgs_tb_lanes5 -Mdir $(@D) -o fgs_tb_lanes5 $^ > $(@D).log 2>&1 \
 	    || { tail -20 $(@D).log; exit 1; }
 
-# Runs every entry of TB_RUNS with the command $(1), logs in $(2), and adds
-# $(3) to the reset runs. A run passes on exit status 0 with BENCH PASS as the
+# Runs every entry of $(4) with the command $(1), logs in $(2), and adds $(3)
+# to the reset runs. A run passes on exit status 0 with BENCH PASS as the
 # last line that the simulator itself did not print.
 define run_benches
 	@mkdir -p $(2)
-	@failed=0; for run in $(TB_RUNS); do \
+	@failed=0; for run in $(4); do \
 	  start=$$(date +%s%N); \
 	  extra=""; case $$run in test=reset_*) extra="$(3)";; esac; \
 	  if $(1) $$extra $$(echo $$run | sed 's/^/+/; s/,/ +/g') +period_ns=$(TB_PERIOD) \
@@ -77,11 +83,10 @@ define run_benches
 endef
 
 bench: $(TB_BUILD)/lanes4/fgs_tb
-	$(call run_benches,$<,$(TB_BUILD)/logs,$(TB_RANDOM_START))
+	$(call run_benches,$<,$(TB_BUILD)/logs,$(TB_RANDOM_START),$(TB_RUNS))
 
 bench-lanes5: $(TB_BUILD)/lanes5/fgs_tb_lanes5
-	$< +test=workload +period_ns=$(TB_PERIOD) | tee $(TB_BUILD)/lanes5.log | grep -v '^- '
-	@grep -v '^- ' $(TB_BUILD)/lanes5.log | tail -1 | grep -qx 'BENCH PASS'
+	$(call run_benches,$<,$(TB_BUILD)/lanes5_logs,$(TB_RANDOM_START),$(TB_LANES5_RUNS))
 
 # ----------------------------------------------------------------------------
 # The simulator, four-state, and two-state from a random start for resets
@@ -90,7 +95,7 @@ bench-lanes5: $(TB_BUILD)/lanes5/fgs_tb_lanes5
 TB_SIM_RUN = $(SIM_RUN) $(TB_SOURCES) tb/fgs_tb.sv $(SIM_TOP) fgs_tb
 
 bench-sim: $(TB_MODELS)
-	$(call run_benches,$(TB_SIM_RUN),$(TB_BUILD)/sim,$(SIM_RANDOM_START))
+	$(call run_benches,$(TB_SIM_RUN),$(TB_BUILD)/sim,$(SIM_RANDOM_START),$(TB_RUNS))
 
 # ----------------------------------------------------------------------------
 # Unit benches

@@ -57,11 +57,12 @@ def window_entry(origins, x, y):
     return None
 
 
-def render(rng, stars, sky, origins, dark, flat, width=WIDTH, hits=()):
+def render(rng, stars, sky, origins, dark, flat, width=WIDTH, hits=(),
+           height=HEIGHT):
     """Raw frame of the detector. stars holds (x, y, flux) in frame pixels,
     hits holds (x, y) of cosmic-ray hits that read full scale."""
     image = []
-    for y in range(HEIGHT):
+    for y in range(height):
         row = []
         for x in range(width):
             signal = sky
@@ -106,7 +107,9 @@ class PixelStream:
             pixels = tuple(self.rng.getrandbits(16) for _ in range(8))
             self.cycles.append((side, pixels))
 
-    def frame(self, image, line_gap=LINE_GAP):
+    def frame(self, image, line_gap=LINE_GAP, line_period=None):
+        """Lines of the image, each followed by line_gap idle cycles or
+        padded to line_period cycles from line start to line start."""
         for y, row in enumerate(image):
             for beat in range(len(row) // 8):
                 side = tracker.PixelBus.VALID
@@ -116,7 +119,10 @@ class PixelStream:
                         side |= tracker.PixelBus.FRAME_START
                 side |= self.rng.getrandbits(5) << 3
                 self.cycles.append((side, tuple(row[8 * beat:8 * beat + 8])))
-            self.idle(line_gap)
+            if line_period is None:
+                self.idle(line_gap)
+            else:
+                self.idle(line_period - len(row) // 8)
 
     def idle_until(self, cycle):
         if cycle < len(self.cycles):
@@ -252,10 +258,11 @@ class Case:
         self.program.read(tracker.ADDR_FRAME_COUNT)
         self.program.read(tracker.ADDR_STATUS)
 
-    def image(self, origins, positions, sky, width=WIDTH, hits=()):
+    def image(self, origins, positions, sky, width=WIDTH, hits=(),
+              height=HEIGHT):
         stars = frame_stars(origins, positions)
         return render(self.rng, stars, sky, origins, self.dark, self.flat,
-                      width, hits)
+                      width, hits, height)
 
 
 def drift(position, step, frame):
@@ -624,10 +631,55 @@ def case_limits():
     return case
 
 
+def case_short_line():
+    """Half rows of four windows at 32 cycles a line, short lines."""
+    case = Case(97)
+    program = case.program
+    stream = case.stream
+    period = 32
+
+    # Four windows on the same rows, offset 4, so that every half row is
+    # held across two beats. Line 5 ends after window column 11.
+    origins = ((4, 0),) * 4
+    positions = [(7.4, 8.6, 6000)] * 4
+    starts = [(5000, 7.5, 8.5, 200)] * 4
+    case.begin(origins, starts)
+    image = case.image(origins, positions, 200, width=24, height=17)
+    image[5] = image[5][:16]
+    stream.idle(LEAD_IN)
+    stream.frame(image, line_period=period)
+    program.results(8)
+    program.read(tracker.ADDR_STATUS)
+
+    # Frames that end at the next frame start inside window 2's half 1, so
+    # that the half is held across the frame start, each followed by a frame
+    # of one line that completes two more half rows of window 2 on its next
+    # two beats. In the first pair the short line is line 1, where windows 1
+    # and 3 hold half rows too. A whole frame follows each pair.
+    origins = ((0, 1), (2, 1), (2, 0), (9, 1))
+    star = (12.3, 8.4, 6000)
+    positions = [(star[0] - x0, star[1] - y0, star[2]) for x0, y0 in origins]
+    starts = [(5000, x - 0.3, y + 0.2, 200) for x, y, _ in positions]
+    for w in range(4):
+        program.set_window(w, origins[w], starts[w])
+    image = case.image(origins, positions, 200, width=32, height=17)
+    pairs = ([image[0][:24], image[1][:16]], [image[0][:16]])
+    for number, start in enumerate((2200, 6100)):
+        stream.idle_until(LEAD_IN + start)
+        stream.frame(pairs[number], line_period=period)
+        stream.frame([image[0][:24]], line_period=period)
+        stream.idle_until(LEAD_IN + start + 1400)
+        stream.frame(image, line_period=period)
+    stream.idle(8)
+
+    case.finish(7)
+    return case
+
+
 CASES = {"workload": case_workload, "tables": case_tables,
          "during": case_during, "edges": case_edges,
          "psf_edge": case_psf_edge, "flux": case_flux, "reset": case_reset,
-         "limits": case_limits}
+         "limits": case_limits, "short_line": case_short_line}
 
 
 # -----------------------------------------------------------------------------

@@ -215,6 +215,8 @@ module fgs_bench (
       #0.5;
       if (res_valid !== 1'b0)
         fail("res_valid not low while core_rst_n is asserted");
+      if (res_data !== 64'h0)
+        fail($sformatf("res_data %h not 0 while core_rst_n is asserted", res_data));
       if ({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid} !== 5'b0)
         fail("AXI ready or valid not low while core_rst_n is asserted");
     end
@@ -542,6 +544,22 @@ module fgs_bench (
     end
     core_reset_res = 0;
   end
+
+  // From every core reset, the power-up reset included, res_data stays 0
+  // until the first beat is offered. Reported once per reset.
+  bit result_zero_due = 0;
+
+  always @(negedge core_rst_n) result_zero_due = 1;
+
+  always @(posedge core_clk)
+    if (result_zero_due) begin
+      if (core_rst_n === 1'b1 && res_valid === 1'b1)
+        result_zero_due = 0;
+      else if (res_data !== 64'h0) begin
+        fail($sformatf("res_data %h with res_valid low after a core reset", res_data));
+        result_zero_due = 0;
+      end
+    end
 
   // --------------------------------------------------------------------------
   // Pixel bus driver
