@@ -181,13 +181,19 @@ and the held part is written alone with count 8 - o. Slots at or beyond the
 count are written as 0. A beat can thus complete two half rows of one
 window, one held from the beat before and one that fits in this beat.
 
-Each half row is placed in one of two slots of its window. The slots of all
-windows are written into the FIFO one per ``pix_clk`` cycle, lowest window
-first. A half row that finds both slots of its window full is dropped and
-sets the window's overflow flag. Half rows of a frame never follow its end
-marker, while the next frame's half rows may wait in the slots behind it.
+Each half row is built in one of three capture slots of its window, the
+lowest free one, taken on the beat on which the half row starts. A held half
+row stays open in its slot until it completes or a line start closes it.
+Closed slots of all windows are written into the FIFO one per ``pix_clk``
+cycle, lowest window first. A half row that starts while all three slots of
+its window are taken is dropped and sets the window's overflow flag. Half
+rows of a frame never follow its end marker, while the next frame's half rows
+may wait in the slots behind it.
 
-The slots absorb four windows that complete half rows on the same beats.
+The slots absorb four windows that complete half rows on the same beats,
+also when a line or frame start closes a held part just before a row that
+completes both of its halves, which gives a window three half rows on three
+consecutive beats.
 The sustained rate is set by ``pix_correct``, which takes a half row every
 four core cycles (38 ns, about two ``pix_clk`` cycles). Eight half rows per
 line (four windows on the same rows) therefore need at least 16 ``pix_clk``

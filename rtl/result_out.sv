@@ -125,7 +125,8 @@ module result_out (
   // Output and skid registers
   // --------------------------------------------------------------------------
   // A beat popped while the port is stalled waits in the skid register. The
-  // port registers are reset too, so that they never show an unknown value.
+  // port registers are reset, and res_data takes only beats that leave the
+  // queue, so it stays 0 from a reset to the first result.
   logic        out_load;
   logic [63:0] skid_data;
 
@@ -152,7 +153,9 @@ module result_out (
       res_data <= '0;
       res_valid <= 1'b0;
     end else if (out_load) begin
-      res_data <= skid_valid ? skid_data : ring[read_ptr];
+      if (skid_valid || pop) begin
+        res_data <= skid_valid ? skid_data : ring[read_ptr];
+      end
       res_valid <= skid_valid || pop;
     end
   end

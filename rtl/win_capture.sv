@@ -24,7 +24,8 @@ module win_capture (
 );
 
   localparam int WINDOWS = 4;
-  localparam int SLOTS   = 2 * WINDOWS;
+  localparam int DEPTH   = 3;
+  localparam int SLOTS   = DEPTH * WINDOWS;
 
   function automatic logic [3:0] clip_count(input logic [11:0] size, input logic signed [12:0] span);
     if (size == 12'd0) begin
@@ -226,12 +227,13 @@ module win_capture (
   // --------------------------------------------------------------------------
   // Half-row extraction per window
   // --------------------------------------------------------------------------
-  // A half row whose window columns span two beats starts as a partial in the
-  // hold register and completes on the next beat (event A), or is flushed with
-  // its first part only when a line start comes first. A half row that fits in
-  // one beat completes at once (event B). Both events can occur on one beat.
-  logic [WINDOWS-1:0] a_drop;
-  logic [WINDOWS-1:0] b_drop;
+  // A half row is built in a slot of its window. One whose window columns span
+  // two beats starts in a slot on its first beat, stays open, and completes on
+  // the next beat (event A), or is closed with its first part only when a line
+  // start comes first. A half row that fits in one beat completes at once
+  // (event B). Both events can occur on one beat. A start that finds no free
+  // slot is dropped.
+  logic [WINDOWS-1:0] start_drop;
   logic [WINDOWS-1:0] done_next;
   logic [WINDOWS-1:0] old_incomplete;
   logic [WINDOWS-1:0] old_overflow;
@@ -239,61 +241,57 @@ module win_capture (
   logic [WINDOWS-1:0] new_overflow;
 
   logic [SLOTS-1:0]   slot_valid;
+  logic [SLOTS-1:0]   slot_open;
   logic [SLOTS-1:0]   slot_tag;
   logic [127:0]       slot_data [SLOTS];
   logic [3:0]         slot_count [SLOTS];
   logic [3:0]         slot_row [SLOTS];
   logic [SLOTS-1:0]   slot_half;
-  logic [SLOTS-1:0]   slot_load_a;
-  logic [SLOTS-1:0]   slot_load_b;
+  logic [SLOTS-1:0]   slot_start;
+  logic [SLOTS-1:0]   slot_close;
   logic [SLOTS-1:0]   dequeue;
 
-  logic [127:0]       a_data [WINDOWS];
-  logic [3:0]         a_count [WINDOWS];
-  logic [3:0]         partial_row [WINDOWS];
-  logic [WINDOWS-1:0] partial_half;
-  logic [WINDOWS-1:0] partial_tag;
-  logic [127:0]       b_data [WINDOWS];
-  logic [3:0]         b_count [WINDOWS];
-  logic [3:0]         b_row [WINDOWS];
-  logic [WINDOWS-1:0] b_half;
+  logic [127:0]       rotated [WINDOWS];
+  logic [3:0]         start_count [WINDOWS];
+  logic [3:0]         start_row [WINDOWS];
+  logic [WINDOWS-1:0] start_half;
+  logic [WINDOWS-1:0] start_immediate;
+  logic [3:0]         close_count [WINDOWS];
+  logic [3:0]         partial_split [WINDOWS];
 
   for (genvar w = 0; w < WINDOWS; w++) begin : window
-    logic [12:0]  row_diff;
-    logic [9:0]   column_diff;
-    logic         row_hit;
-    logic         at_half0;
-    logic         at_half1;
-    logic         start;
-    logic [3:0]   start_clip;
-    logic [3:0]   split;
-    logic         immediate;
-    logic [255:0] doubled;
-    logic [127:0] rotated;
+    logic [12:0]        row_diff;
+    logic [9:0]         column_diff;
+    logic               row_hit;
+    logic               at_half0;
+    logic               at_half1;
+    logic               start;
+    logic [3:0]         start_clip;
+    logic [3:0]         split;
+    logic               immediate;
+    logic [255:0]       doubled;
 
-    logic         partial_valid;
-    logic [111:0] hold;
-    logic [3:0]   partial_split;
-    logic [3:0]   partial_final;
+    logic               partial_valid;
+    logic               partial_kept;
+    logic [DEPTH-1:0]   partial_slot;
+    logic [3:0]         partial_final;
+    logic [3:0]         partial_row;
+    logic               partial_half;
 
-    logic         a_event;
-    logic         a_full;
-    logic         a_last;
-    logic         b_event;
-    logic         b_full;
-    logic         b_last;
-    logic         a_slot0;
-    logic         a_slot1;
-    logic         free0;
-    logic         free1;
-    logic         b_slot0;
-    logic         b_slot1;
+    logic [DEPTH-1:0]   free;
+    logic [DEPTH-1:0]   claim;
+    logic               a_event;
+    logic               a_full;
+    logic               a_last;
+    logic               b_event;
+    logic               b_full;
+    logic               b_last;
 
-    logic         done;
-    logic [5:0]   full_rows;
-    logic         overflow;
-    logic [5:0]   full_rows_next;
-    logic         overflow_next;
+    logic               done;
+    logic [5:0]         full_rows;
+    logic               overflow;
+    logic [5:0]         full_rows_next;
+    logic               overflow_next;
 
     // Hit test
     assign row_diff    = line - {1'b0, y_origin[w]};
@@ -307,35 +305,32 @@ module win_capture (
     assign immediate   = start_clip <= split;
 
     // Slot s of the rotated beat holds pixel (s + offset) mod 8
-    assign doubled = {data, data};
-    assign rotated = doubled[16*x_offset[w] +: 128];
+    assign doubled    = {data, data};
+    assign rotated[w] = doubled[16*x_offset[w] +: 128];
 
     // Event B: half row complete on this beat
     assign b_event = start & immediate;
     assign b_full  = start_clip == 4'd8;
     assign b_last  = row_diff[3:0] == last_row[w] && at_half1 == last_half[w];
 
-    for (genvar s = 0; s < 8; s++) begin : b_slot
-      assign b_data[w][16*s +: 16] = (s < start_clip) ? rotated[16*s +: 16] : 16'd0;
-    end
+    // Event A: open half row completed, or closed at a line start
+    assign a_event        = valid & partial_valid;
+    assign close_count[w] = line_first ? partial_split[w] : partial_final;
+    assign a_full         = close_count[w] == 4'd8;
+    assign a_last         = partial_row == last_row[w] && partial_half == last_half[w];
 
-    assign b_count[w] = start_clip;
-    assign b_row[w]   = row_diff[3:0];
-    assign b_half[w]  = at_half1;
+    // A start takes the lowest free slot of its window
+    assign free           = ~slot_valid[DEPTH*w +: DEPTH];
+    assign claim          = {DEPTH{start}} & free & ~(free - DEPTH'(1));
+    assign start_drop[w]  = start & (free == '0);
 
-    // Event A: partial half row completed or flushed
-    assign a_event    = valid & partial_valid;
-    assign a_count[w] = line_first ? partial_split : partial_final;
-    assign a_full     = a_count[w] == 4'd8;
-    assign a_last     = partial_row[w] == last_row[w] && partial_half[w] == last_half[w];
+    assign start_count[w]     = start_clip;
+    assign start_row[w]       = row_diff[3:0];
+    assign start_half[w]      = at_half1;
+    assign start_immediate[w] = immediate;
 
-    for (genvar s = 0; s < 8; s++) begin : a_slot
-      if (s < 7) begin : from_hold
-        assign a_data[w][16*s +: 16] = (s < partial_split) ? hold[16*s +: 16] : (s < a_count[w]) ? rotated[16*s +: 16] : 16'd0;
-      end else begin : from_beat
-        assign a_data[w][16*s +: 16] = (s < a_count[w]) ? rotated[16*s +: 16] : 16'd0;
-      end
-    end
+    assign slot_start[DEPTH*w +: DEPTH] = claim;
+    assign slot_close[DEPTH*w +: DEPTH] = {DEPTH{a_event & partial_kept}} & partial_slot;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -351,37 +346,22 @@ module win_capture (
 
     always_ff @(posedge clk) begin
       if (start && !immediate) begin
-        hold <= rotated[111:0];
-        partial_split <= split;
+        partial_kept <= free != '0;
+        partial_slot <= claim;
+        partial_split[w] <= split;
         partial_final <= start_clip;
-        partial_row[w] <= row_diff[3:0];
-        partial_half[w] <= at_half1;
-        partial_tag[w] <= beat_tag;
+        partial_row <= row_diff[3:0];
+        partial_half <= at_half1;
       end
     end
 
-    // Slot allocation, A before B, free slots taken in order
-    assign a_slot0   = a_event & ~slot_valid[2*w];
-    assign a_slot1   = a_event & slot_valid[2*w] & ~slot_valid[2*w+1];
-    assign a_drop[w] = a_event & slot_valid[2*w] & slot_valid[2*w+1];
-    assign free0     = ~slot_valid[2*w] & ~a_slot0;
-    assign free1     = ~slot_valid[2*w+1] & ~a_slot1;
-    assign b_slot0   = b_event & free0;
-    assign b_slot1   = b_event & ~free0 & free1;
-    assign b_drop[w] = b_event & ~free0 & ~free1;
-
-    assign slot_load_a[2*w]   = a_slot0;
-    assign slot_load_a[2*w+1] = a_slot1;
-    assign slot_load_b[2*w]   = b_slot0;
-    assign slot_load_b[2*w+1] = b_slot1;
-
     // Frame statistics; on a frame start event A still belongs to the old frame
     assign full_rows_next = frame_cycle ? 6'(b_event & b_full) : full_rows + 6'(a_event & a_full) + 6'(b_event & b_full);
-    assign overflow_next  = frame_cycle ? b_drop[w] : overflow | a_drop[w] | b_drop[w];
+    assign overflow_next  = frame_cycle ? start_drop[w] : overflow | start_drop[w];
     assign done_next[w]   = frame_cycle ? outside[w] | (b_event & b_last) : done | (a_event & a_last) | (b_event & b_last);
 
     assign old_incomplete[w] = full_rows != 6'd32;
-    assign old_overflow[w]   = overflow | a_drop[w];
+    assign old_overflow[w]   = overflow;
     assign new_incomplete[w] = full_rows_next != 6'd32;
     assign new_overflow[w]   = overflow_next;
 
@@ -454,7 +434,7 @@ module win_capture (
       overflow_toggle <= 1'b0;
     end else if (!clear_n) begin
       overflow_toggle <= 1'b0;
-    end else if (a_drop != '0 || b_drop != '0 || skip_frame) begin
+    end else if (start_drop != '0 || skip_frame) begin
       overflow_toggle <= ~overflow_toggle;
     end
   end
@@ -462,32 +442,45 @@ module win_capture (
   // --------------------------------------------------------------------------
   // Capture slots
   // --------------------------------------------------------------------------
+  // A slot takes the whole rotated beat that starts its half row, and an open
+  // slot takes the pixels from its split on from the next beat. Pixels at or
+  // beyond the count are cleared on the way into the FIFO.
   for (genvar k = 0; k < SLOTS; k++) begin : slot
+    localparam int W = k / DEPTH;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         slot_valid[k] <= 1'b0;
+        slot_open[k] <= 1'b0;
       end else if (!clear_n) begin
         slot_valid[k] <= 1'b0;
-      end else if (slot_load_a[k] || slot_load_b[k]) begin
+        slot_open[k] <= 1'b0;
+      end else if (slot_start[k]) begin
         slot_valid[k] <= 1'b1;
+        slot_open[k] <= ~start_immediate[W];
+      end else if (slot_close[k]) begin
+        slot_open[k] <= 1'b0;
       end else if (dequeue[k]) begin
         slot_valid[k] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (slot_load_a[k]) begin
-        slot_tag[k] <= partial_tag[k/2];
-        slot_data[k] <= a_data[k/2];
-        slot_count[k] <= a_count[k/2];
-        slot_row[k] <= partial_row[k/2];
-        slot_half[k] <= partial_half[k/2];
-      end else if (slot_load_b[k]) begin
+      if (slot_start[k]) begin
         slot_tag[k] <= beat_tag;
-        slot_data[k] <= b_data[k/2];
-        slot_count[k] <= b_count[k/2];
-        slot_row[k] <= b_row[k/2];
-        slot_half[k] <= b_half[k/2];
+        slot_count[k] <= start_count[W];
+        slot_row[k] <= start_row[W];
+        slot_half[k] <= start_half[W];
+      end else if (slot_close[k]) begin
+        slot_count[k] <= close_count[W];
+      end
+    end
+
+    for (genvar s = 0; s < 8; s++) begin : pixel
+      always_ff @(posedge clk) begin
+        if (slot_start[k] || (slot_close[k] && s >= partial_split[W])) begin
+          slot_data[k][16*s +: 16] <= rotated[W][16*s +: 16];
+        end
       end
     end
   end
@@ -495,17 +488,18 @@ module win_capture (
   // --------------------------------------------------------------------------
   // FIFO write
   // --------------------------------------------------------------------------
-  // Entries of the oldest open frame go first, lowest slot first, and the
-  // frame's marker follows its last entry.
+  // Closed entries of the oldest open frame go first, lowest slot first, and
+  // the frame's marker follows its last entry.
   logic [SLOTS-1:0] eligible;
   logic [SLOTS-1:0] grant;
   logic [139:0]     entry_word [SLOTS];
   logic [139:0]     marker_word;
   logic [139:0]     selected;
+  logic [139:0]     cleared;
 
   for (genvar k = 0; k < SLOTS; k++) begin : eligibility
-    assign eligible[k]   = slot_valid[k] & (slot_tag[k] == output_tag);
-    assign entry_word[k] = {1'b0, slot_half[k], slot_row[k], 2'(k / 2), slot_count[k], slot_data[k]};
+    assign eligible[k]   = slot_valid[k] & ~slot_open[k] & (slot_tag[k] == output_tag);
+    assign entry_word[k] = {1'b0, slot_half[k], slot_row[k], 2'(k / DEPTH), slot_count[k], slot_data[k]};
   end
 
   assign grant        = eligible & ~(eligible - SLOTS'(1));
@@ -521,7 +515,13 @@ module win_capture (
     end
   end
 
+  assign cleared[139:128] = selected[139:128];
+
+  for (genvar s = 0; s < 8; s++) begin : clear_pixel
+    assign cleared[16*s +: 16] = (s < selected[131:128]) ? selected[16*s +: 16] : 16'd0;
+  end
+
   assign fifo_wr_en   = write_entry | write_marker;
-  assign fifo_wr_data = write_marker ? marker_word : selected;
+  assign fifo_wr_data = write_marker ? marker_word : cleared;
 
 endmodule
