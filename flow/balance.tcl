@@ -71,8 +71,19 @@ proc leaf_driver {net} {
     return ""
 }
 
+# Whether the point lies on one of the pin's li1 shapes
+proc on_pin_shape {iterm x y} {
+    foreach item [$iterm getGeometries] {
+        lassign $item layer rect
+        if {[$layer getName] ne "li1"} continue
+        if {$x >= [$rect xMin] && $x <= [$rect xMax] && $y >= [$rect yMin] && $y <= [$rect yMax]} { return 1 }
+    }
+    return 0
+}
+
 # Whether the trunk's contacts on the given pins of inst stay on those pins
-# of master, which is taken on for the test
+# of master, which is taken on for the test: each contact within the pin's
+# outline, and its middle, where the cut lands, on one of the pin's shapes
 proc keeps_contact {inst master {pins A}} {
     set contacts {}
     foreach name $pins {
@@ -81,7 +92,8 @@ proc keeps_contact {inst master {pins A}} {
         set found 0
         foreach contact [trunks::wire_boxes [$pin getNet] li1] {
             lassign $contact x0 y0 x1 y1
-            if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]} {
+            if {$x0 >= [$box xMin] && $x1 <= [$box xMax] && $y0 >= [$box yMin] && $y1 <= [$box yMax]
+                && [on_pin_shape $pin [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} {
                 lappend contacts [list $name $contact]
                 set found 1
             }
@@ -93,9 +105,11 @@ proc keeps_contact {inst master {pins A}} {
     set kept 1
     foreach item $contacts {
         lassign $item name contact
-        set box [[$inst findITerm $name] getBBox]
+        set pin [$inst findITerm $name]
+        set box [$pin getBBox]
         lassign $contact x0 y0 x1 y1
-        if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]} { set kept 0 }
+        if {$x0 < [$box xMin] || $x1 > [$box xMax] || $y0 < [$box yMin] || $y1 > [$box yMax]
+            || ![on_pin_shape $pin [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]} { set kept 0 }
     }
     $inst swapMaster $old
     return $kept
@@ -122,7 +136,9 @@ proc branch_ends {} {
 # holds the trunk's contacts and which is no wider, so that the trunks keep
 # their wires and only the leaf nets are routed again. A step is kept while
 # the leaf's own latest pin stays within the latest and its output slew
-# within 0.2 ns, which keeps the typical corner under its 150 ps.
+# within 0.2 ns, which keeps the typical corner under its 150 ps. The
+# inverter families are there since the tree builder's leaves include
+# clkinv_16 and inv_16, which held the earliest clock pins of layout B44.
 set planned_skew 0.40
 set leaf_slew 0.20
 set ladders {
@@ -131,6 +147,10 @@ set ladders {
      sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
     {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_6
      sky130_fd_sc_hd__buf_4}
+    {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+     sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1}
+    {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6
+     sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_2}
 }
 
 set leaves [core_leaves]
@@ -138,24 +158,22 @@ lassign [spread $leaves] earliest latest
 set report [open [file join $stage_dir balance.txt] w]
 puts $report [format "routed   core_clk clock pins %.3f to %.3f ns, skew %.3f ns" $earliest $latest [expr {$latest - $earliest}]]
 
-# Branches with delay cells ahead of their root move up towards the latest
-# branch: the delay cell next to the root takes the one of its family that
-# ends the branch nearest to it, never later. The family shares its pins'
-# places, so that no wire changes. Moved to the latest end of the branches
-# without delay cells, with 50 ps over it allowed, the padded branches of
-# layout B39 ended 47 ps after the latest and left the skew 54 ps wider.
+# Every branch has a delay cell of one family next to its root, set to the
+# family's middle at the tree stage, whose pins share their places, so that
+# a swap within the family changes no wire. Each round times every branch
+# with that cell at each master of the family, takes as the common end the
+# latest of the branches' earliest possible ends, so that the latest branch
+# is made earlier where it can be, and gives each branch the master that
+# ends it nearest to that end, never later. Moved to the latest end with
+# 50 ps over it allowed, the padded branches of layout B39 ended 47 ps
+# after the latest and left the skew 54 ps wider.
 clock_top::hold $block 0
-set ends [branch_ends]
 set chains {}
-dict for {name end} $ends {
-    set cell [$block findInst ${name}_delay1]
-    if {$cell ne "NULL" && [[$cell getMaster] getName] in $clock_top::delay_cells} {
-        dict set chains $name $cell
-    }
-}
-set target [tcl::mathfunc::max {*}[dict values $ends]]
 set options {}
-dict for {name cell} $chains {
+dict for {name end} [branch_ends] {
+    set cell [$block findInst ${name}_delay1]
+    if {$cell eq "NULL" || [[$cell getMaster] getName] ni $clock_top::delay_cells} continue
+    dict set chains $name $cell
     set usable {}
     foreach master $clock_top::delay_cells {
         set master [[ord::get_db] findMaster $master]
@@ -163,36 +181,117 @@ dict for {name cell} $chains {
     }
     dict set options $name $usable
     set original($name) [$cell getMaster]
-    set best($name) [list [$cell getMaster] [dict get $ends $name]]
 }
-for {set k 0} {$k < [llength $clock_top::delay_cells]} {incr k} {
-    set tried {}
-    dict for {name usable} $options {
-        if {$k >= [llength $usable]} continue
-        [dict get $chains $name] swapMaster [lindex $usable $k]
-        lappend tried $name
-    }
-    if {![llength $tried]} break
-    set timed [branch_ends]
-    foreach name $tried {
-        set end [dict get $timed $name]
-        lassign $best($name) - kept
-        set fits [expr {$end <= $target}]
-        set kept_fits [expr {$kept <= $target}]
-        if {($fits && (!$kept_fits || abs($target - $end) < abs($target - $kept))) || (!$fits && !$kept_fits && $end < $kept)} {
-            set best($name) [list [lindex [dict get $options $name] $k] $end]
+set moved {}
+for {set round 1} {$round <= 3} {incr round} {
+    set current {}
+    dict for {name cell} $chains { dict set current $name [$cell getMaster] }
+    set ends {}
+    set fixed {}
+    for {set k 0} {$k < [llength $clock_top::delay_cells]} {incr k} {
+        set tried {}
+        dict for {name usable} $options {
+            if {$k >= [llength $usable]} continue
+            [dict get $chains $name] swapMaster [lindex $usable $k]
+            lappend tried $name
+        }
+        if {![llength $tried]} break
+        set timed [branch_ends]
+        foreach name $tried { dict set ends $name $k [dict get $timed $name] }
+        dict for {name end} $timed {
+            if {![dict exists $chains $name]} { dict set fixed $name $end }
         }
     }
+    set target [tcl::mathfunc::max {*}[dict values $fixed] \
+        {*}[lmap {name timed} $ends { tcl::mathfunc::min {*}[dict values $timed] }]]
+    set changed 0
+    dict for {name timed} $ends {
+        set best_k ""
+        dict for {k end} $timed {
+            if {$best_k eq "" || ($end <= $target + 1e-4 && ($best_end > $target + 1e-4 || $end > $best_end))
+                || ($end > $target + 1e-4 && $best_end > $target + 1e-4 && $end < $best_end)} {
+                set best_k $k
+                set best_end $end
+            }
+        }
+        set master [lindex [dict get $options $name] $best_k]
+        [dict get $chains $name] swapMaster $master
+        if {$master ne [dict get $current $name]} { incr changed }
+        if {$master ne $original($name)} { dict set moved $name 1 } else { dict unset moved $name }
+    }
+    set after [branch_ends]
+    set leaves [core_leaves]
+    lassign [spread $leaves] earliest latest
+    puts $report [format "taps     round %d: %d of %d delay cells changed towards %.3f ns, branches end %.3f to %.3f ns, clock pins %.3f to %.3f ns, skew %.3f ns" \
+        $round $changed [dict size $chains] $target [tcl::mathfunc::min {*}[dict values $after]] \
+        [tcl::mathfunc::max {*}[dict values $after]] $earliest $latest [expr {$latest - $earliest}]]
+    if {!$changed} break
 }
-set moved 0
-dict for {name cell} $chains {
-    lassign $best($name) master end
-    $cell swapMaster $master
-    if {$master ne $original($name)} { incr moved }
+puts $report [format "taps     %d of %d branches with delay cells on another master than at the tree stage" [dict size $moved] [dict size $chains]]
+
+# Branches that still end more than 50 ps before the latest, most of them
+# without a delay cell, take the next weaker root of the same family whose
+# input and output pins hold the trunks' contacts, while the branch ends
+# within the latest and the root's output slew stays within 0.4 ns, the
+# tree stage's limit. On layout B44 the earliest clock pins lay below taps
+# without delay cells, 0.64 ns before the latest.
+set root_ladders {
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
 }
-set ends [branch_ends]
-puts $report [format "taps     %d of %d branches with delay cells moved towards %.3f ns, branches end %.3f to %.3f ns" \
-    $moved [dict size $chains] $target [tcl::mathfunc::min {*}[dict values $ends]] [tcl::mathfunc::max {*}[dict values $ends]]]
+set root_slew 0.40
+set root_originals {}
+set root_done {}
+for {set round 1} {$round <= 3} {incr round} {
+    set ends [branch_ends]
+    set target [tcl::mathfunc::max {*}[dict values $ends]]
+    set candidates {}
+    dict for {name end} $ends {
+        if {$target - $end <= 0.05 || [dict exists $root_done $name]} continue
+        set root [$block findInst $name]
+        set old [$root getMaster]
+        set pins [expr {[$root findITerm CLK] ne "NULL" ? {CLK GCLK} : {A X}}]
+        set next ""
+        foreach ladder $root_ladders {
+            set at [lsearch -exact $ladder [$old getName]]
+            if {$at < 0} continue
+            foreach master [lrange $ladder [expr {$at + 1}] end] {
+                set master [[ord::get_db] findMaster $master]
+                if {[$master getWidth] <= [$old getWidth] && [keeps_contact $root $master $pins]} {
+                    set next $master
+                    break
+                }
+            }
+        }
+        if {$next eq ""} {
+            dict set root_done $name 1
+            continue
+        }
+        lappend candidates [list $root $old $next]
+    }
+    if {![llength $candidates]} break
+    foreach item $candidates {
+        lassign $item root old master
+        $root swapMaster $master
+    }
+    set timed [branch_ends]
+    set kept 0
+    foreach item $candidates {
+        lassign $item root old master
+        set slew [get_property [sta::find_pin [[clock_top::output_pin $root] getName]] slew_max]
+        if {[dict get $timed [$root getName]] > $target || $slew > $root_slew} {
+            $root swapMaster $old
+            dict set root_done [$root getName] 1
+            continue
+        }
+        if {![dict exists $root_originals [$root getName]]} { dict set root_originals [$root getName] $old }
+        incr kept
+    }
+    set leaves [core_leaves]
+    lassign [spread $leaves] earliest latest
+    puts $report [format "roots    round %d: %d of %d early branch roots take a weaker master, clock pins %.3f to %.3f ns, skew %.3f ns" \
+        $round $kept [llength $candidates] $earliest $latest [expr {$latest - $earliest}]]
+}
 set leaves [core_leaves]
 lassign [spread $leaves] earliest latest
 
@@ -235,7 +334,7 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach item $candidates {
         lassign $item driver old master name
         lassign [dict get $leaves $name] net early late
-        set slew [get_property [sta::find_pin [[$driver findITerm X] getName]] slew_max]
+        set slew [get_property [sta::find_pin [[clock_top::output_pin $driver] getName]] slew_max]
         if {$late > $latest || $slew > $leaf_slew} {
             $driver swapMaster $old
             dict set done $name 1
@@ -271,6 +370,12 @@ if {[check_antennas -report_file $report_file] > 0} {
         if {![dict exists $faulty [[[$cell findITerm A] getNet] getName]]} continue
         if {[$cell getMaster] eq $original($name)} continue
         $cell swapMaster $original($name)
+        incr restored
+    }
+    dict for {name master} $root_originals {
+        set root [$block findInst $name]
+        if {![dict exists $faulty [[[clock_top::clock_input $root] getNet] getName]]} continue
+        $root swapMaster $master
         incr restored
     }
     puts "balance: $restored cells take their masters back on [dict size $faulty] nets with antenna faults"

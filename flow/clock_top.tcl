@@ -5,18 +5,25 @@
 # The upper levels of the core_clk tree are drawn here rather than by the
 # tree builder. A port driver feeds two spine drivers at the core's centre,
 # one for each half of a vertical spine, and each spine half feeds the
-# drivers of two ribs. A rib is a pair of equal runs west and east of the
-# spine, each run feeds two segments, and each segment ends in taps at an
-# equal pitch. The four inverting levels keep the clock's phase, and the
-# taps are buffers. The tree builder then builds the local trees below the
-# taps alone.
+# drivers of the ribs on its side. The ribs lie on the free bands between
+# the macro rows of the PSF columns, and the strips along the core's north
+# and south edges, which the window buffers' rows west of the spine share,
+# so that the taps stand beside the clock pins of those channels rather
+# than over the macros (layout B40 had no tap east of the PSF columns' west
+# edge, and local trees of 2.5 to 2.8 ns there). A rib is a pair of equal
+# runs west and east of the spine, each run feeds two segments, and each
+# segment ends in taps at an equal pitch. The four inverting levels keep
+# the clock's phase, and the taps are buffers. The tree builder then builds
+# the local trees below the taps alone.
 namespace eval clock_top {
-    variable ribs          4
     variable taps_per_run  8
     variable band          12000
     variable tap_reach     60000
     variable tap_spacing   40000
     variable min_sinks     80
+    # Distance between the spine drivers and the rib drivers' rows, and
+    # twice the offset of a run's rib driver from the spine towards its run
+    variable driver_clearance 40000
 
     # Delay cells ahead of taps, fastest first. They share the places of
     # their input and output pins, so that the balance stage can swap them
@@ -127,9 +134,9 @@ proc clock_top::nearest_site {x y width {reach 400000}} {
 }
 
 # A tap goes where a free site lies within tap_reach of its place on the
-# rib, and no other tap stands within tap_spacing of that site. Over a macro
-# its clock pins go to the taps nearby instead: the trunks of taps moved into
-# the narrow channels between the PSF banks stayed off the rule.
+# rib, and no other tap stands within tap_spacing of that site. Taps are
+# not moved further, into the narrow upright channels beside the PSF banks:
+# their trunks stayed off the rule there.
 proc clock_top::tap_site_near {x y} {
     variable tap_reach
     variable tap_spacing
@@ -145,6 +152,27 @@ proc clock_top::tap_site_near {x y} {
     }
     lappend tap_sites [list $px $py]
     return 1
+}
+
+# The free bands at x between y0 and y1: {lo hi} pieces of the column that
+# no macro, grown by the band, covers, at least two rows tall
+proc clock_top::free_bands {x y0 y1} {
+    variable keepouts
+    variable row_height
+    set covered {}
+    foreach box $keepouts {
+        lassign $box k0 l0 k1 l1
+        if {$x >= $k0 && $x <= $k1} { lappend covered [list $l0 $l1] }
+    }
+    set bands {}
+    set lo $y0
+    foreach piece [lsort -integer -index 0 $covered] {
+        lassign $piece l0 l1
+        if {$l0 > $lo && $l0 - $lo >= 2 * $row_height} { lappend bands [list $lo [expr {min($l0, $y1)}]] }
+        set lo [expr {max($lo, $l1)}]
+    }
+    if {$y1 - $lo >= 2 * $row_height} { lappend bands [list $lo $y1] }
+    return $bands
 }
 
 # A tree cell of master at the free site nearest to (x, y), fixed there
@@ -186,7 +214,7 @@ proc clock_top::drive {block inst loads} {
 # Builds the cells and nets from the core_clk port to the taps. The sinks
 # stay on the port's net until attach_sinks moves them to the taps.
 proc clock_top::build {block} {
-    variable ribs
+    variable driver_clearance
     variable taps_per_run
     variable inverter
     variable tap_buffer
@@ -202,7 +230,6 @@ proc clock_top::build {block} {
     set spine_x [expr {$x0 + $width / 2}]
     set centre_y [expr {$y0 + $height / 2}]
     set pitch_x [expr {$width / (2 * $taps_per_run)}]
-    set pitch_y [expr {$height / $ribs}]
     set segment_taps [expr {$taps_per_run / 2}]
 
     set port [$block findBTerm core_clk]
@@ -211,23 +238,38 @@ proc clock_top::build {block} {
     set port_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set port_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 
-    # Port driver and spine drivers
+    # Ribs on the middles of the free bands across the east run's outer
+    # segment, each with a driver for each run beside the spine
+    set rib_ys {}
+    foreach band [free_bands [expr {$spine_x + 6 * $pitch_x}] $y0 [expr {$y0 + $height}]] {
+        lassign $band lo hi
+        lappend rib_ys [expr {($lo + $hi) / 2}]
+    }
+
+    # Port driver and spine drivers. The spine drivers stand at the core's
+    # centre, but clear of the rows of the rib drivers: on layout B43 a rib
+    # lay on the centre row, its drivers stood beside the spine drivers, and
+    # the north spine's trunk found no way on the rule through five trunk
+    # passes.
     set driver [place_cell $block ${prefix}_port $inverter $port_x $port_y]
     [$driver findITerm A] connect $port_net
     set halves {}
-    foreach side {south north} {
-        lappend halves $side [place_cell $block ${prefix}_spine_$side $inverter $spine_x $centre_y]
+    foreach side {south north} sign {-1 1} {
+        set spine_y $centre_y
+        foreach rib_y $rib_ys {
+            if {abs($rib_y - $spine_y) < $driver_clearance} { set spine_y [expr {$rib_y + $sign * $driver_clearance}] }
+        }
+        lappend halves $side [place_cell $block ${prefix}_spine_$side $inverter $spine_x $spine_y]
     }
     drive $block $driver [lmap {side inst} $halves { $inst findITerm A }]
-
-    # Ribs, their segments and the taps
     set spine_loads {south {} north {}}
     set taps 0
-    for {set rib 0} {$rib < $ribs} {incr rib} {
-        set rib_y [expr {$y0 + $rib * $pitch_y + $pitch_y / 2}]
+    for {set rib 0} {$rib < [llength $rib_ys]} {incr rib} {
+        set rib_y [lindex $rib_ys $rib]
         set side [expr {$rib_y < $centre_y ? "south" : "north"}]
         foreach run {west east} sign {-1 1} {
-            set rib_driver [place_cell $block ${prefix}_rib_${rib}_$run $inverter $spine_x $rib_y]
+            set rib_driver [place_cell $block ${prefix}_rib_${rib}_$run $inverter \
+                [expr {$spine_x + $sign * $driver_clearance / 2}] $rib_y]
             dict lappend spine_loads $side [$rib_driver findITerm A]
             set segments {}
             for {set segment 0} {$segment < 2} {incr segment} {
@@ -254,14 +296,16 @@ proc clock_top::build {block} {
                 lappend segments [$segment_driver findITerm A]
                 drive $block $segment_driver $loads
             }
-            drive $block $rib_driver $segments
+            if {[llength $segments]} {
+                drive $block $rib_driver $segments
+            }
         }
     }
     foreach {side inst} $halves {
         drive $block $inst [dict get $spine_loads $side]
     }
     hold $block 1
-    puts "clock_top: [llength [cells $block]] cells, $taps of them taps, on a spine at x [expr {$spine_x / 1000.0}] um with $ribs ribs"
+    puts "clock_top: [llength [cells $block]] cells, $taps of them taps, on a spine at x [expr {$spine_x / 1000.0}] um with [llength $rib_ys] ribs at y [lmap y $rib_ys { format %.1f [expr {$y / 1000.0}] }] um"
 }
 
 # Repair and the tree builder leave the top's cells and nets as they are
@@ -349,9 +393,15 @@ proc clock_top::attach_sinks {block} {
     }
 
     # A tap with few clock pins has a local tree far faster than the others,
-    # which no delay step can make up, so its pins go to the next taps.
+    # which no delay step can make up, so its pins go to the next taps. The
+    # tap with the fewest goes first, and the counts are taken again after
+    # each, so that the sparse pins of a band gather on its remaining taps.
+    # Keeping a removed tap's pins on its own rib's taps (layouts B50 and
+    # B51) kept taps in a window buffers' channel and in the 25 um strip over
+    # a map, whose trunks stayed off the rule (record R22).
     variable min_sinks
-    foreach {name count} [lsort -integer -stride 2 -index 1 $counts] {
+    while {[dict size $counts] > 1} {
+        lassign [lsort -integer -stride 2 -index 1 $counts] name count
         if {$count >= $min_sinks} break
         set index [lsearch -index 3 -exact $taps [$block findNet $name]]
         set tap [lindex $taps $index]
@@ -436,7 +486,10 @@ proc clock_top::attach_sinks {block} {
 proc clock_top::join_macro_pins {block reach fanout} {
     set register_leaves {}
     set lone {}
-    foreach leaf [leaf_drivers $block] {
+    # Only the taps' leaves: a leaf below the AXI clock gate carries the
+    # gated clock, and an SRAM clock pin joined to one on layout B52 was
+    # clocked by it (sign-off's equivalence and gate-level simulation failed).
+    foreach leaf [leaf_drivers $block [tap_cells $block]] {
         set net [[output_pin $leaf] getNet]
         set macro_pins {}
         set others 0
@@ -544,12 +597,14 @@ proc clock_top::branch_roots {block} {
     return $roots
 }
 
-# Leaf drivers below the branch roots: repeaters that drive clock pins alone,
-# those of the forwarded clock's port and of latches alone left out
-proc clock_top::leaf_drivers {block} {
+# Leaf drivers below the given roots, by default every branch root:
+# repeaters that drive clock pins alone, those of the forwarded clock's port
+# and of latches alone left out
+proc clock_top::leaf_drivers {block {roots ""}} {
+    if {$roots eq ""} { set roots [branch_roots $block] }
     set leaves {}
     set queue {}
-    foreach root [branch_roots $block] { lappend queue [[output_pin $root] getNet] }
+    foreach root $roots { lappend queue [[output_pin $root] getNet] }
     while {[llength $queue]} {
         set queue [lassign $queue net]
         set below {}
@@ -622,10 +677,15 @@ proc clock_top::slow_branches {block roots ladders target tolerance slew_limit} 
 # Early branches are slowed to end short_of before the latest one: a tap by
 # a weaker buffer and a chain of delay cells ahead of it on its segment, the
 # AXI clock gate by delay cells ahead of it. The balance stage then takes
-# the padded branches to the latest end on the routed design, since they
-# came out up to 0.5 ns later once routed than on this estimate (record
-# R18). Leaves are left to that stage too: weaker leaves at this estimate
-# came out up to 0.7 ns later. Returns the earliest and latest clock pin.
+# the branches to a common end on the routed design, since they came out up
+# to 0.5 ns later once routed than on this estimate (record R18). The cell
+# next to a padded root can then be swapped for a faster or a slower one of
+# its family. The latest branches carry no such cell: one of the family's
+# middle ahead of every tap, which would give them 0.14 ns of range
+# downward, put the latest clock pin of layout B42 at 4.25 ns already at
+# this estimate, against 4.5 ns allowed once routed. Leaves are left to
+# that stage too: weaker leaves at this estimate came out up to 0.7 ns
+# later. Returns the earliest and latest clock pin.
 proc clock_top::balance {block tolerance tap_slew short_of} {
     variable tap_buffer
     variable delay_cells
@@ -643,8 +703,14 @@ proc clock_top::balance {block tolerance tap_slew short_of} {
         set ladder {}
         foreach delay $delays {
             lappend ladder [list $master $delay]
-            if {$master ne $tap_buffer} continue
-            lappend ladder [list sky130_fd_sc_hd__clkbuf_8 $delay] [list sky130_fd_sc_hd__clkbuf_4 $delay]
+            if {$master eq $tap_buffer} {
+                lappend ladder [list sky130_fd_sc_hd__clkbuf_8 $delay] [list sky130_fd_sc_hd__clkbuf_4 $delay]
+            } elseif {[string match sky130_fd_sc_hd__sdlclkp_* $master] && $master ne "sky130_fd_sc_hd__sdlclkp_1"} {
+                # The clock gate's weakest size is a step finer than the
+                # first delay cell, which was 0.4 ns too coarse for the
+                # gate's branch on layout B43.
+                lappend ladder [list sky130_fd_sc_hd__sdlclkp_1 $delay]
+            }
         }
         dict set ladders [$inst getName] $ladder
     }

@@ -312,7 +312,10 @@ detailed_placement
 clock_top::join_macro_pins $block 150000 48
 
 # Branches below the taps and the AXI clock gate are slowed to end 0.2 ns
-# before the latest at this estimate, within 50 ps.
+# before the latest at this estimate, within 50 ps. Padding to 50 ps short
+# with a clkbuf_1 step (layout B45) doubled the padded branches, and the
+# routed clock pins spread over 0.95 ns against 0.67 ns on layout B44
+# (record R22).
 estimate_parasitics -placement
 lassign [clock_top::balance $block 0.05 0.4 0.2] earliest latest
 puts [format "cts: core_clk clock pins %.3f to %.3f ns at the slow corner's estimate" $earliest $latest]

@@ -78,7 +78,21 @@ clock_top::build $block
 # Routability weighs in, because the timing-driven spread alone packed
 # logic into the read-flop strips and the east strip, and global routing of
 # the narrow channels beside them overflowed by up to 340%.
+# The timing-driven placer keeps the buffers of its repair. A synchronizer's
+# first stage keeps its net straight to the second stage, which the scan
+# stitching below pairs it by: on layout B44 the placer buffered that net
+# of the core reset synchronizer, and the stitching stopped.
+set sync_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {\.stage1(\\?\[[0-9]+\\?\])?(\$.*)?$} [$inst getName]]} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend sync_nets $net
+}
+puts "place: [llength $sync_nets] synchronizer first-stage nets kept from repair during global placement"
 global_placement -timing_driven -routability_driven -density 0.58
+foreach net $sync_nets { $net setDoNotTouch 0 }
 foreach cell $read_cells { $cell setPlacementStatus PLACED }
 
 # ----------------------------------------------------------------------------
