@@ -107,11 +107,15 @@ class PixelStream:
             pixels = tuple(self.rng.getrandbits(16) for _ in range(8))
             self.cycles.append((side, pixels))
 
-    def frame(self, image, line_gap=LINE_GAP, line_period=None):
+    def frame(self, image, line_gap=LINE_GAP, line_period=None, beat_gap=0):
         """Lines of the image, each followed by line_gap idle cycles or
-        padded to line_period cycles from line start to line start."""
+        padded to line_period cycles from line start to line start, with
+        beat_gap idle cycles between the beats of a line."""
         for y, row in enumerate(image):
-            for beat in range(len(row) // 8):
+            beats = len(row) // 8
+            for beat in range(beats):
+                if beat > 0:
+                    self.idle(beat_gap)
                 side = tracker.PixelBus.VALID
                 if beat == 0:
                     side |= tracker.PixelBus.LINE_START
@@ -122,7 +126,7 @@ class PixelStream:
             if line_period is None:
                 self.idle(line_gap)
             else:
-                self.idle(line_period - len(row) // 8)
+                self.idle(line_period - beats - (beats - 1) * beat_gap)
 
     def idle_until(self, cycle):
         if cycle < len(self.cycles):
@@ -670,9 +674,22 @@ def case_short_line():
         stream.frame([image[0][:24]], line_period=period)
         stream.idle_until(LEAD_IN + start + 1400)
         stream.frame(image, line_period=period)
+
+    # Windows side by side at offset 0, with three idle cycles between beats,
+    # so that half 0 of each row has left its slot when half 1 completes and
+    # every half row takes the first slot of its window.
+    program.results(8 * 7)
+    origins = ((0, 0), (8, 1), (16, 2), (24, 3))
+    positions = [(7.6, 8.3, 6000)] * 4
+    starts = [(5000, 7.4, 8.5, 200)] * 4
+    for w in range(4):
+        program.set_window(w, origins[w], starts[w])
+    image = case.image(origins, positions, 200, width=40, height=19)
+    stream.idle_until(LEAD_IN + 11000)
+    stream.frame(image, line_period=period, beat_gap=3)
     stream.idle(8)
 
-    case.finish(7)
+    case.finish(8)
     return case
 
 
