@@ -1491,8 +1491,10 @@ within 0.4 ns. The tree stage stops short of the latest end because routing move
 around the taps and widened the routed spread (record R22). The delay cells come from one family
 (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) whose input and output pins share their places. The balance stage on the routed and extracted design
 (``flow/balance.tcl``) times every padded branch at each master of that family for the cell next to its
-root, takes the latest of the branches' earliest possible ends as the common end, and gives each padded
-branch the master that ends it nearest to that end and never after it. A padded branch is so made
+root, takes the latest of the branches' earliest possible ends as the common end, but never later than
+0.6 ns, the skew target, after the earliest clock pin, and gives each padded branch the master that ends
+it nearest to that end and never after it. A later common end would only cost setup margin on the paths
+that padded branches launch. A padded branch is so made
 earlier or later, and no wire changes. A branch that still ends more than 50 ps before the latest then
 takes a weaker root with the same pin places, and each leaf whose first clock pin comes more than 0.4 ns
 before the latest pin a slower driver of its family (buffers or inverters) with the same input pin place

@@ -166,7 +166,12 @@ puts $report [format "routed   core_clk clock pins %.3f to %.3f ns, skew %.3f ns
 # is made earlier where it can be, and gives each branch the master that
 # ends it nearest to that end, never later. Moved to the latest end with
 # 50 ps over it allowed, the padded branches of layout B39 ended 47 ps
-# after the latest and left the skew 54 ps wider.
+# after the latest and left the skew 54 ps wider. The common end is never
+# later than the skew target after the earliest clock pin, since a later
+# end only costs setup margin: on layout B66 one padded branch could end no
+# earlier than 4.18 ns, 0.91 ns after the earliest pin, and the branches
+# padded towards it launched every path that failed setup.
+set skew_target 0.60
 clock_top::hold $block 0
 set chains {}
 set options {}
@@ -204,6 +209,7 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     set target [tcl::mathfunc::max {*}[dict values $fixed] \
         {*}[lmap {name timed} $ends { tcl::mathfunc::min {*}[dict values $timed] }]]
+    set target [expr {min($target, $earliest + $skew_target)}]
     set changed 0
     dict for {name timed} $ends {
         set best_k ""
