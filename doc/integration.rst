@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.09% (19.6 mV at           run R23, release layout (estimate)
+VPWR         1.08% (19.4 mV at           run R25, release layout (estimate)
              ``win_buf0``)
-VGND         1.11% (20.0 mV at           run R23, release layout (estimate)
+VGND         1.10% (19.8 mV at           run R25, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -159,15 +159,15 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R23), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R25), derates
 included.
 
 ============== ============= ============
 Corner         Early (ns)    Late (ns)
 ============== ============= ============
-ss_100C_1v60   3.061         3.627
-tt_025C_1v80   1.692         1.870
-ff_n40C_1v95   1.099         1.258
+ss_100C_1v60   2.840         3.365
+tt_025C_1v80   1.573         1.739
+ff_n40C_1v95   1.017         1.164
 ============== ============= ============
 
 4.3 Clock tree and port budgets
@@ -180,14 +180,14 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       4.003 ns     run R23, project check
-Skew, ``ss_100C_1v60``               0.6 ns       0.602 ns     run R23, project check (missed)
-Clock-pin slew, ``tt_025C_1v80``     150 ps       137.5 ps     run R23, sign-off
+Insertion delay, ``ss_100C_1v60``    4.5 ns       4.184 ns     run R25, project check
+Skew, ``ss_100C_1v60``               0.6 ns       0.913 ns     run R25, project check (missed)
+Clock-pin slew, ``tt_025C_1v80``     150 ps       163.0 ps     run R25, sign-off (missed)
 ==================================== ============ ============ ===============================
 
 The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
-arrival with the derates, is 2.872 to 4.003 ns at ``ss_100C_1v60``, 1.601 to 2.109 ns at
-``tt_025C_1v80`` and 1.037 to 1.434 ns at ``ff_n40C_1v95`` (``make reports``, run R23).
+arrival with the derates, is 2.844 to 4.184 ns at ``ss_100C_1v60``, 1.590 to 2.180 ns at
+``tt_025C_1v80`` and 1.025 to 1.481 ns at ``ff_n40C_1v95`` (``make reports``, run R25).
 
 5 Resets
 ========
@@ -238,21 +238,21 @@ input and output delay. The gate of ``axi_clk`` is open during shift, so the AXI
 
 Chains 0 to 13 shift on ``core_clk`` and chains 14 and 15 on ``pix_clk``. A chain enters at ``scan_in[k]``
 and leaves at ``scan_out[k]``, and a lockup latch stands wherever it passes from one clock net to another
-(7 in the block). The lengths are given below.
+(6 in the block). The lengths are given below.
 
-========== ============ =========
-Chains     Clock        Flops
-========== ============ =========
-0, 8, 11   ``core_clk`` 914
-3          ``core_clk`` 921
-7          ``core_clk`` 919
-the other  ``core_clk`` 915
-nine
-14         ``pix_clk``  2,327
-15         ``pix_clk``  2,325
-========== ============ =========
+=========== ============ =========
+Chains      Clock        Flops
+=========== ============ =========
+0, 5, 8, 11 ``core_clk`` 914
+2           ``core_clk`` 920
+7           ``core_clk`` 921
+the other   ``core_clk`` 915
+eight
+14          ``pix_clk``  2,394
+15          ``pix_clk``  2,390
+=========== ============ =========
 
-The chains hold 17,469 flops in all on the release layout of run R23, whose scan
+The chains hold 17,601 flops in all on the release layout of run R25, whose scan
 shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
@@ -332,22 +332,22 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R23). No port path touches an SRAM.
+``make reports`` on the release layout (run R25). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
 ============== ====== ===================== =====================
-pixel in       136    5.652, ss             0.096, ff
-pixel out      136    3.437, ss             0.649, ff
-AXI in         79     6.387, ss             0.224, ff
-AXI out        41     6.201, ss             0.343, ff
-result in      1      1.443, ss             0.137, ff
-result out     65     2.752, ss             0.359, ff
-scan out       16     1.156, ss             0.771, ff
+pixel in       136    5.850, ss             0.084, ff
+pixel out      136    3.295, ss             0.636, ff
+AXI in         79     5.731, ss             0.194, ff
+AXI out        41     6.710, ss             0.314, ff
+result in      1      0.637, ss             0.181, ff
+result out     65     3.397, ss             0.322, ff
+scan out       16     1.253, ss             0.740, ff
 ============== ====== ===================== =====================
 
-In shift mode the scan inputs keep 24.792 ns of setup at ss and 0.120 ns of hold at ff, and the scan
-outputs 23.973 ns and 0.771 ns.
+In shift mode the scan inputs keep 25.541 ns of setup at ss and 0.215 ns of hold at ff, and the scan
+outputs 23.972 ns and 0.740 ns.
 
 9 Known Limits
 ==============
@@ -358,17 +358,22 @@ The kit ships only a typical Liberty view of ``sky130_sram_2kbyte_1rw1r_32x512_8
 are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
-The item that stands open in ``signoff/pending`` is listed below. The clock pins' late arrivals at the
-slow corner lie between 3.401 and 4.003 ns on the release layout, with one register behind a late
-capture clock of the ECO, which counts in that spread. A top that balances its own clocks against the
-block should take the arrivals of the timing models (section 8), which carry this spread at the ports.
+The items that stand open in ``signoff/pending`` are listed below. The clock pins' late arrivals at the
+slow corner lie between 3.271 and 4.184 ns on the release layout, with 33 registers behind late capture
+clocks of the ECO, which count in that spread. A top that balances its own clocks against the block
+should take the arrivals of the timing models (section 8), which carry this spread at the ports.
 
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-Clock skew          ``core_clk`` 0.602 ns, from 3.401 ns at                            R23
-                    ``u_track_ctrl.est[2][28]`` (0.6 ns allowed)
+Clock skew          ``core_clk`` 0.913 ns, from 3.271 ns at                            R25
+                    ``u_axi_regs.frame_width[7]`` (0.6 ns allowed)
+Clock-pin slew      163.0 ps at 13 register pins of one leaf, ``tt_025C_1v80``        R25
+                    (150 ps allowed)
+Clock-path slew     0.601 ns at ``core_clk_top_segment_2_east_1/A``,                   R25
+                    ``ss_100C_1v60`` (0.6 ns allowed)
+Clock trunks        20 pieces below met4, 8 below double width and 15 shapes too       R25
+                    near, in the block's north-west corner
+Antenna             one via4 fault on ``core_clk_top_segment_4_west_0_net``, ratio     R25
+                    6.01 (6.00 allowed)
 =================== ================================================================= ==============
-
-The clock trunks pass the project's check on the release layout: no piece below met4 and none below
-double width beyond 4.6 um of a pin, and no shape of another net inside the doubled spacing.

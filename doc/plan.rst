@@ -1400,11 +1400,6 @@ met5 at double width and spacing. Section 9.7 derives their wiring.
 7.1 core_clk Tree
 -----------------
 
-This section describes the tree of release 1.2 (commit ``28414c4``). Main's flow keeps release 1.1's
-tree, with four ribs at one eighth, three eighths, five eighths and seven eighths of the core's height
-and a balance stage that only slows, until CI's floorplan check passes on the release 1.2 flow (record
-R22).
-
 The upper levels of the ``core_clk`` tree are drawn by the flow (``flow/clock_top.tcl``), and the tree
 builder builds only the local trees below their taps. A port driver beside the ``core_clk`` pin feeds two
 spine drivers at the core's centre, each 40 um clear of the rows of the rib drivers, and each drives one
@@ -1461,25 +1456,25 @@ Level                    Cells  Fanout Wire                             Load    
                                                                         (pF)     (ns)     (ns)
 ======================== ====== ====== ================================ ======== ======== ========
 Port, chip's driver      \-     2      20 um                            0.05     0.15     \-
-Port driver              1      2      340 um met5, 1,040 um met4       0.33     0.60     0.57
-Spine drivers            2      5 - 6  up to 1,000 um met4              0.28     1.10     1.28
-Rib drivers              10     1 - 2  up to 1,210 um met5              0.37     1.60     2.01
-Segment drivers          up to  1 - 4  up to 606 um met5                0.20     1.90     2.42
+Port driver              1      2      340 um met5, 1,040 um met4       0.33     0.60     0.60
+Spine drivers            2      5 - 6  up to 1,000 um met4              0.28     1.10     1.19
+Rib drivers              10     1 - 2  up to 1,210 um met5              0.37     1.60     1.91
+Segment drivers          up to  1 - 4  up to 606 um met5                0.20     1.90     2.37
                          20
-Taps                     37     1      a few um                         0.05     2.20     2.82
-Local trees              \-     \-     2 to 5 levels, leaves of 64 pins \-       3.50     4.00
-Latest clock pin                                                                 3.50     4.00
+Taps                     37     1      a few um                         0.05     2.20     3.47
+Local trees              \-     \-     2 to 5 levels, leaves of 64 pins \-       3.50     4.18
+Latest clock pin                                                                 3.50     4.18
 ======================== ====== ====== ================================ ======== ======== ========
 
-The run column follows the latest clock pin's path on the final layout of release 1.2 with sign-off's
-parasitics (``scripts/clock_latency_split.tcl``, record R23), through the south spine, the east run of
-the rib on channel C and the sixth tap of that run; the port driver's figure includes the chip's
-driver. From the spine on, the drawn levels come in 0.2 to 0.6 ns over their plan: the south spine
-drives six rib drivers, its net carries 0.52 pF and each rib net up to 0.46 pF, over the 0.35 pF planned
-for a ``clkinv_16``, since five ribs replace four and each run reaches the core's edge. The local trees
-take 0.73 to 1.69 ns below their taps, against the 1.3 ns planned, so that the latest clock pin,
-4.003 ns, is within the 4.5 ns target and under the 4.2 ns planned. Four of every five clock pins
-(10,287 of 12,845) lie eight cells from the port, the rest nine or ten.
+The run column follows the latest clock pin's path on the final layout of release 1.3 with sign-off's
+parasitics (``scripts/clock_latency_split.tcl``, record R25), through the north spine, the east run of
+the rib on channel A, its second segment, and the eighth tap of that run, which stands behind a delay
+cell (3.04 ns at the tap's input); the port driver's figure includes the chip's driver. From the spine
+on, the drawn levels come in 0.1 to 0.5 ns over their plan, and the delay cell and the tap take 1.1 ns
+against the 0.3 ns planned for a tap, since the tree stage padded that branch and routing then made it
+the latest. The local tree takes 0.72 ns below that tap, so that the latest clock pin, 4.184 ns, is
+within the 4.5 ns target. Of the 12,845 ``core_clk`` clock pins, 11,413 lie eight cells from the port,
+162 ten.
 
 The local trees differ with their pin counts, so early branches are slowed, in two steps. At the tree
 stage a tap can take a weaker buffer (``clkbuf_8`` or ``clkbuf_4``) and a chain of up to three delay
@@ -1521,6 +1516,7 @@ Figure                              LANES = 4   LANES = 5
 cells, first synthesis (R1, R2)     92,912      105,228
 cells, frozen RTL (R9)              96,077      \-
 cells, with operand copies (R16)    96,968      \-
+cells, three capture slots (R25)    94,285      \-
 ``track_cycles``, at most 2,300     2,188       1,804
 =================================== =========== ===========
 
@@ -1595,22 +1591,18 @@ of it at the floorplan, and with the lanes' operand copies (section 8)
 1,126,367 um2 fill 56.6% (run R16).
 
 Each region must stay at or below 65% at placement. The placed layout of
-release 1.2 (run R23) gives the densities below. Its front end is over the
-budget, at 65.03% (record R22). A partial placement blockage over the
-front-end column during global placement met the budget in record R24
-(62.2% at 95%, layout B57), but no layout built with it passed the other
-checks, so the release flow does not use it. The densities count the buffers that placement
-repair adds, and the last column gives the repeaters that it puts into the
-soft-blocked channels, which the densities leave out.
+release 1.3 (run R25) gives the densities below. The densities count the
+buffers that placement repair adds, and the last column gives the repeaters
+that it puts into the soft-blocked channels, which the densities leave out.
 
 ============== =========== =============== ======= ===============
 Region         Cells (um2) Placeable (um2) Density Repeaters (um2)
 ============== =========== =============== ======= ===============
-front end      234,673     360,862         65.0%   5,868
-window buffers 68,256      112,572         60.6%   7,254
-lane column    826,626     1,330,431       62.1%   50
-PSF block      61,659      123,778         49.8%   21,788
-east strip     31,137      62,730          49.6%   22
+front end      232,879     360,862         64.5%   6,463
+window buffers 49,004      112,572         43.5%   7,135
+lane column    834,831     1,330,431       62.7%   25
+PSF block      66,139      123,778         53.4%   22,339
+east strip     30,632      62,730          48.8%   26
 ============== =========== =============== ======= ===============
 
 9.2 Macros

@@ -268,6 +268,16 @@ produce the figure.
      - 0
      - 0
      - 1.331 mm2
+   * - R25
+     - Release 1.3, repaired capture slots and result port, clean build and whole sign-off, layout B67
+     - 36a07d2
+     - final
+     - +0.005
+     - 0
+     - 0.033
+     - 0
+     - 0
+     - 1.311 mm2
 
 2 Records
 =========
@@ -299,3 +309,4 @@ Each record gives the cause, the fix and the figures before and after.
    r22_channel_taps
    r23_release
    r24_early_leaves
+   r25_release
