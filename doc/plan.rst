@@ -1412,8 +1412,13 @@ segment drivers, and each segment ends in up to four tap buffers at a pitch of o
 width. A tap stands at its planned place where a free site lies within 60 um of it outside the 12 um band
 along the macros, and no other tap within 40 um. Taps are not moved into the upright channels beside the
 PSF banks, since the trunks of such taps stayed off the rule through every redraw (record R20). A segment
-driver stands among its taps. The cells of these levels take their sites before placement, so that no
-other cell stands there.
+driver stands beside its tap nearest the spine, so that the rib's met5 run ends there and the segment net
+carries the rest of the run: with the segment drivers among their taps, the rib across the core's middle
+carried 0.48 pF on layout B67 and left 0.601 ns of slew at its outer segment's input (record R26). The
+cells of these levels take their sites before placement, so that no other cell stands there, and the
+segment drivers take theirs again once the tree stage has removed taps, since a driver left where a
+removed tap stood made rib 4's west run on B67 reach past a ``pix_clk`` buffer in the north strip, where
+neither trunk found a way on the rule.
 
 Release 1.1 had four ribs at one eighth, three eighths, five eighths and seven eighths of the core's
 height, which lie over the PSF macros east of the spine. Its only taps east of the PSF columns' west edge
@@ -1424,8 +1429,10 @@ Every clock pin goes to the nearest tap at the tree stage. The tap with the fewe
 than 80, gives them to the nearest other taps, and the counts are taken again after each, since its local
 tree would end far earlier than any delay step can make up. The tree builder gives each SRAM clock pin a
 leaf of its own, which ended 0.2 to 0.5 ns before the registers on layout B29 (record R17), so each such
-pin then joins the nearest register leaf within 150 um that drives fewer than 48 pins, and its own leaf
-goes.
+pin then joins the nearest register leaf within 150 um that drives fewer than 48 pins and no other SRAM
+clock pin, while that leaf's clock pins stay within 0.25 ns of slew at the slow corner on the placement
+estimate, and its own leaf goes. On layout B67 one leaf of 13 registers took the clock pins of two window
+buffers and read 163 ps at the typical corner, where 150 ps is allowed (record R26).
 
 The AXI clock gate takes its clock from the spine half beside its registers, on the spine at their
 median row, which is one level above the ribs. Its own tree reaches the reset synchronizer at the west
@@ -1485,22 +1492,31 @@ within 0.4 ns. The tree stage stops short of the latest end because routing move
 (records R18 to R22), and padding more branches, or padding them nearer the latest, lengthened the trunks
 around the taps and widened the routed spread (record R22). The delay cells come from one family
 (``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1``) whose input and output pins share their places. The balance stage on the routed and extracted design
-(``flow/balance.tcl``) times every padded branch at each master of that family for the cell next to its
-root, takes the latest of the branches' earliest possible ends as the common end, but never later than
-0.6 ns, the skew target, after the earliest clock pin, and gives each padded branch the master that ends
-it nearest to that end and never after it. A later common end would only cost setup margin on the paths
-that padded branches launch. A padded branch is so made
-earlier or later, and no wire changes. A branch that still ends more than 50 ps before the latest then
-takes a weaker root with the same pin places, and each leaf whose first clock pin comes more than 0.4 ns
-before the latest pin a slower driver of its family (buffers or inverters) with the same input pin place
-and no more width, while the branch or leaf stays within the latest end and its slew within 0.4 ns for a
-root and 0.2 ns for a leaf; the changed leaf nets are routed again. A cell whose swap breaks the antenna
-rule on its trunk takes its master back. A delay cell of the family's middle ahead of every tap, which
-would let the latest branch be made earlier too, put 0.55 ns on every path and the latest clock pin at
-4.25 ns already at the tree stage, so it was not kept (record R22): branches without delay cells move
-only later, by their roots and leaves. Skew is planned at 0.15 ns among the taps, 0.1 ns within a local
-tree and the rest of the 0.4 ns for the size of the steps. A late capture clock of the ECO counts in the
-skew like any other clock pin.
+(``flow/balance.tcl``) aims at 0.55 ns, 0.05 ns inside the skew target, since sign-off's extraction read
+layout B67's clock pins 0.04 ns further apart than the flow's. It times every padded branch at each master
+of that family for the cell next to its root, takes the latest of the branches' earliest possible ends as
+the common end, but never later than 0.55 ns after the earliest clock pin, and gives each padded branch
+the master that ends it nearest to that end and never after it. A later common end would only cost setup
+margin on the paths that padded branches launch. A padded branch is so made earlier or later, and no wire
+changes. The family's fastest cell still takes 0.45 to 0.66 ns at the slow corner, so a padded branch
+that ends past the common end even with it gives up its delay on the routed design: a single delay cell
+becomes a ``clkbuf_2`` where the branch then ends within the common end, and else the tap takes the
+segment net directly. A branch whose first clock pin comes more than 0.55 ns before the latest pin, most
+of them without delay cells, takes a cell ahead of its root in a free place beside it, the first of
+``clkbuf_2`` and the family's cells that brings its first pin within 0.55 ns of the latest pin while it
+ends at least 20 ps before it. The trunks that touch a changed cell are drawn again by the trunk router
+among the others, held as they are; an added cell whose trunks find no way on the rule is taken out
+again. A branch that still ends more than 50 ps before the latest then takes a weaker root with the same
+pin places, and each leaf whose first clock pin comes more than 0.4 ns before the latest pin a slower
+driver of its family (buffers or inverters) with the same input pin place and no more width, while the
+branch or leaf stays within the latest end and its slew within 0.4 ns for a root and 0.2 ns for a leaf;
+the changed leaf nets are routed again. A cell whose swap breaks the antenna rule on its trunk takes its
+master back. A delay cell of the family's middle ahead of every tap, which would let the latest branch be
+made earlier too, put 0.55 ns on every path and the latest clock pin at 4.25 ns already at the tree stage,
+so it was not kept (record R22). Every path into a branch that the balance stage makes earlier loses that
+much setup margin, which the ECO wins back (section 9.7.4). Skew is planned at 0.15 ns among the taps,
+0.1 ns within a local tree and the rest of the 0.4 ns for the size of the steps. A late capture clock of
+the ECO counts in the skew like any other clock pin.
 
 8 Size
 ======
@@ -1844,8 +1860,16 @@ a special net. The router's own antenna cure is left out of this pass, because
 the diodes that it added were joined by its own wires, off the rule. Antenna
 faults on the trunks are repaired instead by diodes, each moved to a free place
 beside the pin that it guards, under that pin's column, and joined by a stack
-of its own as above; what three rounds of diodes leave goes to the router's
-own cure. A trunk that the router left off the rule, or within the rule's
+of its own as above. The drawn top's nets are freed of their dont_touch while
+the diodes are added, since the repair gives such nets none, and a pin that
+keeps its fault into the next round, where the repair found no diode for it,
+takes a diode of the flow's own in the same way: on layouts B67, B69 and B72 a
+delay cell's input on rib 4's west run, whose gate of 0.213 um2 stood on met4
+that the router had drawn with two via4 cuts (ratio 6.01, at most 6.00), kept
+its fault through every round (record R26). What three rounds of diodes
+leave goes to the router's own cure. The trunk router itself never runs a
+way of a net along an input pin's met4 column, nor starts one there, so that
+each such gate carries one via4 until met5 is made. A trunk that the router left off the rule, or within the rule's
 spacing of another trunk or a supply strap, is drawn again among the held
 others and joined once more, up to five times: the router's own cure left two
 met5 trunks 2.93 um apart on layout B25 (record R14). The other nets are routed
@@ -1866,7 +1890,9 @@ out again, and its register keeps its leaf, so that no trunk is routed again:
 a copy 188 um from its register gave 216 ps of clock-pin slew at the typical
 corner, and trunks routed again by the router kept pieces off the rule
 (records R11 and R14). After a round that changes nothing the reach is 100 um
-once. A trunk whose old pins changed, such as a resized buffer's, would lose
+once. A trunk takes at most 12 copies: on layout B69, 44 copies on one trunk
+of a local tree, whose branch the balance stage had made 0.65 ns earlier, left
+0.63 ns of slew at every load of that trunk at the slow corner (record R26). A trunk whose old pins changed, such as a resized buffer's, would lose
 its wire and be routed again by the router; the ECO's repair leaves out its
 finishing steps, which may change the clock tree. A net into an SRAM pin that keeps an antenna fault through the ECO's
 diode rounds takes a diode in a free place beside its driver: such nets run
