@@ -179,10 +179,9 @@ Its cause was measured in record R17, and records R18 to R22 act on it.
      - A drawn top of four levels (spine, ribs, segments, taps) on sites taken before placement, with the
        ribs on the free bands between the macro rows so that the taps stand in the channels, local trees
        below the taps on the double-rule wire model, tap steps at the tree stage, and a balance stage after
-       routing that moves padded branches both ways and slows early roots and leaves (doc/plan.rst,
-       section 7.1).
-     - Layout-figure check in ``make checks`` on the release layout; records R18 to R25.
-     - insertion delay met: 4.184 ns on layout B67 (run R25); skew open: 0.913 ns against 0.6 ns (0.602 ns
-       in release 1.2), listed in ``signoff/pending``; record R24 reached 0.498 ns on the flow's
-       extraction (layout B62) with the gate and taps padded up to the latest end and early leaves made
-       later by the ECO, whose new leaf trunks leave the trunk rule, so it is not released
+       routing that moves padded branches both ways, turns a padded branch's delay cell into a clock
+       buffer or removes it, adds cells ahead of early branches and slows early roots and leaves
+       (doc/plan.rst, section 7.1).
+     - Layout-figure check in ``make checks`` on the release layout; records R18 to R26.
+     - insertion delay met: 4.079 ns; skew met: 0.565 ns against 0.6 ns, on layout B73 (run R26, release
+       1.4), where release 1.3 had 0.913 ns

@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.08% (19.4 mV at           run R25, release layout (estimate)
+VPWR         1.07% (19.3 mV at           run R26, release layout (estimate)
              ``win_buf0``)
-VGND         1.10% (19.8 mV at           run R25, release layout (estimate)
+VGND         1.09% (19.7 mV at           run R26, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -159,15 +159,15 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R25), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R26), derates
 included.
 
 ============== ============= ============
 Corner         Early (ns)    Late (ns)
 ============== ============= ============
-ss_100C_1v60   2.840         3.365
-tt_025C_1v80   1.573         1.739
-ff_n40C_1v95   1.017         1.164
+ss_100C_1v60   3.194         3.788
+tt_025C_1v80   1.762         1.948
+ff_n40C_1v95   1.133         1.298
 ============== ============= ============
 
 4.3 Clock tree and port budgets
@@ -180,14 +180,14 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       4.184 ns     run R25, project check
-Skew, ``ss_100C_1v60``               0.6 ns       0.913 ns     run R25, project check (missed)
-Clock-pin slew, ``tt_025C_1v80``     150 ps       163.0 ps     run R25, sign-off (missed)
+Insertion delay, ``ss_100C_1v60``    4.5 ns       4.079 ns     run R26, project check
+Skew, ``ss_100C_1v60``               0.6 ns       0.565 ns     run R26, project check
+Clock-pin slew, ``tt_025C_1v80``     150 ps       136.3 ps     run R26, sign-off
 ==================================== ============ ============ ===============================
 
 The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
-arrival with the derates, is 2.844 to 4.184 ns at ``ss_100C_1v60``, 1.590 to 2.180 ns at
-``tt_025C_1v80`` and 1.025 to 1.481 ns at ``ff_n40C_1v95`` (``make reports``, run R25).
+arrival with the derates, is 2.966 to 4.079 ns at ``ss_100C_1v60``, 1.673 to 2.157 ns at
+``tt_025C_1v80`` and 1.093 to 1.470 ns at ``ff_n40C_1v95`` (``make reports``, run R26).
 
 5 Resets
 ========
@@ -245,14 +245,15 @@ Chains      Clock        Flops
 =========== ============ =========
 0, 5, 8, 11 ``core_clk`` 914
 2           ``core_clk`` 920
-7           ``core_clk`` 921
+6           ``core_clk`` 919
+7           ``core_clk`` 917
 the other   ``core_clk`` 915
-eight
+seven
 14          ``pix_clk``  2,394
 15          ``pix_clk``  2,390
 =========== ============ =========
 
-The chains hold 17,601 flops in all on the release layout of run R25, whose scan
+The chains hold 17,601 flops in all on the release layout of run R26, whose scan
 shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
@@ -332,22 +333,22 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R25). No port path touches an SRAM.
+``make reports`` on the release layout (run R26). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
 ============== ====== ===================== =====================
-pixel in       136    5.850, ss             0.084, ff
-pixel out      136    3.295, ss             0.636, ff
-AXI in         79     5.731, ss             0.194, ff
-AXI out        41     6.710, ss             0.314, ff
-result in      1      0.637, ss             0.181, ff
-result out     65     3.397, ss             0.322, ff
-scan out       16     1.253, ss             0.740, ff
+pixel in       136    6.550, ss             0.112, ff
+pixel out      136    3.802, ss             0.729, ff
+AXI in         79     4.580, ss             0.195, ff
+AXI out        41     6.417, ss             0.334, ff
+result in      1      0.931, ss             0.073, ff
+result out     65     2.685, ss             0.446, ff
+scan out       16     1.371, ss             0.749, ff
 ============== ====== ===================== =====================
 
-In shift mode the scan inputs keep 25.541 ns of setup at ss and 0.215 ns of hold at ff, and the scan
-outputs 23.972 ns and 0.740 ns.
+In shift mode the scan inputs keep 25.873 ns of setup at ss and 0.125 ns of hold at ff, and the scan
+outputs 23.684 ns and 0.749 ns.
 
 9 Known Limits
 ==============
@@ -359,21 +360,17 @@ are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
 The items that stand open in ``signoff/pending`` are listed below. The clock pins' late arrivals at the
-slow corner lie between 3.271 and 4.184 ns on the release layout, with 33 registers behind late capture
-clocks of the ECO, which count in that spread. A top that balances its own clocks against the block
-should take the arrivals of the timing models (section 8), which carry this spread at the ports.
+slow corner lie between 3.514 and 4.079 ns on the release layout, with the ECO's late capture clocks
+counted in that spread. A top that balances its own clocks against the block should take the arrivals
+of the timing models (section 8), which carry this spread at the ports.
 
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-Clock skew          ``core_clk`` 0.913 ns, from 3.271 ns at                            R25
-                    ``u_axi_regs.frame_width[7]`` (0.6 ns allowed)
-Clock-pin slew      163.0 ps at 13 register pins of one leaf, ``tt_025C_1v80``        R25
-                    (150 ps allowed)
-Clock-path slew     0.601 ns at ``core_clk_top_segment_2_east_1/A``,                   R25
-                    ``ss_100C_1v60`` (0.6 ns allowed)
-Clock trunks        20 pieces below met4, 8 below double width and 15 shapes too       R25
-                    near, in the block's north-west corner
-Antenna             one via4 fault on ``core_clk_top_segment_4_west_0_net``, ratio     R25
-                    6.01 (6.00 allowed)
+Antenna             met4 side-area ratio 718.4 (400 allowed) at the clock pin of       R26
+                    ``u_pix_correct.flat_map.macro``
+Clock-path slew     0.611 ns at the 31 loads of one trunk of ``tap_3_west_0``'s local  R26
+                    tree, ``ss_100C_1v60`` (0.6 ns allowed)
+Front-end density   65.2% of the front end's placeable area at placement (65%          R26
+                    allowed by the plan, section 9.1)
 =================== ================================================================= ==============

@@ -1607,18 +1607,19 @@ of it at the floorplan, and with the lanes' operand copies (section 8)
 1,126,367 um2 fill 56.6% (run R16).
 
 Each region must stay at or below 65% at placement. The placed layout of
-release 1.3 (run R25) gives the densities below. The densities count the
+release 1.4 (run R26) gives the densities below. The densities count the
 buffers that placement repair adds, and the last column gives the repeaters
 that it puts into the soft-blocked channels, which the densities leave out.
+The front end misses its budget by 0.2 points there (``signoff/pending``).
 
 ============== =========== =============== ======= ===============
 Region         Cells (um2) Placeable (um2) Density Repeaters (um2)
 ============== =========== =============== ======= ===============
-front end      232,879     360,862         64.5%   6,463
-window buffers 49,004      112,572         43.5%   7,135
-lane column    834,831     1,330,431       62.7%   25
-PSF block      66,139      123,778         53.4%   22,339
-east strip     30,632      62,730          48.8%   26
+front end      235,265     360,862         65.2%   6,776
+window buffers 50,418      112,572         44.8%   7,488
+lane column    837,212     1,330,431       62.9%   55
+PSF block      61,357      123,778         49.6%   22,240
+east strip     31,615      62,730          50.4%   5
 ============== =========== =============== ======= ===============
 
 9.2 Macros

@@ -278,6 +278,17 @@ produce the figure.
      - 0
      - 0
      - 1.311 mm2
+   * - R26
+     - Release 1.4, clock-tree repairs on the same RTL, layouts B68 to B76, clean build and whole
+       sign-off of layout B73
+     - 3727e8d
+     - final
+     - +0.030
+     - 0
+     - 0.048
+     - 0
+     - 0
+     - 1.315 mm2
 
 2 Records
 =========
@@ -310,3 +321,4 @@ Each record gives the cause, the fix and the figures before and after.
    r23_release
    r24_early_leaves
    r25_release
+   r26_release
