@@ -1401,7 +1401,9 @@ met5 at double width and spacing. Section 9.7 derives their wiring.
 -----------------
 
 The upper levels of the ``core_clk`` tree are drawn by the flow (``flow/clock_top.tcl``), and the tree
-builder builds only the local trees below their taps. A port driver beside the ``core_clk`` pin feeds two
+builder builds only the local trees below their taps. This section and section 9.7.4 describe the flow of
+release 1.4 (commit ``3727e8d``); main carries release 1.3's flow files until release 1.4's meets the
+front end's density budget at placement (README, section 1). A port driver beside the ``core_clk`` pin feeds two
 spine drivers at the core's centre, each 40 um clear of the rows of the rib drivers, and each drives one
 half of a vertical spine on the core's centre line. The ribs lie on the middles of the free bands between
 the macro rows of the PSF columns: the south strip, the three channels and the north strip, five in all.
