@@ -191,3 +191,7 @@ The release is not signed off, and three items stand open in ``signoff/pending``
 * The front end's density at placement, 65.2% against 65%. The three blockage settings tried moved the
   placement so that the trunks or global routing failed (layouts B74 to B76).
 
+CI on a clean clone of ``3727e8d`` with an empty HOME passed 6 of 7 steps, the flow line in 2,331 s, and
+failed ``check-floorplan`` on that density. Main therefore keeps release 1.3's flow files (commit
+``4e44e23``), which passed CI before, and release 1.4's flow stands at ``3727e8d``.
+
