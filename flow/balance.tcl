@@ -115,17 +115,44 @@ proc keeps_contact {inst master {pins A}} {
     return $kept
 }
 
-# Latest clock pin below each branch root, by name
-proc branch_ends {} {
+# Latest clock pin below each branch root, by name, or with first set the
+# earliest
+proc branch_ends {{first 0}} {
     set ends {}
     foreach root [clock_top::branch_roots $::block] {
         set latest 0.0
+        set earliest 1e9
         foreach iterm [clock_top::pins_below [[clock_top::output_pin $root] getNet]] {
-            set latest [expr {max($latest, [get_property [sta::find_pin [$iterm getName]] arrival_max_rise])}]
+            set arrival [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+            set latest [expr {max($latest, $arrival)}]
+            set earliest [expr {min($earliest, $arrival)}]
         }
-        dict set ends [$root getName] $latest
+        dict set ends [$root getName] [expr {$first ? $earliest : $latest}]
     }
     return $ends
+}
+
+# A free place in a row beside a branch root for a delay cell ahead of it,
+# the root's row first, then the rows above and below, nearest first.
+# Returns 1 once the cell stands there.
+proc insert_place {cell root} {
+    set width [[$cell getMaster] getWidth]
+    set height $::trunks::row_height
+    lassign [$root getLocation] x y
+    foreach row {0 1 -1 2 -2 3 -3 4 -4} {
+        set ry [expr {$y - ($y % $height) + $row * $height}]
+        if {![info exists ::trunks::row_spans($ry)]} continue
+        lassign [lindex $::trunks::row_spans($ry) 0] r0 r1 site orient
+        for {set shift 0} {$shift <= 40} {incr shift} {
+            foreach sign {-1 1} {
+                set px [expr {$r0 + (($x - $r0) / $site + $sign * $shift) * $site}]
+                if {![trunks::place_free $ry $px [expr {$px + $width}]]} continue
+                trunks::put $cell $px $ry $orient FIRM
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # ----------------------------------------------------------------------------
@@ -170,8 +197,11 @@ puts $report [format "routed   core_clk clock pins %.3f to %.3f ns, skew %.3f ns
 # later than the skew target after the earliest clock pin, since a later
 # end only costs setup margin: on layout B66 one padded branch could end no
 # earlier than 4.18 ns, 0.91 ns after the earliest pin, and the branches
-# padded towards it launched every path that failed setup.
-set skew_target 0.60
+# padded towards it launched every path that failed setup. The stage aims
+# 0.05 ns inside the 0.6 ns target, since sign-off read layout B67's clock
+# pins at 3.271 to 4.184 ns where this stage's extraction read 3.311 to
+# 4.180 ns.
+set skew_target 0.55
 clock_top::hold $block 0
 set chains {}
 set options {}
@@ -234,6 +264,204 @@ for {set round 1} {$round <= 3} {incr round} {
     if {!$changed} break
 }
 puts $report [format "taps     %d of %d branches with delay cells on another master than at the tree stage" [dict size $moved] [dict size $chains]]
+
+# A padded branch that still ends past the common end with the fastest cell
+# of its family gives up its delay: a single delay cell takes the clock
+# buffer of the ladder below in its place where the branch then ends within
+# the common end, and else the chain goes, where the branch's first clock
+# pin then still comes no earlier than the earliest clock pin, and the tap
+# takes the segment net. The trunks that touch the changed cells are drawn
+# again among the others, held as they are. The family's fastest cell ahead
+# of tap_3_east_7 of layout B67 took 0.66 ns at the slow corner, and that
+# branch ended 0.27 ns past the skew target after the earliest clock pin;
+# the tree stage had put it 0.12 ns before the latest branch. The buffer
+# keeps some of the delay, since every path into a branch made earlier loses
+# that much setup margin: removing the chain ahead of tap_3_west_0 on layout
+# B72 took 0.65 ns from its branch and left 65 endpoints below it short by
+# up to 0.195 ns.
+set ends [branch_ends]
+set firsts [branch_ends 1]
+set cap [expr {$earliest + $skew_target}]
+set bypassed {}
+set short_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set shortened {}
+dict for {name cell} $chains {
+    set end [dict get $ends $name]
+    if {$end <= $cap + 1e-4} continue
+    set tap [$block findInst $name]
+    set input [clock_top::clock_input $tap]
+    set last $cell
+    for {set k 2} {[$block findInst ${name}_delay$k] ne "NULL"} {incr k} { set last [$block findInst ${name}_delay$k] }
+    set chain_delay [expr {[get_property [sta::find_pin [$input getName]] arrival_max_rise]
+        - [get_property [sta::find_pin [[$last findITerm A] getName]] arrival_max_rise]}]
+    set segment [[$last findITerm A] getNet]
+    if {$last eq $cell} {
+        set old_master [$cell getMaster]
+        $cell swapMaster $short_cell
+        set short_end [dict get [branch_ends] $name]
+        if {$short_end <= $cap + 1e-4 && [dict get [branch_ends 1] $name] >= $earliest} {
+            dict unset chains $name
+            dict unset moved $name
+            dict set shortened $name [list $segment [[$cell findITerm X] getNet]]
+            set short_original($name) $old_master
+            puts $report [format "chains   %s: delay cell of %.3f ns made a clock buffer, branch ended %.3f ns, %.3f ns before routing" \
+                $name $chain_delay $end $short_end]
+            continue
+        }
+        $cell swapMaster $old_master
+    }
+    if {[dict get $firsts $name] - $chain_delay < $earliest} continue
+    clock_top::set_rung $block $tap [list [[$tap getMaster] getName] {chain}] [list [[$tap getMaster] getName] {}]
+    dict unset chains $name
+    dict unset moved $name
+    dict set bypassed $name $segment
+    puts $report [format "chains   %s: delay cells of %.3f ns removed, branch ended %.3f ns" $name $chain_delay $end]
+}
+
+# A branch whose first clock pin comes more than the skew target before the
+# latest clock pin takes a cell ahead of its root, in a free place of a row
+# beside the root, and the root's old net and the new one are drawn as
+# trunks among the others. The ladders above only move branches that the
+# tree stage padded, and on layout B67, once two padded branches had lost
+# their delay cells, the earliest clock pins lay below the AXI clock gate and
+# five taps without delay cells, 0.60 to 0.74 ns before the latest. Each
+# rung of the ladder below, a clock buffer and the delay cells (0.45 to 0.66
+# ns for the fastest ahead of B67's taps), is timed on every such branch at
+# once, before the new nets have wires, and each branch takes the first rung
+# that brings its first clock pin within the skew target of the latest pin
+# while it ends 20 ps or more before that pin, else the rung that brings it
+# nearest while it ends so; a branch that no rung keeps within the latest
+# pin takes none.
+set insert_ladder {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+set ends [branch_ends]
+set firsts [branch_ends 1]
+set latest_end [tcl::mathfunc::max {*}[dict values $ends]]
+set inserted {}
+remove_fillers
+trunks::index_rows $block
+foreach root [clock_top::branch_roots $block] {
+    set name [$root getName]
+    if {[dict exists $chains $name] || [dict exists $bypassed $name] || [dict exists $shortened $name]} continue
+    if {[dict get $firsts $name] >= $latest_end - $skew_target} continue
+    set input [clock_top::clock_input $root]
+    set source [$input getNet]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $insert_ladder end]] ${name}_delay1]
+    if {![trunks::place_beside $cell A $input 0 {} 30000] && ![insert_place $cell $root]} {
+        odb::dbInst_destroy $cell
+        continue
+    }
+    $cell setPlacementStatus FIRM
+    set net [odb::dbNet_create $block ${name}_delay1_net]
+    $net setSigType CLOCK
+    $net setNonDefaultRule [$source getNonDefaultRule]
+    [$cell findITerm A] connect $source
+    $input disconnect
+    $input connect $net
+    [$cell findITerm X] connect $net
+    dict set inserted $name [list $cell $source $net [dict get $firsts $name] [dict get $ends $name]]
+}
+set timed {}
+foreach master $insert_ladder {
+    dict for {name item} $inserted { [lindex $item 0] swapMaster [[ord::get_db] findMaster $master] }
+    set rung_ends [branch_ends]
+    set rung_firsts [branch_ends 1]
+    dict for {name item} $inserted {
+        dict lappend timed $name [list $master [dict get $rung_firsts $name] [dict get $rung_ends $name]]
+    }
+}
+set floor [expr {$latest_end - $skew_target}]
+dict for {name item} $inserted {
+    lassign $item cell source net first end
+    set choice ""
+    foreach rung [dict get $timed $name] {
+        lassign $rung master rung_first rung_end
+        if {$rung_end > $latest_end - 0.02} continue
+        if {$rung_first >= $floor} {
+            set choice $rung
+            break
+        }
+        if {$choice eq "" || $rung_first > [lindex $choice 1]} { set choice $rung }
+    }
+    if {$choice eq ""} {
+        set root [$block findInst $name]
+        set input [clock_top::clock_input $root]
+        $input disconnect
+        $input connect $source
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        dict unset inserted $name
+        continue
+    }
+    lassign $choice master rung_first rung_end
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    dict set inserted $name [list $source $net]
+    puts $report [format "chains   %s: %s added, branch from %.3f to %.3f ns, %.3f to %.3f ns before routing" \
+        $name [string range $master 17 end] $first $end $rung_first $rung_end]
+}
+
+if {[dict size $bypassed] || [dict size $inserted] || [dict size $shortened]} {
+    set segments [lsort -unique [concat [dict values $bypassed] {*}[dict values $inserted] {*}[dict values $shortened]]]
+    foreach net $segments {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set trunks [clock_trunk_nets {core_clk pix_clk}]
+    set held [lmap net $trunks { expr {$net in $segments ? [continue] : $net} }]
+    set trunk_rule [[lindex $segments 0] getNonDefaultRule]
+    pin_access
+    trunks::draw $block $segments $trunk_rule $held
+    set left [trunks::join_pins $block $trunks $::trunks::left_pins $trunk_rule]
+    # An added cell whose pins found no way on the rule is taken out again,
+    # and the nets are drawn once more.
+    set undone {}
+    set restored_chains {}
+    foreach item $left {
+        lassign $item net pin
+        dict for {name nets} $inserted {
+            if {$net in $nets} { dict set undone $name $nets }
+        }
+        dict for {name nets} $shortened {
+            if {$net in $nets} { dict set restored_chains $name $nets }
+        }
+    }
+    # A delay cell made a clock buffer whose nets found no way takes its
+    # master back, and its nets are drawn once more.
+    dict for {name nets} $restored_chains {
+        [$block findInst ${name}_delay1] swapMaster $short_original($name)
+        puts $report "chains   $name: the clock buffer found no way on the rule and the delay cell comes back"
+    }
+    if {[dict size $undone] || [dict size $restored_chains]} {
+        dict for {name nets} $undone {
+            lassign $nets source net
+            set input [clock_top::clock_input [$block findInst $name]]
+            $input disconnect
+            $input connect $source
+            odb::dbInst_destroy [$block findInst ${name}_delay1]
+            odb::dbNet_destroy $net
+            dict unset inserted $name
+            puts $report "chains   $name: the added cell found no way on the rule and is taken out again"
+        }
+        set segments [lsort -unique [concat [dict values $bypassed] {*}[dict values $inserted] {*}[dict values $shortened] \
+            [lmap nets [dict values $undone] { lindex $nets 0 }]]]
+        foreach net $segments {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        set trunks [clock_trunk_nets {core_clk pix_clk}]
+        set held [lmap net $trunks { expr {$net in $segments ? [continue] : $net} }]
+        pin_access
+        trunks::draw $block $segments $trunk_rule $held
+        set left [trunks::join_pins $block $trunks $::trunks::left_pins $trunk_rule]
+    }
+    if {[llength $left]} {
+        error "balance: [llength $left] pins of the trunks drawn again found no way on the rule"
+    }
+    set leaves [core_leaves]
+    lassign [spread $leaves] earliest latest
+    puts $report [format "chains   %d branches without their delay cells, %d with a clock buffer for them, %d with a new cell, clock pins %.3f to %.3f ns, skew %.3f ns, trunks drawn again not yet extracted" \
+        [dict size $bypassed] [dict size $shortened] [dict size $inserted] $earliest $latest [expr {$latest - $earliest}]]
+}
 
 # Branches that still end more than 50 ps before the latest, most of them
 # without a delay cell, take the next weaker root of the same family whose
@@ -396,7 +624,7 @@ puts $report [format "balanced core_clk clock pins %.3f to %.3f ns, skew %.3f ns
 # ----------------------------------------------------------------------------
 # Routing of the changed leaf nets
 # ----------------------------------------------------------------------------
-if {[dict size $swapped]} {
+if {[dict size $swapped] || [dict size $bypassed] || [dict size $inserted] || [dict size $shortened]} {
     remove_fillers
     global_route -start_incremental
     dict for {name net} $swapped {

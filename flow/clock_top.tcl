@@ -289,10 +289,11 @@ proc clock_top::build {block} {
                 }
                 if {![llength $loads]} continue
 
-                # The segment driver stands among its taps.
-                set middle_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-                set middle_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-                set segment_driver [place_cell $block ${prefix}_segment_${rib}_${run}_$segment $inverter $middle_x $middle_y]
+                # The segment driver stands beside its tap nearest the
+                # spine (segment_places).
+                set inner [inner_tap $xs $spine_x]
+                set segment_driver [place_cell $block ${prefix}_segment_${rib}_${run}_$segment $inverter \
+                    [lindex $xs $inner] [lindex $ys $inner]]
                 lappend segments [$segment_driver findITerm A]
                 drive $block $segment_driver $loads
             }
@@ -306,6 +307,58 @@ proc clock_top::build {block} {
     }
     hold $block 1
     puts "clock_top: [llength [cells $block]] cells, $taps of them taps, on a spine at x [expr {$spine_x / 1000.0}] um with [llength $rib_ys] ribs at y [lmap y $rib_ys { format %.1f [expr {$y / 1000.0}] }] um"
+}
+
+# Index of the x nearest to the spine
+proc clock_top::inner_tap {xs spine_x} {
+    set best 0
+    for {set k 1} {$k < [llength $xs]} {incr k} {
+        if {abs([lindex $xs $k] - $spine_x) < abs([lindex $xs $best] - $spine_x)} { set best $k }
+    }
+    return $best
+}
+
+# Each segment driver stands at the free site nearest to its tap nearest the
+# spine, so that its rib runs no further out than that tap, and the segment
+# net takes the rest of the run. The rib driver drives the met5 run alone:
+# with the segment drivers among their taps, the rib of layout B67 that lay
+# across the core's middle carried 0.48 pF and left 0.601 ns of slew at its
+# outer segment's input at the slow corner, against 0.6 ns allowed, where a
+# segment net, whose driver has four tap inputs and some 600 um of met5,
+# took at most 0.28 ns. Run again once taps are removed, since a segment
+# driver left where a removed tap stood made the rib of layout B67's north
+# strip reach past a pix_clk buffer there, and neither trunk found a way on
+# the rule.
+proc clock_top::segment_places {block} {
+    variable prefix
+    set core [$block getCoreArea]
+    set spine_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set moved 0
+    foreach inst [cells $block] {
+        if {![string match ${prefix}_segment_* [$inst getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [[[output_pin $inst] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set inner [inner_tap $xs $spine_x]
+        $inst setPlacementStatus PLACED
+        index $block
+        set width [[$inst getMaster] getWidth]
+        lassign [nearest_site [lindex $xs $inner] [lindex $ys $inner] $width] px py orient
+        lassign [$inst getLocation] ox oy
+        if {$px != $ox || $py != $oy} {
+            $inst setOrient $orient
+            $inst setLocation $px $py
+            incr moved
+        }
+        $inst setPlacementStatus FIRM
+    }
+    puts "clock_top: $moved segment drivers moved beside their tap nearest the spine"
 }
 
 # Repair and the tree builder leave the top's cells and nets as they are
@@ -468,6 +521,7 @@ proc clock_top::attach_sinks {block} {
             set pruned 1
         }
     }
+    segment_places $block
     hold $block 1
     set figures [lsort -integer [dict values $counts]]
     puts "clock_top: [llength $sinks] clock pins on [dict size $counts] taps, [lindex $figures 0] to [lindex $figures end] a tap"
@@ -482,8 +536,13 @@ proc clock_top::attach_sinks {block} {
 # The tree builder gives each SRAM clock pin a leaf of its own, which ends
 # 0.2 to 0.5 ns before the registers' leaves (record R17). Each such pin goes
 # to the nearest leaf of registers within reach that drives fewer than
-# fanout pins, and its own leaf is removed.
-proc clock_top::join_macro_pins {block reach fanout} {
+# fanout pins and no other SRAM clock pin, and its own leaf is removed. A
+# join is kept only while the leaf's clock pins stay within slew_limit on
+# the placement estimate at the slow corner, else the next leaf is tried: on
+# layout B67 one leaf of 13 registers took the clock pins of two window
+# buffers and read 163 ps of clock-pin slew at the typical corner, where 150
+# ps is allowed.
+proc clock_top::join_macro_pins {block reach fanout slew_limit} {
     set register_leaves {}
     set lone {}
     # Only the taps' leaves: a leaf below the AXI clock gate carries the
@@ -503,29 +562,42 @@ proc clock_top::join_macro_pins {block reach fanout} {
             lappend register_leaves $leaf
         }
     }
+    estimate_parasitics -placement
     set moved 0
+    set refused 0
     foreach item $lone {
         lassign $item leaf pins
-        set input [[$leaf findITerm A] getNet]
         set joined 0
         foreach pin $pins {
             lassign [$pin getAvgXY] found px py
-            set best ""
+            set near {}
             foreach candidate $register_leaves {
                 set net [[output_pin $candidate] getNet]
                 if {[llength [$net getITerms]] > $fanout} continue
                 lassign [$candidate getLocation] cx cy
                 set distance [expr {abs($cx - $px) + abs($cy - $py)}]
-                if {$distance > $reach} continue
-                if {$best eq "" || $distance < $best_distance} {
-                    set best $candidate
-                    set best_distance $distance
-                }
+                if {$distance <= $reach} { lappend near [list $candidate $distance] }
             }
-            if {$best eq ""} continue
-            $pin disconnect
-            $pin connect [[output_pin $best] getNet]
-            incr joined
+            set old [$pin getNet]
+            foreach item [lsort -integer -index 1 $near] {
+                set candidate [lindex $item 0]
+                set net [[output_pin $candidate] getNet]
+                $pin disconnect
+                $pin connect $net
+                estimate_parasitics -placement
+                set slew [leaf_slew $net]
+                if {$slew <= $slew_limit} {
+                    set at [lsearch -exact $register_leaves $candidate]
+                    set register_leaves [lreplace $register_leaves $at $at]
+                    puts [format "clock_top: %s joins %s, clock-pin slew %.3f ns" [$pin getName] [$net getName] $slew]
+                    incr joined
+                    break
+                }
+                puts [format "clock_top: %s refused by %s, clock-pin slew %.3f ns" [$pin getName] [$net getName] $slew]
+                $pin disconnect
+                $pin connect $old
+                incr refused
+            }
         }
         incr moved $joined
         if {$joined == [llength $pins]} {
@@ -534,7 +606,21 @@ proc clock_top::join_macro_pins {block reach fanout} {
             odb::dbNet_destroy $net
         }
     }
-    puts "clock_top: $moved of [tcl::mathop::+ 0 {*}[lmap item $lone { llength [lindex $item 1] }]] SRAM clock pins on leaves of their own moved to register leaves"
+    estimate_parasitics -placement
+    puts "clock_top: $moved of [tcl::mathop::+ 0 {*}[lmap item $lone { llength [lindex $item 1] }]] SRAM clock pins on leaves of their own moved to register leaves, $refused joins refused for slew"
+}
+
+# Largest slew at the clock pins of a leaf net
+proc clock_top::leaf_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [$iterm getName]]
+        if {$pin in {"" NULL}} continue
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew]} { set worst [expr {max($worst, $slew)}] }
+    }
+    return $worst
 }
 
 # ----------------------------------------------------------------------------

@@ -308,8 +308,9 @@ proc clear_macro_bands {band} {
 clear_macro_bands $macro_band
 detailed_placement
 
-# SRAM clock pins join the register leaves near them.
-clock_top::join_macro_pins $block 150000 48
+# SRAM clock pins join the register leaves near them, one to a leaf, while
+# the leaf's clock pins stay within 0.25 ns of slew at this estimate.
+clock_top::join_macro_pins $block 150000 48 0.25
 
 # Branches below the taps and the AXI clock gate are slowed to end 0.2 ns
 # before the latest at this estimate, within 50 ps. Padding to 50 ps short

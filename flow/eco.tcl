@@ -110,6 +110,12 @@ proc write_state {suffix} {
 # the typical corner, where 150 ps is allowed.
 set copy_reach 60000
 set late_unplaced 0
+# A trunk takes at most copy_limit copies: on layout B69, 44 copies on one
+# trunk of a local tree, whose branch the balance stage had made 0.65 ns
+# earlier, left 0.63 ns of slew at every load of that trunk at the slow
+# corner, where clock nets keep 0.6 ns.
+set copy_limit 12
+set late_crowded 0
 set capture_delays {
     sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
@@ -130,6 +136,7 @@ proc late_capture {margin} {
     set changed {}
     set count 0
     set ::late_unplaced 0
+    set ::late_crowded 0
     trunks::index_rows $::block
     set failing {}
     foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
@@ -146,6 +153,14 @@ proc late_capture {margin} {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
         if {$driver eq "" || ![is_repeater $driver]} continue
+        set copies 0
+        foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+            if {[string match *_late [[$iterm getInst] getName]]} { incr copies }
+        }
+        if {$copies >= $::copy_limit} {
+            incr ::late_crowded
+            continue
+        }
 
         # A register that misses again behind a copy gets a new copy beside
         # the old one, which keeps its place with no load: a copy that was
@@ -203,7 +218,7 @@ proc late_capture {margin} {
         lappend ::late_copies [list $copy $driver $clock_pin $leaf $net $placed]
         incr count
     }
-    puts "eco: $count registers take a late capture clock in a free place under their trunk's column, $::late_unplaced found none within [expr {$::copy_reach / 1000}] um"
+    puts "eco: $count registers take a late capture clock in a free place under their trunk's column, $::late_unplaced found none within [expr {$::copy_reach / 1000}] um, $::late_crowded none on a trunk with $::copy_limit copies"
     return $changed
 }
 

@@ -89,15 +89,40 @@ foreach net [$block getNets] {
 # The router's own antenna cure, where it has one, is left out here: the
 # diodes that it added were joined by its own wires, off the rule (run R14).
 detailed_route -output_drc [file join $stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1 {*}$::trunk_route_options
+# {net pin} of each pin that breaks an antenna rule in a check's report
+proc antenna_faults {report} {
+    set channel [open $report r]
+    set faults {}
+    set net ""
+    set pin ""
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net: (\S+)} $line - net]} continue
+        if {[regexp {^\s+Pin:\s+(\S+)} $line - pin]} continue
+        if {[string match *VIOLATED* $line] && [list $net $pin] ni $faults} { lappend faults [list $net $pin] }
+    }
+    close $channel
+    return $faults
+}
+
 # Antenna faults on the trunks are repaired by diodes, each moved beside the
 # pin that it guards, under that pin's column, and joined to its trunk by a
 # stack of its own, as the router's own joins ran off the rule (run R14).
+# A pin that still breaks the rule in the next round, where the repair
+# found no diode for it, takes a diode of the flow's own, placed and joined
+# in the same way: on layouts B67, B69 and B72 the repair gave none to a
+# delay cell's input on rib 4's west run, which kept its fault through every
+# round.
 proc trunk_antennas {} {
+    set seen {}
     for {set round 1} {$round <= 3} {incr round} {
-        set antennas [check_antennas]
+        set report [file join $::stage_dir trunk_antenna.rpt]
+        set antennas [check_antennas -report_file $report]
         if {$antennas == 0} return
         puts "route: $antennas antenna violations on the trunks, round $round"
-        trunk_diodes
+        set faults [antenna_faults $report]
+        set again [lmap fault $faults { expr {$fault in $seen ? $fault : [continue]} }]
+        trunk_diodes $again
+        set seen $faults
     }
     # What the diodes left is cured by the router's own means.
     set antennas [check_antennas]
@@ -107,8 +132,20 @@ proc trunk_antennas {} {
     }
 }
 
-proc trunk_diodes {} {
+# The drawn top's nets are under dont_touch since the tree stage, and the
+# repair gives such nets no diode: on layouts B68 and B69 the delay cells
+# ahead of the AXI clock gate, on the spine, and ahead of a tap kept their
+# faults through every round. They are freed while the diodes are added and
+# joined.
+proc trunk_diodes {again} {
     foreach inst [$::block getInsts] { set existed([$inst getName]) 1 }
+    set freed {}
+    foreach net $::trunks {
+        if {[$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend freed $net
+        }
+    }
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
     set diodes {}
     foreach inst [$::block getInsts] {
@@ -116,6 +153,20 @@ proc trunk_diodes {} {
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [info exists ::is_trunk([[$iterm getNet] getName])]} { lappend diodes [list [$iterm getNet] $iterm] }
         }
+    }
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+    set own {}
+    foreach fault $again {
+        lassign $fault net_name pin_name
+        set net [$::block findNet $net_name]
+        set slash [string last / $pin_name]
+        set inst [$::block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$net eq "NULL" || $inst eq "NULL" || ![info exists ::is_trunk($net_name)]} continue
+        regsub -all {[^A-Za-z0-9_]} ${pin_name}_diode _ name
+        if {[$::block findInst $name] ne "NULL"} continue
+        set diode [odb::dbInst_create $::block $master $name]
+        [$diode findITerm DIODE] connect $net
+        lappend own [list $net [$diode findITerm DIODE] [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]]
     }
     trunks::index_rows $::block
     foreach item $diodes {
@@ -125,9 +176,20 @@ proc trunk_diodes {} {
             trunks::place_beside [$iterm getInst] [[$iterm getMTerm] getName] $beside 0
         }
     }
+    foreach item $own {
+        lassign $item net iterm pin
+        if {[trunks::place_beside [$iterm getInst] DIODE $pin 0]} {
+            lappend diodes [list $net $iterm]
+            puts "route: [$pin getName] takes a diode of its own"
+        } else {
+            puts "route: [$pin getName] finds no place for a diode of its own"
+            odb::dbInst_destroy [$iterm getInst]
+        }
+    }
     pin_access
     trunks::join_pins $::block $::trunks $diodes $::trunk_rule
     detailed_route -output_drc [file join $::stage_dir trunk_drc.rpt] -droute_end_iter 64 -verbose 1 {*}$::trunk_route_options
+    foreach net $freed { $net setDoNotTouch 1 }
 }
 trunk_antennas
 

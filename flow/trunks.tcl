@@ -379,6 +379,25 @@ proc trunks::heap_pop {heap_name} {
     return $top
 }
 
+# Met4 islands of a net's input pins: the met4 column pieces that join an
+# input pin to its corridor, {lo hi} a column, with a via pad's room. Until
+# met5 is made, the gate of such a pin carries every via4 on its island, so
+# the net's other ways may neither start from nor run along them. Two via4
+# cuts over one delay cell's gate of 0.213 um2 give a ratio of 6.01, where
+# 6.00 is allowed. The faults of that kind on layouts B67 to B69 lay on met4
+# that the router drew where it joined the trunks, off the grid, which the
+# trunk pass cures with diodes (flow/route.tcl).
+proc trunks::on_island {c lo hi} {
+    variable islands
+    if {![info exists islands($c)]} { return 0 }
+    set pad [expr {$::trunks::pad4_half + $::trunks::met4_space}]
+    foreach span $islands($c) {
+        lassign $span a b
+        if {$lo - $pad < $b && $hi + $pad > $a} { return 1 }
+    }
+    return 0
+}
+
 # Cheapest way from the tree's nodes (or first entries) to one of the
 # targets, inside the window {c0 c1 r0 r1}. Returns {node ...} from the
 # target back to a source, or an empty list.
@@ -425,7 +444,8 @@ proc trunks::search {sources targets window owner} {
                 lappend moves [list $nc $r 5] $step
             }
             if {[info exists column_block($c)]
-                    && ![overlaps $column_block($c) [expr {$y - $pad4_half}] [expr {$y + $pad4_half}] $owner]} {
+                    && ![overlaps $column_block($c) [expr {$y - $pad4_half}] [expr {$y + $pad4_half}] $owner]
+                    && ([info exists goal([list $c $r 4])] || ![on_island $c $y $y])} {
                 lappend moves [list $c $r 4] $via_cost
             }
         } else {
@@ -434,6 +454,7 @@ proc trunks::search {sources targets window owner} {
                 if {$nr < $r0 || $nr > $r1 || ![info exists row_block($nr)]} continue
                 set ny [row_y $nr]
                 if {[overlaps $column_block($c) [expr {min($y, $ny) - $pad4_half}] [expr {max($y, $ny) + $pad4_half}] $owner]} continue
+                if {![info exists goal([list $c $nr 4])] && [on_island $c [expr {min($y, $ny)}] [expr {max($y, $ny)}]]} continue
                 lappend moves [list $c $nr 4] [expr {abs($ny - $y)}]
             }
             if {![overlaps $row_block($r) $x $x $owner]} {
@@ -566,11 +587,23 @@ proc trunks::route_net {net owner} {
     variable row_block
     variable reach
     variable pin_access
+    variable islands
+    array unset islands
     set pins [net_pins $net]
     set xs {}
     set ys {}
     foreach pin $pins { lassign [pin_point_of $pin] x y; lappend xs $x; lappend ys $y }
     set ::trunks::left_pins_of($owner) {}
+
+    # Each input pin's reserved way up to its first corridor is an island
+    # from the start, so that no way of the net runs along it before the pin
+    # is joined.
+    foreach pin $pins {
+        if {[string match *dbBTerm* $pin] || ![$pin isInputSignal] || ![info exists pin_access($pin)]} continue
+        lassign $pin_access($pin) c x y layer r
+        if {![llength $pin_access($pin)]} continue
+        lappend islands($c) [list [expr {min($y, [row_y $r])}] [expr {max($y, [row_y $r])}]]
+    }
 
     set pieces {}
     set tree {}
@@ -642,6 +675,19 @@ proc trunks::route_net {net owner} {
             incr ::trunks::detours
         }
         set foot [concat [lead_pieces $pin] [stack_pieces $access] [list [list met4 [column_x $c] $y [column_x $c] [row_y $reached] ndr]]]
+        set island {}
+        if {![string match *dbBTerm* $pin] && [$pin isInputSignal]} {
+            set lo [expr {min($y, [row_y $reached])}]
+            set hi [expr {max($y, [row_y $reached])}]
+            foreach node $path {
+                lassign $node nc nr nlayer
+                if {$nlayer != 4 || $nc != $c} break
+                lappend island $node
+                set lo [expr {min($lo, [row_y $nr])}]
+                set hi [expr {max($hi, [row_y $nr])}]
+            }
+            lappend islands($c) [list $lo $hi]
+        }
         lappend pieces {*}$foot
         if {![llength $tree]} {
             lassign [lindex $path end] rc rr
@@ -651,7 +697,7 @@ proc trunks::route_net {net owner} {
 
         set start ""
         foreach node $path next [lrange $path 1 end] {
-            lappend tree $node 0
+            if {$node ni $island} { lappend tree $node 0 }
             lassign $node c r layer
             if {$start eq ""} { set start $node }
             if {$next ne ""} {
@@ -1170,6 +1216,15 @@ proc trunks::place_free {y x0 x1} {
     return 1
 }
 
+# Puts a cell at a free place of a row and marks the place as taken
+proc trunks::put {cell x y orient status} {
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus $status
+    lappend ::trunks::row_used($y) [list $x [expr {$x + [[$cell getMaster] getWidth]}]]
+    set ::trunks::row_used($y) [lsort -integer -index 0 $::trunks::row_used($y)]
+}
+
 # Places a cell in a free place of a row near a trunk pin, with its pin (an
 # mterm name) under a met4 column of the trunk: that of the pin's own stack
 # first, then the trunk's other columns within 60 um, anywhere along them
@@ -1230,11 +1285,7 @@ proc trunks::place_beside {cell pin beside {fallback 1} {near {}} {limit 0}} {
                 set x [expr {$r0 + (($target - $r0) / $site + $shift) * $site}]
                 if {$limit > 0 && abs($x - $px) + abs($y - $py) > $limit} continue
                 if {![place_free $y $x [expr {$x + $width}]]} continue
-                $cell setOrient $orient
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                lappend ::trunks::row_used($y) [list $x [expr {$x + $width}]]
-                set ::trunks::row_used($y) [lsort -integer -index 0 $::trunks::row_used($y)]
+                put $cell $x $y $orient PLACED
                 return 1
             }
         }
