@@ -24,6 +24,25 @@ foreach net [[ord::get_db_block] getNets] {
 }
 if {[llength $signal_names]} { set_net_routing -layers met1-met4 $signal_names }
 
+# A leaf net that carries an SRAM clock pin keeps to met1-met3. Where such a
+# net rose to met4 between the pin and the leaf's registers, sign-off's
+# antenna check judged the met4 wiring against the SRAM pin's gate area alone,
+# with no credit for the leaf's diodes: on layout B73 a 15 um met4 jog gave
+# flat_map's clk1 a side-area ratio of 718 against 400, which laypnr's own
+# check_antennas does not report. set_net_routing at met1-met3 took that net
+# off met4 but for the pin's own via, and the check passed.
+set sram_clock_names {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [info exists is_trunk([$net getName])]} continue
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^clk[01]$} [[$iterm getMTerm] getName]]} {
+            lappend sram_clock_names [$net getName]
+            break
+        }
+    }
+}
+if {[llength $sram_clock_names]} { set_net_routing -layers met1-met3 $sram_clock_names }
+
 # laypnr's detailed router cures antenna violations itself at the end of a
 # route. The trunk pass leaves that out (-skip_antennas): the diodes that it
 # added were joined by its own wires, off the trunk rule, and the flow joins
