@@ -115,11 +115,29 @@ set late_unplaced 0
 # earlier, left 0.63 ns of slew at every load of that trunk at the slow
 # corner, where clock nets keep 0.6 ns.
 set copy_limit 12
+# Nor does a trunk take a copy while its loads read more than copy_slew at
+# the slow corner, or once a copy would take them past it: on layout B73 a
+# local-tree trunk read 0.600 ns at routing and took three copies, and
+# sign-off read 0.611 ns at its loads.
+set copy_slew 0.55
 set late_crowded 0
 set capture_delays {
     sky130_fd_sc_hd__clkdlybuf4s15_2
     sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s25_2
+}
+
+# Worst slew at the loads of a net, over the scenes
+proc load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
 }
 
 # Worst slack of max or min paths that the given options select
@@ -157,7 +175,8 @@ proc late_capture {margin} {
         foreach iterm [[[$driver findITerm A] getNet] getITerms] {
             if {[string match *_late [[$iterm getInst] getName]]} { incr copies }
         }
-        if {$copies >= $::copy_limit} {
+        set trunk [[$driver findITerm A] getNet]
+        if {$copies >= $::copy_limit || [load_slew $trunk] > $::copy_slew} {
             incr ::late_crowded
             continue
         }
@@ -205,7 +224,7 @@ proc late_capture {margin} {
         }
         if {$kept ne ""} {
             $copy swapMaster [[ord::get_db] findMaster $kept]
-            if {[worst_slack_of max -to $endpoint] <= $slack} { set kept "" }
+            if {[worst_slack_of max -to $endpoint] <= $slack || [load_slew $trunk] > $::copy_slew} { set kept "" }
         }
         if {$kept eq ""} {
             $clock_pin disconnect
@@ -218,7 +237,7 @@ proc late_capture {margin} {
         lappend ::late_copies [list $copy $driver $clock_pin $leaf $net $placed]
         incr count
     }
-    puts "eco: $count registers take a late capture clock in a free place under their trunk's column, $::late_unplaced found none within [expr {$::copy_reach / 1000}] um, $::late_crowded none on a trunk with $::copy_limit copies"
+    puts "eco: $count registers take a late capture clock in a free place under their trunk's column, $::late_unplaced found none within [expr {$::copy_reach / 1000}] um, $::late_crowded none on a trunk with $::copy_limit copies or over $::copy_slew ns of slew"
     return $changed
 }
 
