@@ -132,29 +132,6 @@ proc branch_ends {{first 0}} {
     return $ends
 }
 
-# A free place in a row beside a branch root for a delay cell ahead of it,
-# the root's row first, then the rows above and below, nearest first.
-# Returns 1 once the cell stands there.
-proc insert_place {cell root} {
-    set width [[$cell getMaster] getWidth]
-    set height $::trunks::row_height
-    lassign [$root getLocation] x y
-    foreach row {0 1 -1 2 -2 3 -3 4 -4} {
-        set ry [expr {$y - ($y % $height) + $row * $height}]
-        if {![info exists ::trunks::row_spans($ry)]} continue
-        lassign [lindex $::trunks::row_spans($ry) 0] r0 r1 site orient
-        for {set shift 0} {$shift <= 40} {incr shift} {
-            foreach sign {-1 1} {
-                set px [expr {$r0 + (($x - $r0) / $site + $sign * $shift) * $site}]
-                if {![trunks::place_free $ry $px [expr {$px + $width}]]} continue
-                trunks::put $cell $px $ry $orient FIRM
-                return 1
-            }
-        }
-    }
-    return 0
-}
-
 # ----------------------------------------------------------------------------
 # Balance
 # ----------------------------------------------------------------------------
@@ -349,7 +326,7 @@ foreach root [clock_top::branch_roots $block] {
     set input [clock_top::clock_input $root]
     set source [$input getNet]
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $insert_ladder end]] ${name}_delay1]
-    if {![trunks::place_beside $cell A $input 0 {} 30000] && ![insert_place $cell $root]} {
+    if {![trunks::place_beside $cell A $input 0 {} 30000] && ![trunks::place_near $cell {*}[$root getLocation]]} {
         odb::dbInst_destroy $cell
         continue
     }

@@ -127,19 +127,6 @@ set capture_delays {
     sky130_fd_sc_hd__clkdlybuf4s25_2
 }
 
-# Worst slew at the loads of a net, over the scenes
-proc load_slew {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-        if {$pin eq "NULL" || $pin eq ""} continue
-        set slew [get_property $pin slew_max]
-        if {$slew > $worst} { set worst $slew }
-    }
-    return $worst
-}
-
 # Worst slack of max or min paths that the given options select
 proc worst_slack_of {side args} {
     set worst ""
@@ -176,7 +163,7 @@ proc late_capture {margin} {
             if {[string match *_late [[$iterm getInst] getName]]} { incr copies }
         }
         set trunk [[$driver findITerm A] getNet]
-        if {$copies >= $::copy_limit || [load_slew $trunk] > $::copy_slew} {
+        if {$copies >= $::copy_limit || [trunks::load_slew $trunk] > $::copy_slew} {
             incr ::late_crowded
             continue
         }
@@ -224,7 +211,7 @@ proc late_capture {margin} {
         }
         if {$kept ne ""} {
             $copy swapMaster [[ord::get_db] findMaster $kept]
-            if {[worst_slack_of max -to $endpoint] <= $slack || [load_slew $trunk] > $::copy_slew} { set kept "" }
+            if {[worst_slack_of max -to $endpoint] <= $slack || [trunks::load_slew $trunk] > $::copy_slew} { set kept "" }
         }
         if {$kept eq ""} {
             $clock_pin disconnect

@@ -1475,6 +1475,44 @@ proc trunks::join_pins {block nets items rule} {
     return $left
 }
 
+# A free place in a row near a point, such as beside a branch root for a
+# delay cell ahead of it: the point's row first, then the rows above and
+# below, nearest first, up to rows rows away and shift sites along each.
+# Returns 1 once the cell stands there.
+proc trunks::place_near {cell x y {rows 4} {shift_limit 40}} {
+    set width [[$cell getMaster] getWidth]
+    set height $::trunks::row_height
+    set order 0
+    for {set k 1} {$k <= $rows} {incr k} { lappend order $k [expr {-$k}] }
+    foreach row $order {
+        set ry [expr {$y - ($y % $height) + $row * $height}]
+        if {![info exists ::trunks::row_spans($ry)]} continue
+        lassign [lindex $::trunks::row_spans($ry) 0] r0 r1 site orient
+        for {set shift 0} {$shift <= $shift_limit} {incr shift} {
+            foreach sign {-1 1} {
+                set px [expr {$r0 + (($x - $r0) / $site + $sign * $shift) * $site}]
+                if {![trunks::place_free $ry $px [expr {$px + $width}]]} continue
+                trunks::put $cell $px $ry $orient FIRM
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Worst slew at the loads of a net over the timing scenes
+proc trunks::load_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
 proc trunks::hold {block nets} {
     variable holds
     set tech [[ord::get_db] getTech]
