@@ -26,9 +26,12 @@ set lane_width    635.0
 set stack_height  2100.0
 
 # The maps' write edges face west: 40 um of keep-out and a 20 um strip for
-# their port 0 read flops.
+# their port 0 read flops. The read-flop strip beside the maps' read edges is
+# 28 um wide and the channel east of it 58 um, so that the front end stays
+# within its density budget at placement: at 26 and 60 um it held 65.2% on
+# layout B73, and at 28 and 58 um 64.1% on layout B77.
 set map_west_gap  60.0
-set strip_width   26.0
+set strip_width   28.0
 set side_keepout  20.0
 set heavy_keepout 40.0
 set read_strip    25.0
@@ -42,7 +45,7 @@ set east_strip    30.0
 # maps' read ports, the front end's links to its strips and the core_clk
 # trunks share it, and at 40 um global routing asked for up to 186% of
 # its tracks there.
-set map_channel   60.0
+set map_channel   58.0
 
 set map_master  [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set win_master  [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
