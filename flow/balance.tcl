@@ -27,6 +27,141 @@ foreach pair $scene_modes {
 }
 
 # ----------------------------------------------------------------------------
+# Slow trunks
+# ----------------------------------------------------------------------------
+# The tree builder sizes a trunk by its estimated wire, and the drawn trunk
+# takes a met4 column down to each of its loads. On layout B73 the trunk
+# below tap_3_west_0, which fed 17 leaf drivers from one inverter, took 2.1
+# mm of met4 and 0.45 pF, and read 0.600 ns of slew at the route stage and
+# 0.611 ns at sign-off, where clock nets keep 0.6 ns, when its estimate had
+# been under 0.38 ns. The trunks' neighbours count: with the trunks alone
+# extracted, after the trunk pass, the same trunk read 0.382 ns. So here, on
+# the routed and extracted design, a trunk below the drawn top of the
+# core_clk tree whose loads read more than split_slew at the slow corner is
+# split: a copy of its driver, on the same input and in a free place near
+# the middle of the loads that it takes, takes the loads on the far side of
+# the median along the loads' longer spread, and the three nets are drawn
+# again among the held others; the other nets are routed again round them
+# with the balance stage's changes. A copy whose nets find no way on the
+# rule is taken out again. The design is extracted again before the leaves
+# are balanced. Returns the nets drawn again.
+set split_slew 0.52
+proc split_slow_trunks {} {
+    set split {}
+    set cleared 0
+    foreach net $::trunks {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
+        }
+        if {$driver eq "" || [llength $loads] < 4 || ![is_repeater [$driver getInst]]} continue
+        # The drawn top of the core_clk tree keeps its own balance.
+        if {[string match core_clk_top_* [[$driver getInst] getName]]} continue
+        set slew [trunks::load_slew $net]
+        if {$slew <= $::split_slew} continue
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        set source [$input getNet]
+        set points {}
+        foreach iterm $loads { lappend points [list $iterm {*}[trunks::pin_point $iterm]] }
+        set xs [lmap point $points { lindex $point 1 }]
+        set ys [lmap point $points { lindex $point 2 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set sorted [lsort -integer -index $axis $points]
+        lassign [trunks::pin_point $driver] dx dy
+        set half [expr {[llength $sorted] / 2}]
+        set low [lrange $sorted 0 $half-1]
+        set high [lrange $sorted $half end]
+        # The copy takes the half whose median lies further from the driver.
+        set mid_low [lindex $low [expr {[llength $low] / 2}] $axis]
+        set mid_high [lindex $high [expr {[llength $high] / 2}] $axis]
+        set at [expr {$axis == 1 ? $dx : $dy}]
+        set moved [expr {abs($mid_high - $at) >= abs($mid_low - $at) ? $high : $low}]
+        # It stands near the middle of its loads, which shortens its trunk,
+        # and the input net is drawn out to it.
+        set mx [expr {[tcl::mathop::+ {*}[lmap point $moved { lindex $point 1 }]] / [llength $moved]}]
+        set my [expr {[tcl::mathop::+ {*}[lmap point $moved { lindex $point 2 }]] / [llength $moved]}]
+        if {!$cleared} {
+            remove_fillers
+            trunks::index_rows $::block
+            set cleared 1
+        }
+        regsub -all {[^A-Za-z0-9_]} [$inst getName]_half _ name
+        set copy [odb::dbInst_create $::block [$inst getMaster] $name]
+        if {![trunks::place_near $copy $mx $my 10 100]} {
+            odb::dbInst_destroy $copy
+            puts "balance: [$net getName] reads [format %.3f $slew] ns and finds no place for a copy of its driver"
+            continue
+        }
+        $copy setPlacementStatus FIRM
+        set output [odb::dbNet_create $::block ${name}_net]
+        $output setSigType CLOCK
+        $output setNonDefaultRule [$net getNonDefaultRule]
+        [$copy findITerm A] connect $source
+        foreach iterm [$copy getITerms] {
+            if {[$iterm isOutputSignal]} { $iterm connect $output }
+        }
+        foreach point $moved {
+            set iterm [lindex $point 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend split [list $net $output $source $copy [lmap point $moved { lindex $point 0 }]]
+        puts "balance: [$net getName] reads [format %.3f $slew] ns at [llength $loads] loads, and a copy of its driver takes [llength $moved] of them"
+    }
+    if {![llength $split]} {
+        if {$cleared} {
+            filler_placement $::fill_masters
+            global_connect
+        }
+        return {}
+    }
+    set segments {}
+    foreach item $split { lappend segments {*}[lrange $item 0 2] }
+    set segments [lsort -unique $segments]
+    foreach net $segments {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set ::trunks [clock_trunk_nets {core_clk pix_clk}]
+    set held [lmap net $::trunks { expr {$net in $segments ? [continue] : $net} }]
+    set rule [[lindex $segments 0] getNonDefaultRule]
+    pin_access
+    trunks::draw $::block $segments $rule $held
+    set left [trunks::join_pins $::block $::trunks $::trunks::left_pins $rule]
+    set undone {}
+    foreach item $split {
+        lassign $item net output source copy moved
+        if {![llength [lmap pair $left { expr {[lindex $pair 0] in [list $net $output $source] ? 1 : [continue]} }]]} continue
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        odb::dbInst_destroy $copy
+        odb::dbNet_destroy $output
+        lappend undone $net $source
+        puts "balance: the copy of [$net getName]'s driver found no way on the rule and is taken out again"
+    }
+    if {[llength $undone]} {
+        set undone [lsort -unique $undone]
+        foreach net $undone {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        set ::trunks [clock_trunk_nets {core_clk pix_clk}]
+        trunks::draw $::block $undone $rule $held
+        set left [trunks::join_pins $::block $::trunks $::trunks::left_pins $rule]
+    }
+    if {[llength $left]} {
+        error "balance: [llength $left] pins of the split trunks found no way on the rule"
+    }
+    set kept [lmap item $split { expr {[lindex $item 0] in $undone ? [continue] : [lindex $item 1]} }]
+    if {[llength $kept]} { read_routed_parasitics $::stage_dir }
+    return [lsort -unique [concat $kept $undone]]
+}
+set split_nets [split_slow_trunks]
+
+# ----------------------------------------------------------------------------
 # Leaves and their arrivals
 # ----------------------------------------------------------------------------
 # Each leaf driver of core_clk with the earliest and latest late arrival at
@@ -601,7 +736,7 @@ puts $report [format "balanced core_clk clock pins %.3f to %.3f ns, skew %.3f ns
 # ----------------------------------------------------------------------------
 # Routing of the changed leaf nets
 # ----------------------------------------------------------------------------
-if {[dict size $swapped] || [dict size $bypassed] || [dict size $inserted] || [dict size $shortened]} {
+if {[dict size $swapped] || [dict size $bypassed] || [dict size $inserted] || [dict size $shortened] || [llength $split_nets]} {
     remove_fillers
     global_route -start_incremental
     dict for {name net} $swapped {

@@ -189,14 +189,18 @@ proc trunks::met3_free {x0 y0 x1 y1 owner} {
 }
 
 # The ends of a pin's met3 step from x to its column at xc, which is at
-# least 0.6 um long, so that the pads have their least area
+# least 0.6 um long, so that the pads have their least area. A short step
+# is centred on the 5 nm manufacturing grid: a step from an access point at
+# an odd multiple of 5 nm, redrawn in the balance stage on layout B73's
+# routed design, stood 2 nm off the grid.
 proc trunks::step_span {x xc} {
     set x0 [expr {min($x, $xc)}]
     set x1 [expr {max($x, $xc)}]
     if {$x1 - $x0 < 600} {
-        set middle [expr {($x0 + $x1) / 2}]
-        set x0 [expr {$middle - 300}]
-        set x1 [expr {$middle + 300}]
+        set middle [expr {($x0 + $x1) / 2 / 5 * 5}]
+        set low [expr {min($middle - 300, $x0 / 5 * 5)}]
+        set x1 [expr {max($low + 600, $x1)}]
+        set x0 $low
     }
     list $x0 $x1
 }
