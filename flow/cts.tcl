@@ -145,6 +145,11 @@ set_wire_rc -clock -h_resistance 1.68e-05 -h_capacitance 2.443e-04 -v_resistance
 # The band along each macro's edge is blocked while the tree builder places
 # its cells. The few that it still puts there, such as the leaf beside an
 # SRAM clock pin, leave the band below before the tree is balanced.
+# So are bands of the same width along the core's north and south edges,
+# where a trunk's met5 run has corridors on one side only: on layouts B77
+# and B78 the local tree below tap_4_west_5 had three drivers in the top
+# three rows, and its trunks kept met5 spacing faults between them at the
+# top corridors through every trunk pass.
 set band_blockages {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -153,6 +158,10 @@ foreach inst [$block getInsts] {
         [expr {[$box xMin] - $clock_top::band}] [expr {[$box yMin] - $clock_top::band}] \
         [expr {[$box xMax] + $clock_top::band}] [expr {[$box yMax] + $clock_top::band}]]
 }
+set core [$block getCoreArea]
+lappend band_blockages \
+    [odb::dbBlockage_create $block [$core xMin] [expr {[$core yMax] - $clock_top::band}] [$core xMax] [$core yMax]] \
+    [odb::dbBlockage_create $block [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMin] + $clock_top::band}]]
 clock_tree_synthesis -buf_list $clock_cells -max_slew 0.2 -apply_ndr none -clk_nets $tree_nets
 foreach blockage $band_blockages { odb::dbBlockage_destroy $blockage }
 
