@@ -19,6 +19,11 @@ set_routing_layers -signal $signal_layers -clock met4-met5
 set trunks [clock_trunk_nets {core_clk pix_clk}]
 hold_routing_layers
 source [file join $flow_dir trunks.tcl]
+# The trunks stay held here, so their stacks keep to the manufacturing grid:
+# on layout B79 a stack that the balance stage drew on an access point of an
+# added clkbuf_2 (turned FS) stood off the 5 nm grid on met1 to met3, with
+# 30 off-grid markers of the router check.
+set ::trunks::grid_snap 1
 source [file join $flow_dir clock_top.tcl]
 
 foreach pair $scene_modes {

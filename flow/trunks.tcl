@@ -39,6 +39,9 @@ namespace eval trunks {
     variable cell_edge    600
     variable detour_allowance 100000
     variable join_reach   20000
+    # Stacks on the 5 nm manufacturing grid, for the stages that hold the
+    # trunks while the router routes the other nets (balance and ECO)
+    variable grid_snap    0
 
     # Closures are {lo hi owner kind}: kind s for supplies and macros, r for
     # a pin's reserved way up and w for a drawn wire
@@ -292,6 +295,10 @@ proc trunks::pin_stacks {object} {
             lassign [$point getPoint] px py
             set x [expr {$ox + $px}]
             set y [expr {$oy + $py}]
+            if {$::trunks::grid_snap} {
+                set x [expr {($x + 2) / 5 * 5}]
+                set y [expr {($y + 2) / 5 * 5}]
+            }
             if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
             if {$penalty > 0 && ($x - $ox < $::trunks::cell_edge || $ox + [[[$object getInst] getMaster] getWidth] - $x < $::trunks::cell_edge)} continue
             if {[dict exists $seen "$x $y"]} continue
@@ -306,8 +313,13 @@ proc trunks::pin_stacks {object} {
             set rect [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             $transform apply $rect
             if {[$rect dx] < 170 || [$rect dy] < 170} continue
-            lappend points [list [expr {([$rect xMin] + [$rect xMax]) / 2}] [expr {([$rect yMin] + [$rect yMax]) / 2}] \
-                li1 [expr {[$rect xMin] + 85}] [expr {[$rect xMax] - 85}] $::trunks::off_point_cost]
+            set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+            set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+            if {$::trunks::grid_snap} {
+                set x [expr {$x / 5 * 5}]
+                set y [expr {$y / 5 * 5}]
+            }
+            lappend points [list $x $y li1 [expr {[$rect xMin] + 85}] [expr {[$rect xMax] - 85}] $::trunks::off_point_cost]
         }
     }
     return $points
