@@ -201,6 +201,14 @@ for {set pass 1} {$pass <= 5} {incr pass} {
     puts "route: [llength $off] trunk nets off the rule and [llength $crowded] too near another after trunk pass $pass[expr {[llength $off] + [llength $crowded] ? ": [lmap net [concat $off $crowded] { $net getName }]" : ""}]"
     foreach net $crowded { if {$net ni $off} { lappend off $net } }
     if {![llength $off]} break
+    # From the third pass, the trunks near the pins of those nets are drawn
+    # again with them rather than held: on layout B79 one net of
+    # tap_4_west_5's local tree found no corridor of its own for two pins
+    # among the held trunks of the north strip in passes 2 to 5, and the
+    # router's joins left it narrow and near a supply strap.
+    if {$pass >= 3} {
+        foreach net [trunks::nets_near $off $trunks 40000] { lappend off $net }
+    }
     set held {}
     foreach net $trunks { if {$net ni $off} { lappend held $net; $net setSpecial } }
     trunks::draw $block $off $trunk_rule $held

@@ -1352,6 +1352,37 @@ proc trunks::off_rule_nets {nets reach} {
     return $found
 }
 
+# Trunk nets other than those given whose met4 or met5 shapes come within
+# reach of a pin of one of the given nets
+proc trunks::nets_near {given nets reach} {
+    set boxes {}
+    foreach net $given {
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+        }
+    }
+    set near {}
+    foreach net $nets {
+        if {$net in $given} continue
+        set hit 0
+        foreach layer {met5 met4} {
+            foreach shape [wire_boxes $net $layer] {
+                lassign $shape sx0 sy0 sx1 sy1
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {$sx1 >= $x0 && $sx0 <= $x1 && $sy1 >= $y0 && $sy0 <= $y1} { set hit 1; break }
+                }
+                if {$hit} break
+            }
+            if {$hit} break
+        }
+        if {$hit} { lappend near $net }
+    }
+    return $near
+}
+
 # Trunk nets with a met4 or met5 segment that has a shape of another trunk,
 # or a supply strap, inside its rule's spacing. The router's own antenna
 # cure left two met5 trunks 2.93 um apart, where the rule asks 3.2 um (run
