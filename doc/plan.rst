@@ -1401,9 +1401,8 @@ met5 at double width and spacing. Section 9.7 derives their wiring.
 -----------------
 
 The upper levels of the ``core_clk`` tree are drawn by the flow (``flow/clock_top.tcl``), and the tree
-builder builds only the local trees below their taps. This section and section 9.7.4 describe the flow of
-release 1.4 (commit ``3727e8d``); main carries release 1.3's flow files until release 1.4's meets the
-front end's density budget at placement (README, section 1). A port driver beside the ``core_clk`` pin feeds two
+builder builds only the local trees below their taps. This section and section 9.7.4 describe the flow on
+main. A port driver beside the ``core_clk`` pin feeds two
 spine drivers at the core's centre, each 40 um clear of the rows of the rib drivers, and each drives one
 half of a vertical spine on the core's centre line. The ribs lie on the middles of the free bands between
 the macro rows of the PSF columns: the south strip, the three channels and the north strip, five in all.
@@ -1434,7 +1433,11 @@ leaf of its own, which ended 0.2 to 0.5 ns before the registers on layout B29 (r
 pin then joins the nearest register leaf within 150 um that drives fewer than 48 pins and no other SRAM
 clock pin, while that leaf's clock pins stay within 0.25 ns of slew at the slow corner on the placement
 estimate, and its own leaf goes. On layout B67 one leaf of 13 registers took the clock pins of two window
-buffers and read 163 ps at the typical corner, where 150 ps is allowed (record R26).
+buffers and read 163 ps at the typical corner, where 150 ps is allowed (record R26). A leaf net that
+carries an SRAM clock pin is routed on met1 to met3 only. Sign-off's antenna check judges the met4 of such
+a net against the SRAM pin's gate area alone, with no credit for the leaf's diodes, where the net rises to
+met4 between the pin and the registers: a 15 um met4 jog gave ``flat_map``'s ``clk1`` a side-area ratio of
+718 on layout B73, against 400, which the router's own check does not report (record R27).
 
 The AXI clock gate takes its clock from the spine half beside its registers, on the spine at their
 median row, which is one level above the ribs. Its own tree reaches the reset synchronizer at the west
@@ -1508,7 +1511,12 @@ of them without delay cells, takes a cell ahead of its root in a free place besi
 ``clkbuf_2`` and the family's cells that brings its first pin within 0.55 ns of the latest pin while it
 ends at least 20 ps before it. The trunks that touch a changed cell are drawn again by the trunk router
 among the others, held as they are; an added cell whose trunks find no way on the rule is taken out
-again. A branch that still ends more than 50 ps before the latest then takes a weaker root with the same
+again. Before any of this, a trunk of a local tree whose loads read more than 0.52 ns of slew at the slow
+corner on the routed design is split: a copy of its driver near the middle of the far half of its loads,
+on the same input, takes that half, and the three nets are drawn again. The tree builder's estimate had
+put B73's trunk below ``tap_3_west_0`` under 0.38 ns, and routed, with 17 leaf drivers over 2.1 mm of met4,
+it read 0.603 ns (0.611 ns at sign-off, where clock nets keep 0.6 ns); split, neither half read over
+0.46 ns (record R27). A branch that still ends more than 50 ps before the latest then takes a weaker root with the same
 pin places, and each leaf whose first clock pin comes more than 0.4 ns before the latest pin a slower
 driver of its family (buffers or inverters) with the same input pin place and no more width, while the
 branch or leaf stays within the latest end and its slew within 0.4 ns for a root and 0.2 ns for a leaf;
@@ -1573,12 +1581,14 @@ standard cells, with scan flops in place of plain ones, filled 56% of the
 placeable core.
 
 Two later changes widened the front end by 66 um and left the lane column as
-it was. A soft-blocked channel of 60 um now lies between the maps' read-flop
+it was. A soft-blocked channel of 58 um now lies between the maps' read-flop
 strips and the window buffers. The maps' read ports, the front end's links to
 its strips and the ``core_clk`` trunks share it, and at 40 um global routing
 asked for up to 186% of its tracks. The read-flop strips beside the maps grew
-from 20 to 26 um, so that the front-end region meets its density budget at
-placement.
+from 20 to 28 um, so that the front-end region meets its density budget at
+placement: at 26 um, with the map channel at 60 um, it held 65.2% on layout
+B73, and at 28 um, with the channel at 58 um, 64.1% on layout B77 (record
+R27). No macro moved.
 
 The columns are listed below from west to east. Their widths add up to the
 core width, and the two margins give the die width.
@@ -1587,7 +1597,7 @@ core width, and the two margins give the die width.
 Column         Width (um) Make-up (um)
 ============== ========== =====================================================
 front end      562.54     60 west channel (40 keep-out, 20 read-flop strip),
-                          416.54 turned map, 26 read-flop strip, 60 map channel
+                          416.54 turned map, 28 read-flop strip, 58 map channel
 window buffers 519.78     20 keep-out, 479.78 macro, 20 keep-out
 lane column    635.00     free, with the north and south pins over its centre
 PSF block      1,496.20   20 keep-out, 683.1 macro, 60 channel, 683.1 macro,
@@ -1839,9 +1849,11 @@ rule's spacing.
 9.7.4 Routing Order
 ~~~~~~~~~~~~~~~~~~~
 
-Before that, once the tree is built, every buffer whose input is on a trunk
-leaves the 12 um band along each macro's edge for the first free place beyond
-it. In that band the grid's met4 stripes and met5 straps to the macro leave a
+Before that, the tree builder places its cells with the 12 um band along each
+macro's edge and along the core's north and south edges blocked, where a
+trunk's met5 run finds corridors on one side only (record R27). Once the tree
+is built, every buffer whose input is on a trunk leaves the 12 um band along
+each macro's edge for the first free place beyond it. In that band the grid's met4 stripes and met5 straps to the macro leave a
 pin few free columns: on layout B26 six upper-level buffers stood 4 to 10 um
 above win_buf1, a pin of one trunk there found no column, and the router's
 join of it came 0.415 um from a supply stripe (record R15).
@@ -1875,7 +1887,11 @@ way of a net along an input pin's met4 column, nor starts one there, so that
 each such gate carries one via4 until met5 is made. A trunk that the router left off the rule, or within the rule's
 spacing of another trunk or a supply strap, is drawn again among the held
 others and joined once more, up to five times: the router's own cure left two
-met5 trunks 2.93 um apart on layout B25 (record R14). The other nets are routed
+met5 trunks 2.93 um apart on layout B25 (record R14). From the third time, the
+trunks whose met4 or met5 come within 40 um of its pins are drawn again with it
+rather than held: on layout B79 a net of ``tap_4_west_5``'s local tree found no
+corridor of its own for two pins among the held trunks of the north strip
+through the last four passes (record R27). The other nets are routed
 next with the trunks held. The trunks
 are then special nets, which the router leaves as they are, and each met4 shape of a trunk, via
 pads included, is ringed by an obstruction one minimum spacing (0.3 um) wide,
@@ -1883,7 +1899,10 @@ so that other wires keep the doubled 0.6 um. met5 is closed to the other nets
 by an obstruction over the whole die, because the router's layer ranges alone
 let 143 signal nets cross the window buffers on met5 (run R11).
 
-The ECO holds every trunk in the same way. A late capture clock (the delay
+The ECO holds every trunk in the same way, as does the balance stage, and the
+via stacks that those two stages draw stand on the 5 nm manufacturing grid,
+since no router pass puts them there: a stack on an access point of a cell
+turned FS stood off it on layout B79 (record R27). A late capture clock (the delay
 cell of a copy of a register's leaf driver, which clocks a register missing
 setup a little later) stands in a free place of a row within 60 um of its
 register, with its input under a met4 column of the driver's trunk, and a
@@ -1895,7 +1914,10 @@ corner, and trunks routed again by the router kept pieces off the rule
 (records R11 and R14). After a round that changes nothing the reach is 100 um
 once. A trunk takes at most 12 copies: on layout B69, 44 copies on one trunk
 of a local tree, whose branch the balance stage had made 0.65 ns earlier, left
-0.63 ns of slew at every load of that trunk at the slow corner (record R26). A trunk whose old pins changed, such as a resized buffer's, would lose
+0.63 ns of slew at every load of that trunk at the slow corner (record R26).
+Nor does a trunk take a copy while its loads read more than 0.55 ns of slew at
+the slow corner, or where the copy would take them past it: three copies took
+layout B73's slowest trunk from 0.600 ns to 0.611 ns at sign-off (record R27). A trunk whose old pins changed, such as a resized buffer's, would lose
 its wire and be routed again by the router; the ECO's repair leaves out its
 finishing steps, which may change the clock tree. A net into an SRAM pin that keeps an antenna fault through the ECO's
 diode rounds takes a diode in a free place beside its driver: such nets run
