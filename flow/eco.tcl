@@ -25,6 +25,12 @@ source [file join $flow_dir trunks.tcl]
 # added clkbuf_2 (turned FS) stood off the 5 nm grid on met1 to met3, with
 # 30 off-grid markers of the router check.
 set ::trunks::grid_snap 1
+# and a pin whose way adds nothing to its net's tree is not taken for a new
+# root: on layout B81 the balance stage drew core_clk_top_segment_3_east_1_net
+# again for a delay cell made a clock buffer, the way to that cell was one
+# node on its own column, and tap_3_east_7's pin was left open with no
+# message, which sign-off's extraction found.
+set ::trunks::keep_tree 1
 
 # Options of the tools that hold a repair to the cells of failing paths
 set bounded_repair {}

@@ -42,6 +42,12 @@ namespace eval trunks {
     # Stacks on the 5 nm manufacturing grid, for the stages that hold the
     # trunks while the router routes the other nets (balance and ECO)
     variable grid_snap    0
+    # A pin whose way to the net is a single node on its own input column
+    # adds nothing to the net's tree; where this is set, the next pin is
+    # joined to the tree drawn so far rather than taken for a new root. The
+    # route stage leaves it unset, since its router joins what the drawing
+    # drops; the balance stage and the ECO set it.
+    variable keep_tree    0
 
     # Closures are {lo hi owner kind}: kind s for supplies and macros, r for
     # a pin's reserved way up and w for a drawn wire
@@ -638,7 +644,7 @@ proc trunks::route_net {net owner} {
             lassign $entry node cost
             if {[lindex $node 0] == $c && $node ne [list $c $r 4]} { lappend target $node [expr {$cost + 20000}] }
         }
-        if {![llength $sources]} {
+        if {![llength $sources] && (!$::trunks::keep_tree || ![info exists root_pin])} {
             set sources $target
             set root_access $access
             set root_pin $pin
@@ -734,7 +740,7 @@ proc trunks::route_net {net owner} {
                 set start $node
             }
         }
-        set sources $tree
+        if {[llength $tree] || !$::trunks::keep_tree} { set sources $tree }
     }
     claim $pieces $owner
     return $pieces
