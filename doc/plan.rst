@@ -1902,7 +1902,11 @@ let 143 signal nets cross the window buffers on met5 (run R11).
 The ECO holds every trunk in the same way, as does the balance stage, and the
 via stacks that those two stages draw stand on the 5 nm manufacturing grid,
 since no router pass puts them there: a stack on an access point of a cell
-turned FS stood off it on layout B79 (record R27). A late capture clock (the delay
+turned FS stood off it on layout B79 (record R27). For the same reason a pin
+whose way to its net is a single node on its own column does not end the
+net's tree there, and the next pin is joined to what is drawn: on layout B81
+a segment net drawn again in the balance stage lost its third pin so, with
+no message, and sign-off's extraction found it open (record R27). A late capture clock (the delay
 cell of a copy of a register's leaf driver, which clocks a register missing
 setup a little later) stands in a free place of a row within 60 um of its
 register, with its input under a met4 column of the driver's trunk, and a
