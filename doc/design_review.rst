@@ -182,6 +182,6 @@ Its cause was measured in record R17, and records R18 to R22 act on it.
        routing that moves padded branches both ways, turns a padded branch's delay cell into a clock
        buffer or removes it, adds cells ahead of early branches and slows early roots and leaves
        (doc/plan.rst, section 7.1).
-     - Layout-figure check in ``make checks`` on the release layout; records R18 to R26.
-     - insertion delay met: 4.079 ns; skew met: 0.565 ns against 0.6 ns, on layout B73 (run R26, release
-       1.4), where release 1.3 had 0.913 ns
+     - Layout-figure check in ``make checks`` on the release layout; records R18 to R27.
+     - insertion delay met: 3.857 ns; skew met: 0.583 ns against 0.6 ns, on layout B81 (run R27, release
+       1.5), where release 1.4 had 0.565 ns and release 1.3 0.913 ns

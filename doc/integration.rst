@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.07% (19.3 mV at           run R26, release layout (estimate)
+VPWR         1.07% (19.2 mV at           run R27, release layout (estimate)
              ``win_buf0``)
-VGND         1.09% (19.7 mV at           run R26, release layout (estimate)
+VGND         1.09% (19.6 mV at           run R27, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -180,9 +180,9 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       4.079 ns     run R26, project check
-Skew, ``ss_100C_1v60``               0.6 ns       0.565 ns     run R26, project check
-Clock-pin slew, ``tt_025C_1v80``     150 ps       136.3 ps     run R26, sign-off
+Insertion delay, ``ss_100C_1v60``    4.5 ns       3.857 ns     run R27, project check
+Skew, ``ss_100C_1v60``               0.6 ns       0.583 ns     run R27, project check
+Clock-pin slew, ``tt_025C_1v80``     150 ps       131.7 ps     run R27, sign-off
 ==================================== ============ ============ ===============================
 
 The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
@@ -253,7 +253,7 @@ seven
 15          ``pix_clk``  2,390
 =========== ============ =========
 
-The chains hold 17,601 flops in all on the release layout of run R26, whose scan
+The chains hold 17,601 flops in all on the release layout of run R27, whose scan
 shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
@@ -359,18 +359,15 @@ The kit ships only a typical Liberty view of ``sky130_sram_2kbyte_1rw1r_32x512_8
 are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
-The items that stand open in ``signoff/pending`` are listed below. The clock pins' late arrivals at the
-slow corner lie between 3.514 and 4.079 ns on the release layout, with the ECO's late capture clocks
+The item that stands open in ``signoff/pending`` is listed below. The clock pins' late arrivals at the
+slow corner lie between 3.275 and 3.857 ns on the release layout, with the ECO's late capture clocks
 counted in that spread. A top that balances its own clocks against the block should take the arrivals
 of the timing models (section 8), which carry this spread at the ports.
 
 =================== ================================================================= ==============
 Item                Figure                                                            Run
 =================== ================================================================= ==============
-Antenna             met4 side-area ratio 718.4 (400 allowed) at the clock pin of       R26
-                    ``u_pix_correct.flat_map.macro``
-Clock-path slew     0.611 ns at the 31 loads of one trunk of ``tap_3_west_0``'s local  R26
-                    tree, ``ss_100C_1v60`` (0.6 ns allowed)
-Front-end density   65.2% of the front end's placeable area at placement (65%          R26
-                    allowed by the plan, section 9.1)
+Clock-path slew     0.629 ns at the segment inputs of ``rib_3_east`` and 0.625 ns at   R27
+                    those of ``rib_2_east``, ``ss_100C_1v60`` (0.6 ns allowed); 0.363
+                    ns at tt
 =================== ================================================================= ==============

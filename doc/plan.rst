@@ -1613,25 +1613,26 @@ example, is 634.82 um between the keep-outs of its neighbours.
 Utilization is standard-cell area over the placeable core, which is the row
 area outside keep-outs less the soft placement blockages over the channels.
 At the first synthesis 1,106,446 um2 of cells with scan flops filled 56.0% of
-the 1,977,512 um2 that the outline of that time offered. The present outline
-offers 1,990,372 um2. The frozen RTL's 1,104,830 um2 of cells filled 55.5%
-of it at the floorplan, and with the lanes' operand copies (section 8)
-1,126,367 um2 fill 56.6% (run R16).
+the 1,977,512 um2 that the outline of that time offered. With the 26 um
+read-flop strip the outline offered 1,990,372 um2, which the frozen RTL's
+1,104,830 um2 of cells filled to 55.5% at the floorplan, and the lanes'
+operand copies (section 8) to 56.6% (run R16). With the 28 um strip it offers
+1,994,567 um2, which the netlist of release 1.5 fills to 55.9% (1,114,048
+um2) at the floorplan (run R27).
 
 Each region must stay at or below 65% at placement. The placed layout of
-release 1.4 (run R26) gives the densities below. The densities count the
+release 1.5 (run R27) gives the densities below. The densities count the
 buffers that placement repair adds, and the last column gives the repeaters
 that it puts into the soft-blocked channels, which the densities leave out.
-The front end misses its budget by 0.2 points there (``signoff/pending``).
 
 ============== =========== =============== ======= ===============
 Region         Cells (um2) Placeable (um2) Density Repeaters (um2)
 ============== =========== =============== ======= ===============
-front end      235,265     360,862         65.2%   6,776
-window buffers 50,418      112,572         44.8%   7,488
-lane column    837,212     1,330,431       62.9%   55
-PSF block      61,357      123,778         49.6%   22,240
-east strip     31,615      62,730          50.4%   5
+front end      234,135     365,056         64.1%   6,108
+window buffers 51,167      112,572         45.5%   6,900
+lane column    834,934     1,330,431       62.8%   63
+PSF block      62,789      123,778         50.7%   20,928
+east strip     29,141      62,730          46.5%   4
 ============== =========== =============== ======= ===============
 
 9.2 Macros

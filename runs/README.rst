@@ -289,6 +289,17 @@ produce the figure.
      - 0
      - 0
      - 1.315 mm2
+   * - R27
+     - Release 1.5, antenna, trunk slew and front-end density on the same RTL, layouts B77 to B81,
+       clean build and whole sign-off of layout B81
+     - 71cb01d
+     - final
+     - +0.056
+     - 0
+     - 0.033
+     - 0
+     - 0
+     - 1.332 mm2
 
 2 Records
 =========
@@ -322,3 +333,4 @@ Each record gives the cause, the fix and the figures before and after.
    r24_early_leaves
    r25_release
    r26_release
+   r27_release
