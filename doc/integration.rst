@@ -159,15 +159,15 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R26), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R27), derates
 included.
 
 ============== ============= ============
 Corner         Early (ns)    Late (ns)
 ============== ============= ============
-ss_100C_1v60   3.194         3.788
-tt_025C_1v80   1.762         1.948
-ff_n40C_1v95   1.133         1.298
+ss_100C_1v60   3.063         3.630
+tt_025C_1v80   1.693         1.871
+ff_n40C_1v95   1.088         1.245
 ============== ============= ============
 
 4.3 Clock tree and port budgets
@@ -186,8 +186,8 @@ Clock-pin slew, ``tt_025C_1v80``     150 ps       131.7 ps     run R27, sign-off
 ==================================== ============ ============ ===============================
 
 The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
-arrival with the derates, is 2.966 to 4.079 ns at ``ss_100C_1v60``, 1.673 to 2.157 ns at
-``tt_025C_1v80`` and 1.093 to 1.470 ns at ``ff_n40C_1v95`` (``make reports``, run R26).
+arrival with the derates, is 2.764 to 3.857 ns at ``ss_100C_1v60``, 1.552 to 2.024 ns at
+``tt_025C_1v80`` and 1.024 to 1.382 ns at ``ff_n40C_1v95`` (``make reports``, run R27).
 
 5 Resets
 ========
@@ -333,22 +333,22 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R26). No port path touches an SRAM.
+``make reports`` on the release layout (run R27). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
 ============== ====== ===================== =====================
-pixel in       136    6.550, ss             0.112, ff
-pixel out      136    3.802, ss             0.729, ff
-AXI in         79     4.580, ss             0.195, ff
-AXI out        41     6.417, ss             0.334, ff
-result in      1      0.931, ss             0.073, ff
-result out     65     2.685, ss             0.446, ff
-scan out       16     1.371, ss             0.749, ff
+pixel in       136    6.478, ss             0.090, ff
+pixel out      136    3.179, ss             0.590, ff
+AXI in         79     6.160, ss             0.202, ff
+AXI out        41     6.471, ss             0.334, ff
+result in      1      0.969, ss             0.137, ff
+result out     65     2.908, ss             0.293, ff
+scan out       16     1.047, ss             0.704, ff
 ============== ====== ===================== =====================
 
-In shift mode the scan inputs keep 25.873 ns of setup at ss and 0.125 ns of hold at ff, and the scan
-outputs 23.684 ns and 0.749 ns.
+In shift mode the scan inputs keep 25.867 ns of setup at ss and 0.153 ns of hold at ff, and the scan
+outputs 23.728 ns and 0.704 ns.
 
 9 Known Limits
 ==============

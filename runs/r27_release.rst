@@ -184,3 +184,34 @@ Four-state reset               every control output known after reset           
 Scan netlist and shift         16 chains, 17,601 flops, 0 wrong bits                    pass
 ============================== ======================================================== ========
 
+6 Views and Reports
+===================
+
+``make views`` wrote the hand-off views of the release layout after sign-off, and its check ended with
+``VIEWS CHECK PASSED``. ``make reports`` timed the layout in each mode at each corner on sign-off's
+parasitics. Its clock table gives the following, in ns::
+
+                         core_clk latency    core_clk skew       axi_aclk at port
+    Mode   Corner            early      late     setup      hold     early      late
+    func   ss_100C_1v60      2.764     3.857     2.501    -1.398     3.063     3.630
+    func   tt_025C_1v80      1.552     2.024     1.396     0.777     1.693     1.871
+    func   ff_n40C_1v95      1.024     1.382     1.034    -0.463     1.088     1.245
+
+The least port margin is ``result_in`` at 0.969 ns of setup at ``ss_100C_1v60`` (0.931 ns in release
+1.4), and the least port hold margin that of the pixel inputs, 0.090 ns at ``ff_n40C_1v95``.
+
+7 Not Done
+==========
+
+One project target stands open in ``signoff/pending``: the clock-path slew at the slow corner at the
+segment inputs of ``rib_3_east`` (0.629 ns) and ``rib_2_east`` (0.625 ns), against 0.6 ns. Each of those
+ribs runs 1.28 mm of met5 from its driver beside the spine to its far segment driver, which stands beside
+its innermost tap since release 1.4; the plan's budget for one ``clkinv_16`` level is some 1,200 um of
+met5 at 0.4 ns. The same run of ``rib_3_east`` read 0.540 ns on layout B73, so the signal nets beside and
+under it on B81 weigh in as well. One attempt was made, the halfway repeater of section 3, which cost
+skew; a segment driver placed no further than the budget along its rib, which changes the placement of
+the drawn top before global placement, was not tried.
+
+The trunk pass still depends on the placement: on B77 to B80 one to four trunk nets of the north-west
+corner stayed off the rule or too near another through five passes, and B81 met the rule only once the
+third pass drew the stuck net's neighbours again with it.
