@@ -161,7 +161,7 @@ Paths through the SRAMs are estimates, because their timing views are typical on
 ================
 
 ``make signoff`` ran the project's checks on the release layout, on sign-off's parasitics, and ended with
-``make signoff failed in: signoff checks``.
+``make signoff failed in: checks``.
 
 ============================== ======================================================== ========
 Check                          Result                                                   Verdict
@@ -182,6 +182,7 @@ Layout figures, final          ``core_clk`` skew 0.583 ns (0.6), from 3.275 ns a
                                ``solver1.scaler.rhs_index[0]``
 Four-state reset               every control output known after reset                   pass
 Scan netlist and shift         16 chains, 17,601 flops, 0 wrong bits                    pass
+Bad cases                      ``make checks-cases``: CHECK CASES PASSED                pass
 ============================== ======================================================== ========
 
 6 Views and Reports
