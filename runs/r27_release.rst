@@ -209,9 +209,14 @@ segment inputs of ``rib_3_east`` (0.629 ns) and ``rib_2_east`` (0.625 ns), again
 ribs runs 1.28 mm of met5 from its driver beside the spine to its far segment driver, which stands beside
 its innermost tap since release 1.4; the plan's budget for one ``clkinv_16`` level is some 1,200 um of
 met5 at 0.4 ns. The same run of ``rib_3_east`` read 0.540 ns on layout B73, so the signal nets beside and
-under it on B81 weigh in as well. One attempt was made, the halfway repeater of section 3, which cost
-skew; a segment driver placed no further than the budget along its rib, which changes the placement of
-the drawn top before global placement, was not tried.
+under it on B81 weigh in as well. The halfway repeater of section 3 cost skew. A lighter load was timed
+on sign-off's parasitics of the release layout, outside a build and with the wires as they are: with
+``clkinv_8`` in place of ``clkinv_16`` for the four segment drivers of those two ribs, the rib outputs
+and segment inputs read 0.589 to 0.595 ns, the segment outputs 0.124 to 0.190 ns, and the segment
+outputs' arrivals moved by 20 ps or less. ``clkinv_8``'s pins stand elsewhere than ``clkinv_16``'s, so
+that change needs the trunks at them drawn again, in the balance stage or as an ECO stage on the routed
+database, and it was not built. A segment driver placed no further than the budget along its rib, which
+changes the placement of the drawn top before global placement, was not tried.
 
 The trunk pass still depends on the placement: on B77 to B80 one to four trunk nets of the north-west
 corner stayed off the rule or too near another through five passes, and B81 met the rule only once the
