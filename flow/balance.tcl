@@ -37,6 +37,19 @@ foreach pair $scene_modes {
     read_spef -corner ${mode}_$role [file join $build_dir route $role.spef]
 }
 
+# Draws the given trunk nets again among the held others and joins what
+# the drawing left. Returns the pins that found no way on the rule.
+proc draw_again {nets rule} {
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    set ::trunks [clock_trunk_nets {core_clk pix_clk}]
+    set held [lmap net $::trunks { expr {$net in $nets ? [continue] : $net} }]
+    pin_access
+    trunks::draw $::block $nets $rule $held
+    return [trunks::join_pins $::block $::trunks $::trunks::left_pins $rule]
+}
+
 # ----------------------------------------------------------------------------
 # Slow trunks
 # ----------------------------------------------------------------------------
@@ -132,15 +145,9 @@ proc split_slow_trunks {} {
     set segments {}
     foreach item $split { lappend segments {*}[lrange $item 0 2] }
     set segments [lsort -unique $segments]
-    foreach net $segments {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    set ::trunks [clock_trunk_nets {core_clk pix_clk}]
-    set held [lmap net $::trunks { expr {$net in $segments ? [continue] : $net} }]
     set rule [[lindex $segments 0] getNonDefaultRule]
-    pin_access
-    trunks::draw $::block $segments $rule $held
-    set left [trunks::join_pins $::block $::trunks $::trunks::left_pins $rule]
+    set left [draw_again $segments $rule]
+    set held [lmap net $::trunks { expr {$net in $segments ? [continue] : $net} }]
     set undone {}
     foreach item $split {
         lassign $item net output source copy moved
@@ -171,6 +178,138 @@ proc split_slow_trunks {} {
     return [lsort -unique [concat $kept $undone]]
 }
 set split_nets [split_slow_trunks]
+
+# ----------------------------------------------------------------------------
+# Slow ribs
+# ----------------------------------------------------------------------------
+# A rib of the drawn top runs its met5 from its driver beside the spine to
+# the inputs of its two segment drivers, which stand beside the segment's tap
+# nearest the spine, so that where the outer segment lost its inner taps the
+# rib runs some 1.3 mm out to the one left. The rib's driver, the largest
+# clock inverter, then carries most of the run's wire while the outer
+# segment driver, the same inverter, carries a short net, and the rib's slew
+# at the slow corner is set by that load. A rib whose loads read more than
+# rib_slew here, 50 ps inside the 0.6 ns that clock nets keep, hands part of
+# its run to the outer segment: that segment driver moves towards the spine,
+# into a free place near its row, by the share of the rib's drawn length
+# that brings the rib's load, taken as its wire, down in the ratio of
+# rib_target to its slew, and its net takes that length on. No level is added, so the rib's branches keep their place
+# against the others; a repeater halfway along a rib would add one. The rib
+# and the outer segment net are drawn again among the held others, a moved
+# driver whose nets find no way on the rule goes back with its nets drawn
+# again, and the design is extracted again before the leaves are balanced.
+# Returns the nets drawn again.
+set rib_slew 0.55
+set rib_target 0.50
+proc shorten_slow_ribs {} {
+    set moved {}
+    set cleared 0
+    foreach inst [clock_top::cells $::block] {
+        if {![string match ${clock_top::prefix}_rib_* [$inst getName]]} continue
+        set rib [[clock_top::output_pin $inst] getNet]
+        set slew [trunks::load_slew $rib]
+        if {$slew <= $::rib_slew} continue
+        lassign [trunks::pin_point [clock_top::output_pin $inst]] rx ry
+        set outer ""
+        set reach 0
+        foreach iterm [$rib getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lassign [trunks::pin_point $iterm] px py
+            if {abs($px - $rx) > $reach} {
+                set reach [expr {abs($px - $rx)}]
+                set outer [$iterm getInst]
+            }
+        }
+        if {$outer eq "" || ![string match ${clock_top::prefix}_segment_* [$outer getName]]} continue
+        set length [net_length $rib]
+        set cut [expr {$length * (1.0 - $::rib_target / $slew)}]
+        if {$cut >= $reach} continue
+        if {!$cleared} {
+            remove_fillers
+            trunks::index_rows $::block
+            set cleared 1
+        }
+        lassign [$outer getLocation] ox oy
+        set orient [$outer getOrient]
+        set sign [expr {[lindex [trunks::pin_point [$outer findITerm A]] 0] > $rx ? -1 : 1}]
+        set tx [expr {int([lindex [trunks::pin_point [$outer findITerm A]] 0] + $sign * $cut)}]
+        $outer setPlacementStatus PLACED
+        if {![trunks::place_near $outer $tx $oy 4 100]} {
+            $outer setLocation $ox $oy
+            $outer setPlacementStatus FIRM
+            puts [format "balance: %s reads %.3f ns and its outer segment driver finds no place %.0f um nearer the spine" \
+                [$rib getName] $slew [expr {$cut / 1000.0}]]
+            continue
+        }
+        lappend moved [list $rib $outer $ox $oy $orient]
+        puts [format "balance: %s reads %.3f ns over %.0f um of met4 and met5, and %s moves %.0f um towards the spine" \
+            [$rib getName] $slew [expr {$length / 1000.0}] [$outer getName] \
+            [expr {abs([lindex [$outer getLocation] 0] - $ox) / 1000.0}]]
+    }
+    if {![llength $moved]} {
+        if {$cleared} {
+            filler_placement $::fill_masters
+            global_connect
+        }
+        return {}
+    }
+    set drawn [moved_nets $moved]
+    set rule [[lindex $drawn 0] getNonDefaultRule]
+    for {set pass 1} {1} {incr pass} {
+        set left [draw_again $drawn $rule]
+        set failed {}
+        foreach item $moved {
+            lassign $item rib outer ox oy orient
+            set nets [moved_nets [list $item]]
+            if {![llength [lmap pair $left { expr {[lindex $pair 0] in $nets ? 1 : [continue]} }]]} continue
+            $outer setPlacementStatus PLACED
+            $outer setOrient $orient
+            $outer setLocation $ox $oy
+            $outer setPlacementStatus FIRM
+            lappend failed $item
+            puts "balance: [$rib getName] finds no way on the rule with [$outer getName] moved, which goes back"
+        }
+        if {![llength $failed]} break
+        if {$pass == 3} {
+            error "balance: [llength $failed] ribs still find no way on the rule with their segment drivers back"
+        }
+        set moved [lmap item $moved { expr {$item in $failed ? [continue] : $item} }]
+    }
+    if {[llength $left]} {
+        error "balance: [llength $left] pins of the ribs drawn again found no way on the rule"
+    }
+    read_routed_parasitics $::stage_dir
+    foreach item $moved {
+        lassign $item rib outer
+        puts [format "balance: %s reads %.3f ns and %s %.3f ns once drawn again and extracted" [$rib getName] \
+            [trunks::load_slew $rib] [[[clock_top::output_pin $outer] getNet] getName] \
+            [trunks::load_slew [[clock_top::output_pin $outer] getNet]]]
+    }
+    return $drawn
+}
+
+# A rib's net and its outer segment's net, for each moved driver
+proc moved_nets {items} {
+    set nets {}
+    foreach item $items {
+        lassign $item rib outer
+        lappend nets $rib [[clock_top::output_pin $outer] getNet]
+    }
+    return [lsort -unique $nets]
+}
+
+# Drawn length of a net's wires on met4 and met5, in database units
+proc net_length {net} {
+    set length 0
+    foreach layer {met4 met5} {
+        foreach box [trunks::wire_boxes $net $layer] {
+            lassign $box x0 y0 x1 y1
+            incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+        }
+    }
+    return $length
+}
+
 
 # ----------------------------------------------------------------------------
 # Leaves and their arrivals
@@ -302,6 +441,10 @@ set ladders {
     {sky130_fd_sc_hd__inv_16 sky130_fd_sc_hd__inv_12 sky130_fd_sc_hd__inv_8 sky130_fd_sc_hd__inv_6
      sky130_fd_sc_hd__inv_4 sky130_fd_sc_hd__inv_2}
 }
+
+clock_top::hold $block 0
+lappend split_nets {*}[shorten_slow_ribs]
+clock_top::hold $block 1
 
 set leaves [core_leaves]
 lassign [spread $leaves] earliest latest
