@@ -180,8 +180,10 @@ Its cause was measured in record R17, and records R18 to R22 act on it.
        ribs on the free bands between the macro rows so that the taps stand in the channels, local trees
        below the taps on the double-rule wire model, tap steps at the tree stage, and a balance stage after
        routing that moves padded branches both ways, turns a padded branch's delay cell into a clock
-       buffer or removes it, adds cells ahead of early branches and slows early roots and leaves
-       (doc/plan.rst, section 7.1).
-     - Layout-figure check in ``make checks`` on the release layout; records R18 to R27.
-     - insertion delay met: 3.857 ns; skew met: 0.583 ns against 0.6 ns, on layout B81 (run R27, release
-       1.5), where release 1.4 had 0.565 ns and release 1.3 0.913 ns
+       buffer or removes it, adds cells ahead of early branches, slows early roots and leaves, and moves a
+       long rib's outer segment driver towards the spine (doc/plan.rst, section 7.1).
+     - Layout-figure and clock-path slew checks in ``make checks`` on the release layout; records R18 to
+       R28.
+     - insertion delay met: 3.848 ns; skew met: 0.574 ns against 0.6 ns; clock-path slew met: 0.546 ns
+       against 0.6 ns; on layout B82 (run R28, release 1.6), where release 1.5 had 0.583 ns of skew and
+       0.629 ns of clock-path slew

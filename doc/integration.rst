@@ -116,9 +116,9 @@ chip's IR budget must cover the sum of the two. The block's figures are given be
 ============ =========================== =============================================
 Rail         Drop                        Source
 ============ =========================== =============================================
-VPWR         1.07% (19.2 mV at           run R27, release layout (estimate)
+VPWR         1.07% (19.2 mV at           run R28, release layout (estimate)
              ``win_buf0``)
-VGND         1.09% (19.6 mV at           run R27, release layout (estimate)
+VGND         1.09% (19.6 mV at           run R28, release layout (estimate)
              ``win_buf0``)
 ============ =========================== =============================================
 
@@ -159,7 +159,7 @@ it. During a core reset ``axi_aclk`` stops, and its periods can only be lengthen
 (*fgs_tracker Interface*, section 5).
 
 The rising edge of ``axi_aclk`` at its port follows the ``core_clk`` edge at the ``core_clk`` port by the
-times below, from ``make reports`` on sign-off's parasitics of the release layout (run R27), derates
+times below, from ``make reports`` on sign-off's parasitics of the release layout (run R28), derates
 included.
 
 ============== ============= ============
@@ -180,14 +180,14 @@ carry it (section 8). The ``core_clk`` tree figures are given below.
 ==================================== ============ ============ ===============================
 Figure                               Target       Measured     Source
 ==================================== ============ ============ ===============================
-Insertion delay, ``ss_100C_1v60``    4.5 ns       3.857 ns     run R27, project check
-Skew, ``ss_100C_1v60``               0.6 ns       0.583 ns     run R27, project check
-Clock-pin slew, ``tt_025C_1v80``     150 ps       131.7 ps     run R27, sign-off
+Insertion delay, ``ss_100C_1v60``    4.5 ns       3.848 ns     run R28, project check
+Skew, ``ss_100C_1v60``               0.6 ns       0.574 ns     run R28, project check
+Clock-pin slew, ``tt_025C_1v80``     150 ps       131.7 ps     run R28, sign-off
 ==================================== ============ ============ ===============================
 
 The ``core_clk`` latency at the register and SRAM clock pins, from the earliest early to the latest late
-arrival with the derates, is 2.764 to 3.857 ns at ``ss_100C_1v60``, 1.552 to 2.024 ns at
-``tt_025C_1v80`` and 1.024 to 1.382 ns at ``ff_n40C_1v95`` (``make reports``, run R27).
+arrival with the derates, is 2.763 to 3.848 ns at ``ss_100C_1v60``, 1.552 to 2.013 ns at
+``tt_025C_1v80`` and 1.024 to 1.378 ns at ``ff_n40C_1v95`` (``make reports``, run R28).
 
 5 Resets
 ========
@@ -253,7 +253,7 @@ seven
 15          ``pix_clk``  2,390
 =========== ============ =========
 
-The chains hold 17,601 flops in all on the release layout of run R27, whose scan
+The chains hold 17,601 flops in all on the release layout of run R28, whose scan
 shift simulation (``make checks``) drove every chain at its length.
 
 7 Keep-outs and Routing over the Block
@@ -333,22 +333,22 @@ with every slack on a path through an SRAM marked as an estimate. The rule fails
 missing or older than the final layout, or when they leave a loaded net without parasitics.
 
 The worst slack of each interface in functional mode, over the three corners, is given below from
-``make reports`` on the release layout (run R27). No port path touches an SRAM.
+``make reports`` on the release layout (run R28). No port path touches an SRAM.
 
 ============== ====== ===================== =====================
 Interface      Ports  Setup (ns), corner    Hold (ns), corner
 ============== ====== ===================== =====================
 pixel in       136    6.478, ss             0.090, ff
-pixel out      136    3.179, ss             0.590, ff
+pixel out      136    3.177, ss             0.590, ff
 AXI in         79     6.160, ss             0.202, ff
 AXI out        41     6.471, ss             0.334, ff
-result in      1      0.969, ss             0.137, ff
-result out     65     2.908, ss             0.293, ff
-scan out       16     1.047, ss             0.704, ff
+result in      1      0.980, ss             0.134, ff
+result out     65     2.897, ss             0.296, ff
+scan out       16     1.036, ss             0.707, ff
 ============== ====== ===================== =====================
 
-In shift mode the scan inputs keep 25.867 ns of setup at ss and 0.153 ns of hold at ff, and the scan
-outputs 23.728 ns and 0.704 ns.
+In shift mode the scan inputs keep 25.878 ns of setup at ss and 0.162 ns of hold at ff, and the scan
+outputs 23.728 ns and 0.707 ns.
 
 9 Known Limits
 ==============
@@ -359,15 +359,8 @@ The kit ships only a typical Liberty view of ``sky130_sram_2kbyte_1rw1r_32x512_8
 are estimates. Power and IR
 figures rest on the macros' Liberty power and the stated estimates alone.
 
-The item that stands open in ``signoff/pending`` is listed below. The clock pins' late arrivals at the
-slow corner lie between 3.275 and 3.857 ns on the release layout, with the ECO's late capture clocks
-counted in that spread. A top that balances its own clocks against the block should take the arrivals
-of the timing models (section 8), which carry this spread at the ports.
-
-=================== ================================================================= ==============
-Item                Figure                                                            Run
-=================== ================================================================= ==============
-Clock-path slew     0.629 ns at the segment inputs of ``rib_3_east`` and 0.625 ns at   R27
-                    those of ``rib_2_east``, ``ss_100C_1v60`` (0.6 ns allowed); 0.363
-                    ns at tt
-=================== ================================================================= ==============
+No item stands open in ``signoff/pending``. The clock pins' late arrivals at the slow corner lie between
+3.274 and 3.848 ns on the release layout, with the ECO's late capture clocks counted in that spread. A top
+that balances its own clocks against the block should take the arrivals of the timing models (section
+8), which carry this spread at the ports. The slowest clock-path transition is 0.546 ns at the slow
+corner, at the segment inputs of ``rib_2_east`` (0.6 ns allowed; run R28).

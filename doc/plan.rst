@@ -1421,6 +1421,20 @@ segment drivers take theirs again once the tree stage has removed taps, since a 
 removed tap stood made rib 4's west run on B67 reach past a ``pix_clk`` buffer in the north strip, where
 neither trunk found a way on the rule.
 
+Where the tree stage removed the inner taps of an outer segment, the rib's run reaches the tap left, up to
+some 1.3 mm from the spine, and the rib's driver, the largest clock inverter, carries nearly all of the
+run's wire while the outer segment driver carries a short net. The balance stage (``flow/balance.tcl``)
+therefore hands part of a long rib to its outer segment on the routed and extracted design: a rib whose
+loads read more than 0.55 ns at the slow corner moves its outer segment driver towards the spine, into a
+free place near the rib's row, by the share of the rib's drawn length that brings its slew, taken as
+proportional to that length, to 0.50 ns, and the rib and that segment net are drawn again among the held
+trunks before the leaves are balanced. No level is added, so the rib's branches keep their place against
+the others. On layout B81 ribs 2 and 3 east, 1.37 and 1.39 mm of met4 and met5 out to their outer segment
+drivers, read 0.623 to 0.629 ns at sign-off, where clock nets keep 0.6 ns; a repeater halfway along each
+left the ``core_clk`` skew at 0.721 ns, and smaller segment inverters made the latest branch later
+(records R27 and R28). On layout B82 the three east ribs that moved their outer segment drivers by 166 to
+286 um read 0.496 to 0.543 ns at the balance stage, and 0.546 ns at most on sign-off's parasitics (record R28).
+
 Release 1.1 had four ribs at one eighth, three eighths, five eighths and seven eighths of the core's
 height, which lie over the PSF macros east of the spine. Its only taps east of the PSF columns' west edge
 were the four beside it, and their local trees, which took the clock pins of the channels and the east
@@ -1617,11 +1631,11 @@ the 1,977,512 um2 that the outline of that time offered. With the 26 um
 read-flop strip the outline offered 1,990,372 um2, which the frozen RTL's
 1,104,830 um2 of cells filled to 55.5% at the floorplan, and the lanes'
 operand copies (section 8) to 56.6% (run R16). With the 28 um strip it offers
-1,994,567 um2, which the netlist of release 1.5 fills to 55.9% (1,114,048
-um2) at the floorplan (run R27).
+1,994,567 um2, which the netlist of release 1.6 fills to 55.9% (1,114,048
+um2) at the floorplan (run R28).
 
 Each region must stay at or below 65% at placement. The placed layout of
-release 1.5 (run R27) gives the densities below. The densities count the
+release 1.6 (run R28) gives the densities below. The densities count the
 buffers that placement repair adds, and the last column gives the repeaters
 that it puts into the soft-blocked channels, which the densities leave out.
 

@@ -300,6 +300,17 @@ produce the figure.
      - 0
      - 0
      - 1.332 mm2
+   * - R28
+     - Release 1.6, clock-path slew on the long ribs on the same RTL and routed design, layout B82,
+       clean build and whole sign-off of layout B82
+     - dc9c29c
+     - final
+     - +0.048
+     - 0
+     - 0.061
+     - 0
+     - 0
+     - 1.332 mm2
 
 2 Records
 =========
@@ -334,3 +345,4 @@ Each record gives the cause, the fix and the figures before and after.
    r25_release
    r26_release
    r27_release
+   r28_release
